@@ -1,0 +1,115 @@
+Yaroslavl-LPE interface
+=======================
+
+This document gives every port and register of ``lpe_top`` and the outcome wherever two requests can meet on one address or resource.
+The function behind them is in *Yaroslavl-LPE specification*.
+
+Ports
+-----
+
+============================ ===== ====== ========== ==========================================================
+port                         dir   width  clock      meaning
+============================ ===== ====== ========== ==========================================================
+``clk_core``                 in    1                 core clock, 13.02 ns
+``clk_cfg``                  in    1                 configuration clock, 26.04 ns, rising edges aligned with
+                                                     ``clk_core`` within 0.15 ns
+``rst_core_n``               in    1      async      core reset, active low
+``rst_cfg_n``                in    1      async      configuration reset, active low
+``col_valid``                in    1      clk_core   a column beat is on ``col_data``
+``col_data``                 in    160    clk_core   column beat
+``prof_valid``               out   1      clk_core   a profile beat is on ``prof_data``
+``prof_data``                out   176    clk_core   profile beat
+``s_axil_awvalid``           in    1      clk_cfg    write address valid
+``s_axil_awready``           out   1      clk_cfg    write address ready
+``s_axil_awaddr``            in    12     clk_cfg    byte address
+``s_axil_wvalid``            in    1      clk_cfg    write data valid
+``s_axil_wready``            out   1      clk_cfg    write data ready
+``s_axil_wdata``             in    32     clk_cfg    write data
+``s_axil_wstrb``             in    4      clk_cfg    byte strobes, 4'b1111 for every accepted write
+``s_axil_bvalid``            out   1      clk_cfg    write response valid
+``s_axil_bready``            in    1      clk_cfg    write response ready
+``s_axil_bresp``             out   2      clk_cfg    OKAY (0) or SLVERR (2)
+``s_axil_arvalid``           in    1      clk_cfg    read address valid
+``s_axil_arready``           out   1      clk_cfg    read address ready
+``s_axil_araddr``            in    12     clk_cfg    byte address
+``s_axil_rvalid``            out   1      clk_cfg    read data valid
+``s_axil_rready``            in    1      clk_cfg    read data ready
+``s_axil_rdata``             out   32     clk_cfg    read data
+``s_axil_rresp``             out   2      clk_cfg    OKAY (0) or SLVERR (2)
+``scan_en``                  in    1                 scan shift enable, 0 in functional mode
+``test_mode``                in    1                 test mode, 0 in functional mode
+``scan_in``                  in    8                 scan chain inputs
+``scan_out``                 out   8                 scan chain outputs, 0 until the chains are stitched
+============================ ===== ====== ========== ==========================================================
+
+Beat layouts and the column sequence are in the specification.
+``prof_valid`` is high for exactly two consecutive cycles for each accepted column, beat 0 first.
+Profile beats leave in the order in which their columns arrived.
+``prof_data`` is all zeros in cycles in which ``prof_valid`` is low.
+
+AXI4-Lite slave
+---------------
+
+- The slave serves one access at a time.
+  ``s_axil_awready`` and ``s_axil_wready`` rise together, only in a cycle in which both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, so address and data are always taken in the same cycle.
+  ``s_axil_arready`` rises only in a cycle in which ``s_axil_arvalid`` is high.
+- When a write and a read are both offered to an idle slave, they take turns: the one of the kind not served last goes first, and a write goes first after a reset.
+- Every ready output is low while ``clk_cfg``'s reset is asserted or its synchronizer has not released it, while the core is in reset, and while an access is in progress.
+- A write with ``s_axil_wstrb`` other than 4'b1111, a write to a read-only or unmapped address, and a read of an unmapped address are answered SLVERR, write nothing, and read 0.
+- Address bits 1:0 are ignored.
+- B or R follows within 8 ``clk_cfg`` cycles of the address handshake while the core is out of reset.
+  A command that the core has not performed when the core enters reset waits, and is performed and answered after the core reset ends.
+
+Registers
+---------
+
+=============== ======= ====== ============================ ======================================================
+address         name    access reset                        fields
+=============== ======= ====== ============================ ======================================================
+0x000           ID      RO     0x4C504531                   block identifier
+0x004           CTRL    RW     0                            [0] run
+0x008           THRESH  RW     0x10                         [7:0] level, least peak sample of a candidate
+0x00C           GATE    RW     0x40                         [10:0] rows, greatest match distance
+0x010           STATUS  RO     0                            [0] active (started at a frame_start), [1] frame_ok
+0x014           COUNT   RO     0                            [15:0] drops, [31:16] beats, both saturating
+0x018           FRAMES  RO     0                            [15:0] count of complete frames, wrapping
+0x040 + 4j      LINE_ROW RW    128 + 256j                   [10:0] nominal row of line j (j = 0 to 7)
+0x060 + 4j      XMAP    RW     0x01000000                   [15:0] x0, [31:16] x1 of line j
+0x800 + 4a      COEF    RW     none (SRAM)                  coefficient word a = {line, segment}, 0 to 511
+=============== ======= ====== ============================ ======================================================
+
+Bits that a register does not define read 0 and are ignored on writes.
+COUNT and FRAMES are cleared by a core reset and keep counting through a configuration reset.
+STATUS, COUNT and FRAMES are sampled when the core performs the read.
+A read of COEF returns copy 0 of the table.
+CTRL.run is sampled at every beat 0.
+When it is 0 the engine drops the beat, clears STATUS.active and ``frame_ok``, and restarts at the next ``frame_start`` once run is 1 again.
+
+Where requests meet
+-------------------
+
+=============================================== =====================================================================
+case                                            outcome
+=============================================== =====================================================================
+coefficient write and a lane read of the same   the write waits one cycle, the read returns the old word
+address in one cycle
+coefficient write and a lane read of another    both in the same cycle
+address
+column in flight during a coefficient or        it may use the old or the new word or value (free order); columns
+register write                                  whose beat 0 enters after the write response use the new one
+prediction read of a column whose rows are      the read takes the rows of the newest such column (forwarded),
+still in the assigner, write-back or buffer     never the memory's older word
+prediction write and read on one pair           the read goes first, the write waits in its one-entry buffer
+AXI read and write offered together             they take turns, write first after a reset
+AXI access while ``rst_cfg_n`` is asserted       ready outputs low, nothing is taken
+AXI access while only ``rst_core_n`` is          ready outputs low, nothing is taken; a command taken before the
+asserted                                        core reset is performed and answered after it
+AXI access in the first cycle after             taken once the synchronizer has released the slave (the second
+``rst_cfg_n`` ends                              ``clk_cfg`` edge after the release), answered as usual
+AXI access in the first cycle after             taken once ``core_up`` is seen (at most 6 ``clk_cfg`` cycles after the
+``rst_core_n`` ends                             release), answered as usual
+column beats while ``rst_core_n`` is            dropped; after the reset the engine waits for the next
+asserted, or in the first cycle after it        ``frame_start`` with run set
+column beats after ``rst_cfg_n`` alone          columns in flight complete; later beats are dropped until run is set
+                                                and a ``frame_start`` arrives
+=============================================== =====================================================================

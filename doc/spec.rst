@@ -1,0 +1,326 @@
+Yaroslavl-LPE specification
+===========================
+
+Yaroslavl-LPE is the multi-line laser profile engine of the triangulation sensor.
+The sensor projects eight laser sheets, and the 1,024-column imager sends up to eight peak candidates for each column.
+The engine labels each candidate with the laser line that made it, refines its row to a fraction of a pixel, converts row and column into range ``z`` and lateral position ``x``, and sends one profile of eight points for each column.
+It is one flat hardened level, ``lpe``, whose top module is ``lpe_top``, on sky130 hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+
+The engine runs on ``clk_core`` at 76.8 MHz (13.02 ns) and takes one column every two cycles, which is 2,048 cycles and 37.5 kHz for a full frame.
+The configuration port is AXI4-Lite on ``clk_cfg`` at 38.4 MHz.
+Ports and registers are listed in the interface document, *Yaroslavl-LPE interface*.
+
+Normal operation
+----------------
+
+Software loads the calibration table, the line map and the thresholds, then sets ``CTRL.run``.
+The engine starts at the next column that carries ``frame_start``.
+For every accepted column it sends two profile beats, 19 and 20 cycles after the column's first beat at four lanes.
+Until one complete frame (columns 0 to 1,023 in order) has been processed, the line assigner predicts each line at its nominal row ``LINE_ROW[j]``.
+From then on it predicts from the rows that it stored for the same column in the previous frame.
+
+Units
+-----
+
+=============== ============== ========================================================================
+unit            module         work per column
+=============== ============== ========================================================================
+input stage     ``lpe_input``  registers both beats at the pins, checks the beat sequence, qualifies
+                               each candidate
+line assigner   ``lpe_assign`` reads 8 stored rows, matches candidates to lines in a two-cycle loop,
+                               writes 8 rows back
+fit lanes       ``lpe_fit``    log of three samples, Gaussian subpixel offset through a pipelined
+                               restoring divider, one candidate a cycle
+join            ``lpe_join``   routes each fit result to its assigned line
+calibration     ``lpe_cal``    reads the coefficients of {line, segment}, computes ``z`` and ``x``
+packer          ``lpe_pack``   builds the two profile beats, registers them at the pins
+configuration   ``lpe_cfg``    AXI4-Lite slave on ``clk_cfg``, command handshake into ``clk_core``,
+                               registers and table access
+=============== ============== ========================================================================
+
+``LANES`` (3 or 4, default 4) is a parameter of ``lpe_top``.
+There are ``LANES`` fit lanes and ``LANES`` calibration lanes, and each lane serves ``SLOTS = ceil(8 / LANES)`` candidates or lines a column, one a cycle.
+Slot ``s`` of lane ``k`` holds candidate ``LANES*s + k`` in the fit and line ``LANES*s + k`` in the calibration.
+At four lanes a column can follow every two cycles.
+At three lanes a column needs three cycles, and the imager's readout and the profile rate slow to 25 kHz.
+
+Beat layouts
+------------
+
+Both streams are valid-only.
+The engine never stalls the front end, and the formatter never stalls the engine.
+
+Column beat (``col_data``, 160 bits):
+
+=========== ============== ===========================================================
+bits        field          meaning
+=========== ============== ===========================================================
+159         frame_start    1 on both beats of column 0 of a frame
+158         beat           0 for candidates 0 to 3, 1 for candidates 4 to 7
+157:148     column         column index 0 to 1,023
+147:144     reserved       ignored
+36k+35      valid          candidate ``4*beat + k`` is present (k = 0 to 3)
+36k+34:36k+24 row          integer row of the peak sample, 0 to 2,047
+36k+23:36k+16 sample_minus sample at row - 1, 0 to 255
+36k+15:36k+8  sample_peak  sample at row
+36k+7:36k     sample_plus  sample at row + 1
+=========== ============== ===========================================================
+
+Profile beat (``prof_data``, 176 bits):
+
+=============== ============ ===========================================================
+bits            field        meaning
+=============== ============ ===========================================================
+175             frame_start  copied from the column
+174             beat         0 for lines 0 to 3, 1 for lines 4 to 7
+173:164         column       copied from the column
+41k+40          valid        line ``4*beat + k`` was found in this column
+41k+39:41k+24   z            range, unsigned 16 bits
+41k+23:41k+8    x            lateral position, unsigned 16 bits
+41k+7:41k       peak         sample_peak of the candidate
+=============== ============ ===========================================================
+
+A point whose line was not found is all zeros.
+
+Column sequence
+---------------
+
+A column is two beats on consecutive cycles, beat 0 first, with equal ``frame_start`` and ``column`` fields.
+Idle cycles may fall between columns.
+At four lanes beat 0 of the next column may follow beat 1 directly.
+At three lanes at least one idle cycle must follow each column.
+
+The input stage drops a beat, and counts it in ``COUNT.beats``, in each of these cases:
+
+- a beat 1 that does not directly follow a beat 0 of the same column (both beats of that column are then dropped);
+- a beat 0 that is not followed by its beat 1 in the next cycle;
+- at three lanes, a beat 0 that arrives less than three cycles after the previous accepted beat 0 (with its beat 1);
+- a column whose ``frame_start`` is 1 and whose index is not 0, or whose ``frame_start`` is 0 and whose index is not one above the last accepted column of the running frame.
+
+A beat that arrives while ``CTRL.run`` is 0, or while the engine waits for the first ``frame_start`` after run was set or after a core reset, is dropped without being counted.
+Only accepted columns reach the assigner and give profile beats.
+
+Qualification
+-------------
+
+Candidate ``i`` of an accepted column is qualified when all of these hold:
+
+- its valid bit is 1;
+- ``sample_peak >= THRESH.level``;
+- ``sample_peak >= sample_minus`` and ``sample_peak >= sample_plus``;
+- its row is above the row of every qualified candidate ``k < i`` of the same column.
+
+Because candidates arrive in ascending row order, the last condition only drops out-of-order or repeated candidates.
+Unqualified candidates take no part in the assignment and are not counted as drops.
+
+Line assignment
+---------------
+
+The assigner keeps, for each line ``j``, a base row ``B[j]`` and a correction ``d[j]`` (signed, 12 bits).
+For the column being assigned:
+
+- ``B[j]`` is ``8 * s[c][j]``, where ``s[c][j]`` is the coarse row stored for this column and line by the previous column with the same index, once a complete frame has been processed since the core reset and since run was last set.
+  Before that, ``B[j] = LINE_ROW[j]``.
+- ``d[j]`` is 0 on a column that carries ``frame_start``, and otherwise the value that the previous column left.
+- The prediction is ``P[j] = clamp(B[j] + d[j], 0, 2047)``.
+
+Matching, for the qualified candidates ``i`` with row ``r[i]``:
+
+1. Each candidate takes the line ``m[i]`` with the smallest ``|r[i] - P[j]|``, the lowest ``j`` on a tie, and keeps it only if that distance is at most ``GATE.rows``.
+2. Where several candidates took one line, the one with the smallest distance wins it, the lowest ``i`` on a tie. The others are dropped.
+3. A winner ``i`` is kept only if ``m[i]`` is above ``m[k]`` for every winner ``k < i``. This is a prefix maximum over the winners, and it equals the rule "above the line of the last kept candidate below it", because a dropped winner never raises the maximum.
+4. Line ``j`` is found when a kept candidate has ``m[i] = j``. Its assigned row is ``R[j] = r[i]``.
+
+Every qualified candidate that is not kept adds one to ``COUNT.drops``.
+No candidate is moved to another line, so a double peak or a missing line never shifts the labels of the other lines.
+
+Correction update, after the column:
+
+- A found line: ``d[j] = R[j] - B[j]``.
+- A missing line, when some line was found: ``d[j]`` takes the new ``d[k]`` of the found line ``k`` nearest in index (the lower ``k`` on a tie).
+- No line found: every ``d[j]`` keeps its value.
+
+Write-back, after the column: ``w[j] = clamp(B[j] + d[j], 0, 2047)`` with the new ``d[j]``, and the stored coarse row is ``s[c][j] = w[j] >> 3``.
+A found line so stores its own row, and a missing line stores its base row moved by the change of its nearest found line.
+The memory words are therefore always valid, and a missing line follows the surface instead of standing still at an old row.
+
+The loop from one column's corrections to the next column's predictions closes in two cycles with one register inside.
+All 64 distances are computed at once, and the corrections fan back to every comparator.
+
+Frame state
+-----------
+
+``frame_ok`` records that a complete frame has been processed.
+It is cleared by a core reset and while ``CTRL.run`` is 0.
+It is set when column 1,023 of a frame that began at column 0 is accepted with every column in between accepted.
+The first column accepted after that takes its base rows from the memory, and so does every later one until ``frame_ok`` is cleared.
+``FRAMES.count`` counts such complete frames.
+
+Prediction memory
+-----------------
+
+``u_pmem0`` to ``u_pmem3`` hold the stored coarse rows, 8 bits a line, on port 0 only.
+Column ``c`` lies at address ``c >> 1`` of the pair ``p = c & 1``, lines 0 to 3 in ``u_pmem(2p)`` and lines 4 to 7 in ``u_pmem(2p+1)``, line ``j`` in bits ``8*(j mod 4) + 7`` to ``8*(j mod 4)``.
+Port 1 of each prediction macro is tied inactive.
+
+A column's read is issued in the cycle after its beat 0, and its rows are written once its assignment ends.
+Reads go first, and a write waits in a one-entry buffer for a cycle in which its pair is not read.
+A column whose index equals that of a column still in the assigner, the write-back stage or the write buffer takes that column's rows instead of the memory's, from the newest such column.
+So a frame of any length, one column included, reads the latest rows, exactly as the reference model does.
+
+Fit
+---
+
+For each candidate the three samples are taken as at least 1 and converted to base-2 logarithms in the format U3.7:
+
+``L(v) = 128 * e + ((v << (7 - e)) & 127)``, where ``e`` is the position of the leading one of ``v`` (0 to 7).
+
+This is the leading-one logarithm with a linear mantissa.
+Its error is at most 0.086 of an octave, and it is monotonic, which the offset bound below needs.
+
+With ``a = L(sample_minus)``, ``b = L(sample_peak)`` and ``c = L(sample_plus)``:
+
+- numerator ``n = c - a`` (signed, 11 bits);
+- denominator ``q = 2 * (2b - a - c)`` (unsigned, 12 bits, never negative for a qualified candidate);
+- if ``q = 0`` the offset is 0;
+- else ``f = floor(|n| * 256 / q)``, from a restoring divider that makes one quotient bit a stage over 8 fraction bits, and the offset is ``sign(n) * f``;
+- the offset is clamped to -128 to +128 (-0.5 to +0.5 rows).
+
+Since the peak sample is at least both neighbours, ``|n| <= q / 2`` and ``f`` never exceeds 128, so the clamp is a guard only.
+The fine row is ``u = clamp(256 * row + offset, 0, 524287)``, unsigned U11.8.
+
+Calibration
+-----------
+
+The calibration table has 512 words, at address ``{line[2:0], segment[5:0]}`` with ``segment = column >> 4``.
+Each word holds three signed coefficients:
+
+========= ======= ===================================
+bits      field   weight
+========= ======= ===================================
+31:23     c2      9 bits, times 2^8 on ``t^2``
+22:12     c1      11 bits, times 2^6 on ``t``
+11:0      c0      12 bits, times 2^4
+========= ======= ===================================
+
+With ``t = u >> 3`` (U0.16, the row over the 2,048-row image) and ``t2 = (t * t) >> 16``:
+
+``z = clamp((c0 << 4) + ((c1 * t) >>> 10) + ((c2 * t2) >>> 8), 0, 65535)``
+
+The lateral position uses the line's map ``XMAP[j] = {x1, x0}``, with ``x0`` unsigned 16 bits and ``x1`` signed S7.8:
+
+``x = clamp(x0 + ((x1 * column) >>> 8), 0, 65535)``
+
+``>>>`` is an arithmetic shift, which rounds toward minus infinity.
+
+Each lane reads its own copy ``u_cmem(k)`` on port 1, once for each valid point of its slots, so port 1 is enabled only for valid points.
+AXI writes and readback use port 0.
+A coefficient write goes to every copy in one ``clk_core`` cycle, and waits while any lane reads the same address in that cycle.
+A lane reads one address at most every second cycle, so a write waits one cycle at most.
+
+Cycle schedule
+--------------
+
+Cycle 0 is the cycle in which beat 0 of a column is on ``col_data``.
+Each entry is the cycle in which the named result is held in a register.
+
+==================================== =============== ===============
+stage                                LANES = 4       LANES = 3
+==================================== =============== ===============
+beat 0, beat 1 in input registers    1, 2            1, 2
+qualified candidates 0-3, 4-7        2, 3            2, 3
+prediction read issued               1               1
+stored rows registered               3               3
+assignment first half (distances)    4               4
+labels, found lines, corrections     5               5
+write-back rows                      6               6
+fit input, slot s                    2 + s           2 + s
+fit logarithms, slot s               3 + s           3 + s
+fit numerator and denominator        4 + s           4 + s
+divider stages, slot s               5 + s to 12 + s 5 + s to 12 + s
+join (all lines)                     14              15
+coefficient read issued, slot s      12 + s          13 + s
+calibration result, slot s           18 + s          19 + s
+profile beat 0 on ``prof_data``      19              21
+profile beat 1 on ``prof_data``      20              22
+==================================== =============== ===============
+
+The fine row of the last divider stage includes sign, clamp and ``u``.
+The join waits for every slot, since beat 0 of the profile may hold a candidate of beat 1 (line 0 taken by candidate 5, say).
+The coefficient address depends only on line and segment, so it is issued two cycles before the join's result is needed.
+The worst latency, from the first beat of a column to its last profile beat, is 20 cycles at four lanes and 22 at three, against the limit of 24.
+
+Configuration
+-------------
+
+All registers are held in ``clk_core`` and are the copies that the datapath uses.
+The AXI4-Lite slave on ``clk_cfg`` serves one access at a time, and passes each to the core as a command through a toggle handshake:
+
+1. The slave takes an access, stores address, data and kind, and inverts ``request``.
+2. The core sees ``request`` differ from ``acknowledge``, performs the command once, stores any read data and inverts ``acknowledge``.
+3. The slave sees the two equal, and answers on B or R.
+
+The two clocks are synchronous, so these paths are timed like any other, and ``request`` is held for at least two core cycles.
+A write response therefore means that the write has been made.
+Register writes take effect for every column whose beat 0 enters after the response, and a column in flight may use the old or the new value.
+A coefficient write behaves the same way.
+
+Clocks, resets and modes
+------------------------
+
+``clk_cfg`` is ``clk_core``'s source divided by two outside the block, with rising edges aligned.
+The chip keeps the skew between the two clock pins within 0.15 ns at every corner, and the constraints add this figure to the uncertainty between the two clocks in both directions.
+
+Each reset is asserted asynchronously and released synchronously through ``lpe_reset_sync``:
+
+=============== =================== ==============================================================
+synchronizer    clock               drives
+=============== =================== ==============================================================
+``u_core_reset`` ``clk_core``       datapath, frame state, counters
+``u_cfg_reset``  ``clk_cfg``        AXI slave
+``u_link_reset`` ``clk_core``       core end of the handshake and all registers (``rst_cfg_n``)
+=============== =================== ==============================================================
+
+``rst_core_n`` alone clears the datapath, ``frame_ok``, the corrections and the counters, and drops the columns in flight.
+The registers, the handshake and the tables keep their contents.
+The core end of the handshake sees the core state through a two-stage synchronizer (``core_up``), and a command waits until the core is out of reset, so a core reset neither loses nor fakes one.
+While the core is in reset the slave holds its ready outputs low, and a command that it took just before waits and then completes.
+
+``rst_cfg_n`` alone returns the slave and every register to its reset value, which clears ``CTRL.run``.
+The datapath finishes the columns in flight and then drops column beats until software sets run again.
+The slave's request, address and data registers clear synchronously, one ``clk_cfg`` edge after the reset reaches them, while the core end is cleared at once and held for two core cycles after the release.
+So the core never sees a request that the reset made.
+A reset pulse must be at least two ``clk_cfg`` cycles long.
+
+Modes are ``func`` and ``shift``.
+In shift ``scan_en`` and ``test_mode`` are 1 and both clock ports carry the 20 MHz scan clock in phase.
+``test_mode`` bypasses the reset synchronizers.
+Clock gates ``lpe_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit on each fit lane, each calibration lane and the input stage, and open only for cycles with work.
+Scan ports ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL, with the outputs tied low, and the flow stitches eight chains.
+
+Floorplan
+---------
+
+The macros take the north of the block and the logic takes a band along the south edge, so data moves west to east past them:
+
+- Prediction memory in the two west columns, ``u_pmem0`` and ``u_pmem1`` in column 1 (MY), ``u_pmem2`` and ``u_pmem3`` in column 2 (R0).
+  The port-0 west faces of both columns share the channel between them, and the lower macros' south faces look at the logic.
+- Calibration tables in the two east columns, ``u_cmem0`` and ``u_cmem2`` in column 3 (MX), ``u_cmem1`` and ``u_cmem3`` in column 4 (R180), lower row first.
+  Port 1's ``dout1`` faces south towards the lanes, and the port-1 east faces share the channel between the two columns.
+- 60 um channels between macro columns and between the rows, a 40 um margin to the north, west and east edges.
+  Channels and margins hold rows at a low density, for the SRAM pin drivers, read registers and repair buffers.
+
+Macro block:
+
+- width ``40 + 4 * 683.1 + 3 * 60 + 40 = 2,992.4 um``;
+- height ``2 * 416.54 + 60 + 40 = 933.1 um`` above the band.
+
+Utilization is the standard-cell area (taps included, fill and decap excluded) over the standard-cell region, the core less the macro block.
+Cells in the channels count in the area.
+For a cell area ``A`` at 45% the band is ``A / (0.45 * 2992.4)`` high: 371 um for 0.50 mm2 and 446 um for 0.60 mm2, which gives a core of 2.99 by 1.30 to 1.38 mm, an aspect of 2.3:1 to 2.2:1.
+The outline is fixed at RTL freeze from the cell area then.
+Sign-off's utilisation figure counts the macros and is a different number.
+
+Signals route on met1 to met4, the block grid uses met4 straps and met5 straps with the block power pins on met5, and no signal crosses a macro.
+The column stream is pinned on the west half of the south edge and the profile stream on the east half, in bus order, and the pin order table lives in ``flow/pin_order.tcl``.
+AXI4-Lite, clocks, resets and test ports are on the west edge.
