@@ -54,10 +54,11 @@ AXI4-Lite slave
   ``s_axil_awready`` and ``s_axil_wready`` rise together, only in a cycle in which both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, so address and data are always taken in the same cycle.
   ``s_axil_arready`` rises only in a cycle in which ``s_axil_arvalid`` is high.
 - When a write and a read are both offered to an idle slave, they take turns: the one of the kind not served last goes first, and a write goes first after a reset.
-- Every ready output is low while ``clk_cfg``'s reset is asserted or its synchronizer has not released it, while the core is in reset, and while an access is in progress.
+- Every ready output is low while ``clk_cfg``'s reset is asserted or its synchronizer has not released it, while an access is in progress, and from at most two ``clk_cfg`` cycles after ``rst_core_n`` is asserted until the core is out of reset.
+  An access taken in those two cycles is performed and answered after the core reset.
 - A write with ``s_axil_wstrb`` other than 4'b1111, a write to a read-only or unmapped address, and a read of an unmapped address are answered SLVERR, write nothing, and read 0.
 - Address bits 1:0 are ignored.
-- B or R follows within 8 ``clk_cfg`` cycles of the address handshake while the core is out of reset.
+- B or R follows within 8 ``clk_cfg`` cycles of the address handshake while the core is out of reset (2 cycles in normal operation).
   A command that the core has not performed when the core enters reset waits, and is performed and answered after the core reset ends.
 
 Registers
@@ -104,10 +105,10 @@ AXI read and write offered together             they take turns, write first aft
 AXI access while ``rst_cfg_n`` is asserted       ready outputs low, nothing is taken
 AXI access while only ``rst_core_n`` is          ready outputs low, nothing is taken; a command taken before the
 asserted                                        core reset is performed and answered after it
-AXI access in the first cycle after             taken once the synchronizer has released the slave (the second
-``rst_cfg_n`` ends                              ``clk_cfg`` edge after the release), answered as usual
-AXI access in the first cycle after             taken once ``core_up`` is seen (at most 6 ``clk_cfg`` cycles after the
-``rst_core_n`` ends                             release), answered as usual
+AXI access in the first cycle after             taken once the slave's synchronizer and ``core_up`` have released it
+``rst_cfg_n`` ends                              (at the fourth ``clk_cfg`` edge after the release), answered as usual
+AXI access in the first cycle after             taken once ``core_up`` is seen (at the fourth ``clk_cfg`` edge after
+``rst_core_n`` ends                             the release, at most the sixth), answered as usual
 column beats while ``rst_core_n`` is            dropped; after the reset the engine waits for the next
 asserted, or in the first cycle after it        ``frame_start`` with run set
 column beats after ``rst_cfg_n`` alone          columns in flight complete; later beats are dropped until run is set
