@@ -1,0 +1,32 @@
+# LIBRARIES
+read_liberty $::env(LIB_SLOW)
+read_liberty $::env(SRAM_LIB)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(SRAM_LEF)
+set_dont_use $::env(DONT_USE)
+set_thread_count $::env(THREADS)
+
+# REGISTERS
+# Registers keep their names, polarity and count, so that the outline frozen from this netlist
+# holds and sign-off can pair them with the RTL.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+# The instantiated clock gates and SRAM address drivers stay as written.
+set_dont_touch [get_cells -hierarchical *u_gate]
+set_dont_touch [get_cells -hierarchical *u_addr*_drive*]
+
+# BUILD
+set out $::env(RESULTS)
+synthesize -stages $out/synth_stages
+report_results > $::env(REPORTS)/synth_results.txt
+report_estimate -path_count 4 > $::env(REPORTS)/synth_estimate.txt
+report_cell_usage > $::env(REPORTS)/synth_cells.txt
+write_register_record -flat $out/synth_registers.tsv
+write_netlist $out/synth.v

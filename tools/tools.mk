@@ -1,0 +1,22 @@
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# SYNTHESIS
+# tools/synth.tcl reads its inputs from the environment: TOP, RTL_FILES, SDC, LIB_SLOW, SRAM_LIB,
+# TECH_LEF, SC_LEF, SRAM_LEF, DONT_USE, THREADS, RESULTS and REPORTS.
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# LAYOUT
+# A Tcl error in the stage script ends the run with exit code 1.
+LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+
+# The timer's warning for a constraint whose object list matches nothing, and the global router's
+# summary of congestion.
+UNMATCHED_CONSTRAINT := STA-036[0-9]\].* not found
+CONGESTION_SUMMARY := GRT-9012|GRT-0115|Total overflow
+
+# EQUIVALENCE
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIB) --remove-port scan_out
+EQUIV_JOB = $(PYTHON) tools/equiv_job.py
+EQUIV = $(EQUIV_TOOL) --config
