@@ -1,0 +1,175 @@
+include tools/tools.mk
+
+THREADS := 8
+TOP := lpe_top
+PYTHON ?= python3
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+DONT_USE := *probe* *lpflow* *edfx* sky130_fd_sc_hd__dlclkp*
+
+# DESIGN
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC := constraints/lpe_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# BUILD
+BUILD := build/flow
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+KIT := $(BUILD)/kit
+SRAM_LEF := $(KIT)/$(SRAM).lef
+SRAM_LIB := $(KIT)/$(SRAM).lib
+
+export TOP RTL_FILES SDC LIB_SLOW SRAM_LIB TECH_LEF SC_LEF SRAM_LEF PLATFORM_DIR DONT_USE THREADS RESULTS REPORTS
+export PYTHONDONTWRITEBYTECODE := 1
+
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail
+
+.PHONY: all synth $(STAGES) check_floorplan utilization test_checks congestion equiv pictures times clean_flow FORCE
+all: place_detail
+
+include tools/sim.mk
+
+# RUN-TIME VIEWS
+# The SRAM's LEF gets a gate area on each input, so that the flow protects its pins from antenna
+# damage, and its Liberty loses the 0.04 ns pin slew limit that no cell meets. Both are for the
+# flow only, and sign-off reads the kit's own views.
+$(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(KIT)
+	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e '/^NAMESCASESENSITIVE/d' -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(KIT)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# STAMPS
+# A stage's stamp holds the sums of its inputs and is rewritten only when they change, so a stage
+# runs again when its inputs' content changes, whatever their dates.
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth: $(SRAM_LEF) $(SRAM_LIB) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
+	$(call write_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SRAM_LEF) $(SRAM_LIB),$(DONT_USE) $(TOP))
+
+$(RESULTS)/synth.v: $(STAMPS)/synth
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@echo "== synth"
+	@start=$$(date +%s); \
+	$(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(LOGS)/synth.seconds
+
+synth: $(RESULTS)/synth.v
+
+# LAYOUT STAGES
+STAGE_INPUTS := flow/settings/design.tcl flow/scripts/load.tcl flow/scripts/save.tcl $(SDC_FILES) \
+    $(SRAM_LEF) $(SRAM_LIB)
+STAGE_FILES_floorplan := flow/settings/floorplan.tcl flow/pin_order.tcl
+STAGE_FILES_pdn := flow/settings/power.tcl
+STAGE_FILES_scan_stitch := flow/settings/scan.tcl flow/scripts/scan_common.tcl
+STAGE_FILES_place_global := flow/settings/place.tcl flow/scripts/report_timing.tcl
+STAGE_FILES_place_detail := flow/settings/place.tcl flow/scripts/report_timing.tcl
+
+define layout_stage
+$(STAMPS)/$(1): $(2) FORCE
+	$$(call write_stamp,$(2) $(STAGE_INPUTS) flow/scripts/$(1).tcl $(STAGE_FILES_$(1)),$(THREADS))
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@echo "== $(1)"
+	@start=$$$$(date +%s); \
+	STAGE=$(1) DB_IN=$(filter %.odb,$(2)) NETLIST_IN=$(filter %.v,$(2)) DB_OUT=$$@.new DEF_OUT=$(RESULTS)/$(1).def \
+	NETLIST_OUT=$(RESULTS)/$(1).v $(LAYOUT) flow/scripts/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(LOGS)/$(1).seconds
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/$(1).log; then echo "a constraint matches nothing"; exit 1; fi
+	@mv $$@.new $$@
+
+$(1): $(RESULTS)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(RESULTS)/synth.v))
+$(eval $(call layout_stage,pdn,$(RESULTS)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(RESULTS)/pdn.odb))
+$(eval $(call layout_stage,place_global,$(RESULTS)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(RESULTS)/place_global.odb))
+$(eval $(call layout_stage,place_detail,$(RESULTS)/scan_stitch.odb))
+
+# CHECKS
+# The floorplan check reads the placed design unless CHECK_STAGE names an earlier stage.
+CHECK_STAGE ?= place_detail
+FACTS := $(REPORTS)/$(CHECK_STAGE).facts
+
+$(FACTS): $(RESULTS)/$(CHECK_STAGE).odb scripts/layout_facts.tcl flow/scripts/scan_common.tcl $(wildcard flow/settings/*.tcl) flow/pin_order.tcl
+	STAGE=$(CHECK_STAGE) DB_IN=$< FACTS_OUT=$@.new $(LAYOUT) scripts/layout_facts.tcl > $(LOGS)/facts_$(CHECK_STAGE).log 2>&1 \
+	    || { tail -n 20 $(LOGS)/facts_$(CHECK_STAGE).log; exit 1; }
+	@mv $@.new $@
+
+utilization: $(FACTS)
+	$(PYTHON) scripts/utilization.py $<
+
+check_floorplan: $(FACTS)
+	$(PYTHON) scripts/utilization.py $<
+	$(PYTHON) scripts/check_floorplan.py $<
+
+# Each check must fail on its bad input under tests/cases: the judges on facts, and the flow's own
+# checks on layouts of the floorplan and power grid stages with a fault put in.
+test_checks: $(RESULTS)/pdn.odb
+	@mkdir -p $(BUILD)/tests
+	$(PYTHON) scripts/expect_failure.py --layout "$(LAYOUT)" --unmatched '$(UNMATCHED_CONSTRAINT)' tests/cases
+
+# CONGESTION
+# Trial global route
+congestion: $(RESULTS)/$(CHECK_STAGE).odb flow/scripts/congestion.tcl
+	STAGE=$(CHECK_STAGE) DB_IN=$< $(LAYOUT) flow/scripts/congestion.tcl > $(LOGS)/congestion_$(CHECK_STAGE).log 2>&1 \
+	    || { tail -n 20 $(LOGS)/congestion_$(CHECK_STAGE).log; exit 1; }
+	@grep -E '$(CONGESTION_SUMMARY)' $(LOGS)/congestion_$(CHECK_STAGE).log || true
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with scan_en held low and the scan outputs left out.
+# The job runs in the build folder's real path, which the checker needs.
+EQUIV_DIR = $(abspath $(shell realpath -m $(BUILD)))/equiv
+EQUIV_STAGE := place_detail
+
+equiv: $(RESULTS)/$(EQUIV_STAGE).odb $(RESULTS)/synth.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) \
+	    > $(LOGS)/equiv_reference.log 2>&1 || { tail -n 20 $(LOGS)/equiv_reference.log; exit 1; }
+	$(EQUIV_JOB) --folder $(EQUIV_DIR) --netlist $(RESULTS)/$(EQUIV_STAGE).v --stages $(RESULTS)/synth_stages --top $(TOP) \
+	    --lib $(LIB_SLOW) --lib $(SRAM_LIB) --clock clk_core --clock clk_cfg --wall 3600 --threads $(THREADS)
+	cd $(EQUIV_DIR) && $(EQUIV) job.yaml > equiv.out 2>&1; status=$$?; tail -n 3 equiv.out; exit $$status
+
+# PICTURES
+pictures:
+	@for stage in $(STAGES); do \
+	    test -f $(RESULTS)/$$stage.def || continue; \
+	    DEF_IN=$(RESULTS)/$$stage.def IMAGE_OUT=$(REPORTS)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/scripts/picture.tcl > $(LOGS)/picture_$$stage.log 2>&1 \
+	        || { tail -n 10 $(LOGS)/picture_$$stage.log; exit 1; }; \
+	    echo "$(REPORTS)/$$stage.png"; \
+	done
+
+times:
+	@for stage in synth $(STAGES); do \
+	    test -f $(LOGS)/$$stage.seconds && printf '%-14s %6s s\n' $$stage "$$(cat $(LOGS)/$$stage.seconds)"; \
+	done; true
+
+clean_flow:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(KIT)
+
+FORCE:

@@ -1,0 +1,6 @@
+source flow/scripts/load.tcl
+source flow/settings/place.tcl
+
+# The trial route is not saved.
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTE_ADJUSTMENT
+global_route -congestion_report_file $::env(REPORTS)/$::env(STAGE)_congestion.rpt -allow_congestion

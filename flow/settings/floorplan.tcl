@@ -1,0 +1,22 @@
+# FLOORPLAN
+set CORE_UTILIZATION 45          ;# percent of the band, taps and scan flops included
+set MACRO_MARGIN 40              ;# north, west and east of the macro block
+set MACRO_CHANNEL 60             ;# between macro columns and rows
+set MACRO_HALO 2                 ;# rows kept clear round each macro
+set MACRO_GRID_STEP 6.9
+set MACRO_TOP_OFFSET {0.8 1.5}   ;# top edges routed clean within this span above a grid line
+set CHANNEL_DENSITY 30           ;# percent, channels and margins
+set CHANNEL_MOUTH {30 30}        ;# depth into the band and reach either side, um, at that density
+set DRIVER_REACH 40              ;# address driver to its SRAM pin, um
+
+# Macro, column (west to east), row (south to north), orientation.
+set MACRO_PLACEMENT {
+    u_pmem0.u_macro 0 0 MY
+    u_pmem1.u_macro 0 1 MY
+    u_pmem2.u_macro 1 0 R0
+    u_pmem3.u_macro 1 1 R0
+    u_cmem0.u_macro 2 0 MX
+    u_cmem2.u_macro 2 1 MX
+    u_cmem1.u_macro 3 0 R180
+    u_cmem3.u_macro 3 1 R180
+}

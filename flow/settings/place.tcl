@@ -1,0 +1,5 @@
+# PLACEMENT
+set PLACE_DENSITY 0.50
+
+# Share of each layer's tracks held back in the trial global route of the placed design.
+set ROUTE_ADJUSTMENT 0.2
