@@ -15,7 +15,13 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+# LANES is left at the RTL's default unless the environment gives it, which the
+# lane-count comparison of the first synthesis does.
+set parameters {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    lappend parameters -parameter LANES=$::env(LANES)
+}
+read_rtl -top $::env(TOP) {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # The instantiated clock gates and SRAM address drivers stay as written.
