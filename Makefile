@@ -35,7 +35,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail
 
-.PHONY: all synth $(STAGES) check_floorplan utilization test_checks congestion equiv pictures times clean_flow FORCE
+.PHONY: all synth $(STAGES) check_floorplan utilization test_checks congestion equiv pictures readme_picture times clean_flow FORCE
 all: place_detail
 
 include tools/sim.mk
@@ -163,6 +163,13 @@ pictures:
 	        || { tail -n 10 $(LOGS)/picture_$$stage.log; exit 1; }; \
 	    echo "$(REPORTS)/$$stage.png"; \
 	done
+
+# The README's picture of the placed block, small enough to read in a browser.
+readme_picture: $(RESULTS)/place_detail.def
+	@mkdir -p doc/images
+	DEF_IN=$< IMAGE_OUT=doc/images/lpe_placed.png IMAGE_RESOLUTION=2.4 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/scripts/picture.tcl > $(LOGS)/picture_readme.log 2>&1 \
+	    || { tail -n 10 $(LOGS)/picture_readme.log; exit 1; }
 
 times:
 	@for stage in synth $(STAGES); do \

@@ -15,5 +15,9 @@ if {![info exists ::drawing]} {
     gui::set_display_controls "Layers/met3" visible true
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Shape Types/Pins" visible true
-    save_image -resolution 1.5 $::env(IMAGE_OUT)
+    set resolution 1.5
+    if {[info exists ::env(IMAGE_RESOLUTION)]} {
+        set resolution $::env(IMAGE_RESOLUTION)
+    }
+    save_image -resolution $resolution $::env(IMAGE_OUT)
 }
