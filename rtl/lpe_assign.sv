@@ -395,16 +395,18 @@ module lpe_assign (
     end
 
   // ASSERTIONS
-  always_comb
+  // Checked at clock edges only, so that a random start state before the
+  // first reset edge does not trip them.
+  always_ff @(posedge clk)
     if (rst_n) begin
-      no_lost_write: assert final (!lab_valid || !writeback_pending || writeback_write || writeback_move);
-      one_write_a_pair: assert final (!(buffer_write && writeback_write && buffer_index[0] == writeback_index[0]));
-      columns_apart: assert final (!(col_valid && match_valid));
-      read_before_column: assert final (!col_valid || read_column == col_index);
-      tight_only_at_frame_start: assert final (!(col_valid && use_forward) || col_frame_start);
+      no_lost_write: assert (!lab_valid || !writeback_pending || writeback_write || writeback_move);
+      one_write_a_pair: assert (!(buffer_write && writeback_write && buffer_index[0] == writeback_index[0]));
+      columns_apart: assert (!(col_valid && match_valid));
+      read_before_column: assert (!col_valid || read_column == col_index);
+      tight_only_at_frame_start: assert (!(col_valid && use_forward) || col_frame_start);
       for (int i = 0; i < 8; i++)
         for (int k = i + 1; k < 8; k++)
-          assert final (!(match_valid && kept[i] && kept[k]) || (match_line[i] < match_line[k] && match_row[i] < match_row[k]));
+          assert (!(match_valid && kept[i] && kept[k]) || (match_line[i] < match_line[k] && match_row[i] < match_row[k]));
     end
 
 endmodule

@@ -336,11 +336,15 @@ module lpe_cfg #(
       if (is_gate) begin
         gate_rows <= command_data[10:0];
       end
-      if (is_line_row) begin
-        line_row[11*line +: 11] <= command_data[10:0];
-      end
-      if (is_xmap) begin
-        xmap[32*line +: 32] <= command_data;
+      // One constant slice a line, since a write through a variable slice
+      // under an asynchronous reset is read differently by some tools.
+      for (int j = 0; j < 8; j++) begin
+        if (is_line_row && line == j) begin
+          line_row[11*j +: 11] <= command_data[10:0];
+        end
+        if (is_xmap && line == j) begin
+          xmap[32*j +: 32] <= command_data;
+        end
       end
     end
   end
