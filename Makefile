@@ -180,3 +180,5 @@ clean_flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(KIT)
 
 FORCE:
+
+include scripts/checks.mk
