@@ -81,6 +81,7 @@ address         name    access reset                        fields
 
 Bits that a register does not define read 0 and are ignored on writes.
 COUNT and FRAMES are cleared by a core reset and keep counting through a configuration reset.
+They take an event one core cycle after it happens.
 STATUS, COUNT and FRAMES are sampled when the core performs the read.
 A read of COEF returns copy 0 of the table.
 CTRL.run is sampled at every beat 0.

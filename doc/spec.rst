@@ -98,6 +98,8 @@ The input stage drops a beat, and counts it in ``COUNT.beats``, in each of these
 - a column whose ``frame_start`` is 1 and whose index is not 0, or whose ``frame_start`` is 0 and whose index is not one above the last accepted column of the running frame.
 
 A beat that arrives while ``CTRL.run`` is 0, or while the engine waits for the first ``frame_start`` after run was set or after a core reset, is dropped without being counted.
+A column dropped by the index rule counts two beats.
+While run is 0, ``STATUS.active`` and ``frame_ok`` are held clear, and a column whose beat 0 saw run at 1 still completes.
 Only accepted columns reach the assigner and give profile beats.
 
 Qualification
@@ -153,6 +155,7 @@ Frame state
 ``frame_ok`` records that a complete frame has been processed.
 It is cleared by a core reset and while ``CTRL.run`` is 0.
 It is set when column 1,023 of a frame that began at column 0 is accepted with every column in between accepted.
+Since the index rule accepts a column only after its predecessor, every accepted column 1,023 ends a complete frame.
 The first column accepted after that takes its base rows from the memory, and so does every later one until ``frame_ok`` is cleared.
 ``FRAMES.count`` counts such complete frames.
 
@@ -164,7 +167,9 @@ Column ``c`` lies at address ``c >> 1`` of the pair ``p = c & 1``, lines 0 to 3 
 Port 1 of each prediction macro is tied inactive.
 
 A column's read is issued in the cycle after its beat 0, and its rows are written once its assignment ends.
+The input stage issues the read for every beat 0 that arrives while run is set and the beat carries ``frame_start`` or the engine is active, before the beat sequence and index are checked, so a beat 0 that is later dropped still takes the port for one cycle.
 Reads go first, and a write waits in a one-entry buffer for a cycle in which its pair is not read.
+While the buffer is full, the next write waits in the write-back register, and every accepted column leaves one cycle without a read, so the two never overflow.
 A column whose index equals that of a column still in the assigner, the write-back stage or the write buffer takes that column's rows instead of the memory's, from the newest such column.
 So a frame of any length, one column included, reads the latest rows, exactly as the reference model does.
 

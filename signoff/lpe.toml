@@ -40,3 +40,4 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
