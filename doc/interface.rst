@@ -111,7 +111,8 @@ AXI access in the first cycle after             taken once the slave's synchroni
 AXI access in the first cycle after             taken once ``core_up`` is seen (at the fourth ``clk_cfg`` edge after
 ``rst_core_n`` ends                             the release, at most the sixth), answered as usual
 column beats while ``rst_core_n`` is            dropped; after the reset the engine waits for the next
-asserted, or in the first cycle after it        ``frame_start`` with run set
+asserted, or at the first two ``clk_core``      ``frame_start`` with run set
+edges after it
 column beats after ``rst_cfg_n`` alone          columns in flight complete; later beats are dropped until run is set
                                                 and a ``frame_start`` arrives
 =============================================== =====================================================================

@@ -295,11 +295,12 @@ While the core is in reset the slave holds its ready outputs low, and a command 
 The datapath finishes the columns in flight and then drops column beats until software sets run again.
 The slave's request, address and data registers clear synchronously, one ``clk_cfg`` edge after the reset reaches them, while the core end is cleared at once and held for two core cycles after the release.
 So the core never sees a request that the reset made.
-A reset pulse must be at least two ``clk_cfg`` cycles long.
+Either reset pulse must be at least two ``clk_cfg`` cycles long, with both clocks running.
+After ``rst_core_n`` rises, the beats sampled at the first two ``clk_core`` edges are dropped and the third edge is the first that can take a beat.
 
 Modes are ``func`` and ``shift``.
 In shift ``scan_en`` and ``test_mode`` are 1 and both clock ports carry the 20 MHz scan clock in phase.
-``test_mode`` bypasses the reset synchronizers.
+``test_mode`` bypasses the reset synchronizers, so in test mode a column beat can be taken at the first ``clk_core`` edge after ``rst_core_n`` rises, and an AXI access is taken at the third ``clk_cfg`` edge after either reset ends (against the fourth in functional mode), since only the two stages of ``core_up`` remain.
 Clock gates ``lpe_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit on each fit lane, each calibration lane and the input stage, and open only for cycles with work.
 Scan ports ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL, with the outputs tied low, and the flow stitches eight chains.
 

@@ -31,7 +31,8 @@ package lpe_model_pkg;
   localparam int FLIGHT_CYCLES = 20;    // profile beat 1 after column beat 0
   localparam int RUN_WINDOW = 3;        // a beat 0 may see run this late
   localparam int STATUS_LAG = 12;       // counters and status trail the model by at most this
-  localparam int RESTART_WINDOW = 4;    // core reset release to the first column surely taken
+  localparam int RESTART_WINDOW = 4;    // idle cycles the bench leaves after a core reset release
+  localparam int RELEASE_EDGES = 2;     // clk_core edges that the core reset synchronizer adds
 
   // BEAT LAYOUTS
   typedef struct packed {
@@ -511,6 +512,7 @@ package lpe_model_pkg;
     int           last_column;
     bit           core_held;
     int           release_stamp;
+    int           release_edges;
 
     // assigner
     int           correction [LINES];
@@ -542,6 +544,7 @@ package lpe_model_pkg;
       end
       core_held = 1'b1;
       release_stamp = -1000000;
+      release_edges = RELEASE_EDGES;
       clear_core();
       accepted_columns = 0;
       dropped_columns = 0;
@@ -713,7 +716,17 @@ package lpe_model_pkg;
         last.end_stamp = stamp;
         last.committed = 1'b1;
       end
+      if (!last.run) stop_engine();
       prune_versions();
+    endfunction
+
+    // The engine clears active and frame_ok in every cycle with run at 0, with or without beats.
+    function void stop_engine();
+      active = 1'b0;
+      frame_ok = 1'b0;
+      waiting = 1'b1;
+      status_unsure = 1'b0;
+      record_history();
     endfunction
 
     // Expected data of a register that does not change with traffic.
@@ -806,10 +819,13 @@ package lpe_model_pkg;
       record_history();
     endfunction
 
-    function void core_release(int stamp);
+    // The release comes just after a clk_core edge. Beats sampled at the next RELEASE_EDGES edges
+    // still meet the reset, and test mode bypasses the synchronizer.
+    function void core_release(int stamp, bit bypass);
       now = stamp;
       core_held = 1'b0;
       release_stamp = stamp;
+      release_edges = bypass ? 0 : RELEASE_EDGES;
     endfunction
 
     function void cfg_reset(int stamp);
@@ -822,6 +838,7 @@ package lpe_model_pkg;
       next.end_stamp = stamp;
       next.committed = 1'b1;
       open_version(next);
+      stop_engine();
       prune_versions();
     endfunction
 
@@ -871,13 +888,11 @@ package lpe_model_pkg;
 
     function void tick(int stamp, bit valid, column_beat_t data);
       now = stamp;
-      if (core_held || stamp <= release_stamp) begin
+      if (core_held || stamp < release_stamp + release_edges) begin
         pending = 1'b0;
         record_history();
         return;
       end
-      if (valid && !data.beat && data.frame_start && data.column == 0 && stamp <= release_stamp + RESTART_WINDOW && waiting)
-        fault("a frame_start column arrives while the core may still be leaving reset");
 
       if (pending) begin
         pending = 1'b0;

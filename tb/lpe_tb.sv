@@ -603,7 +603,7 @@ module lpe_tb;
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
     core_release_cfg = cfg_cycle;
-    model.core_release(cycle);
+    model.core_release(cycle, test_mode);
   endfunction
 
   function automatic void assert_cfg_reset();
@@ -629,6 +629,30 @@ module lpe_tb;
     repeat (cfg_cycles) @(posedge clk_cfg);
     #1;
     release_core_reset();
+  endtask
+
+  // A pulse that may start and end at the clk_core edge between two clk_cfg edges.
+  task automatic core_reset_cycles(int core_cycles);
+    @(posedge clk_core);
+    #1;
+    assert_core_reset();
+    repeat (core_cycles) @(posedge clk_core);
+    #1;
+    release_core_reset();
+  endtask
+
+  // One-column frames follow each other at full rate through a core reset. Whatever the phase, a
+  // column sits in every pipeline stage at the assertion, and a frame_start beat 0 or its beat 1
+  // meets the last edge that the synchronizer holds in reset.
+  task automatic stream_through_reset(lpe_scene scene, int frame, int core_cycles, int phase);
+    for (int n = 0; n < 40; n++) begin
+      candidate_t slots [LINES];
+      scene.make_column(rng, frame, 0, slots);
+      push_column(1'b1, 0, slots);
+    end
+    wait_cycles(30 + phase);
+    core_reset_cycles(core_cycles);
+    settle();
   endtask
 
   task automatic start_bench();
@@ -780,6 +804,7 @@ module lpe_tb;
     lpe_scene scene;
     axi_command command;
     bit [31:0] value;
+    int pulses [3] = '{1, 2, 5};
     scene = new();
     scene.weak_percent = 3;
     scene.double_percent = 2;
@@ -817,7 +842,7 @@ module lpe_tb;
       push_scene_frame(scene, 2, 0, 511, 1'b1);
     end
     wait_done(command);
-    if (command.handshake_cfg > core_release_cfg + 6)
+    if (command.handshake_cfg > core_release_cfg + 5)
       report($sformatf("read offered during the core reset taken %0d cycles after the release", command.handshake_cfg - core_release_cfg));
 
     // core reset while a coefficient write waits for the core
@@ -863,12 +888,12 @@ module lpe_tb;
     core_reset_pulse(3);
     command = post_write(ADDR_LINE_ROW + 12'(4 * 5), 32'd1400);
     wait_done(command);
-    if (command.handshake_cfg > core_release_cfg + 6)
+    if (command.handshake_cfg > core_release_cfg + 5)
       report($sformatf("write after a core reset taken %0d cycles after the release", command.handshake_cfg - core_release_cfg));
     core_reset_pulse(2);
     command = post_read(ADDR_THRESH);
     wait_done(command);
-    if (command.handshake_cfg > core_release_cfg + 6)
+    if (command.handshake_cfg > core_release_cfg + 5)
       report($sformatf("read after a core reset taken %0d cycles after the release", command.handshake_cfg - core_release_cfg));
 
     // registers and table keep their contents
@@ -882,6 +907,12 @@ module lpe_tb;
     push_scene_frame(scene, 5, 0, 63, 1'b1);
     settle();
     expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'd1, "STATUS after the restart");
+
+    // resets of one, two and five clk_core cycles at both column phases, with beats streaming
+    foreach (pulses[n]) begin
+      for (int phase = 0; phase < 2; phase++) stream_through_reset(scene, 6, pulses[n], phase);
+    end
+    expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'd1, "STATUS after resets under streaming beats");
   endtask
 
   // CONFIGURATION RESET IN MID-TRAFFIC
@@ -918,8 +949,9 @@ module lpe_tb;
     read_second = post_read(ADDR_ID);
     wait_done(write_first);
     wait_done(read_second);
-    if (write_first.handshake_cfg > cfg_release_cfg + 3)
-      report($sformatf("write after the configuration reset taken %0d cycles after the release", write_first.handshake_cfg - cfg_release_cfg));
+    if (write_first.handshake_cfg != cfg_release_cfg + 3)
+      report($sformatf("write after the configuration reset taken at clk_cfg edge %0d after the release, not 4",
+                       write_first.handshake_cfg - cfg_release_cfg + 1));
     if (read_second.handshake_cfg < write_first.handshake_cfg) report("read taken before the write after a configuration reset");
     stream_drain();
     settle();
@@ -941,8 +973,9 @@ module lpe_tb;
     #1;
     release_cfg_reset();
     wait_done(write_first);
-    if (write_first.handshake_cfg > cfg_release_cfg + 3)
-      report($sformatf("write held over the configuration reset taken %0d cycles after the release", write_first.handshake_cfg - cfg_release_cfg));
+    if (write_first.handshake_cfg != cfg_release_cfg + 3)
+      report($sformatf("write held over the configuration reset taken at clk_cfg edge %0d after the release, not 4",
+                       write_first.handshake_cfg - cfg_release_cfg + 1));
     read_registers();
     read_table(0, 15);
     read_table(TABLE_WORDS - 16, TABLE_WORDS - 1);
@@ -953,6 +986,49 @@ module lpe_tb;
     push_scene_frame(scene, 2, 0, 63, 1'b1);
     settle();
     expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'd1, "STATUS after run is set again");
+    test_mode_resets(scene);
+  endtask
+
+  // TEST MODE
+  // test_mode bypasses the three reset synchronizers, and only core_up's two clk_core stages are
+  // left between a release and the first access. An access offered through either reset is then
+  // taken at the third clk_cfg edge after the release, one edge before the functional case.
+  task automatic test_mode_resets(lpe_scene scene);
+    axi_command command;
+    test_mode = 1'b1;
+
+    to_cfg_edge();
+    assert_cfg_reset();
+    @(posedge clk_cfg);
+    #1;
+    command = post_write(ADDR_THRESH, 32'd24);
+    @(posedge clk_cfg);
+    #1;
+    release_cfg_reset();
+    wait_done(command);
+    if (command.handshake_cfg != cfg_release_cfg + 2)
+      report($sformatf("test mode: write after the configuration reset taken at clk_cfg edge %0d after the release, not 3",
+                       command.handshake_cfg - cfg_release_cfg + 1));
+
+    to_cfg_edge();
+    assert_core_reset();
+    @(posedge clk_cfg);
+    #1;
+    command = post_read(ADDR_THRESH);
+    @(posedge clk_cfg);
+    #1;
+    release_core_reset();
+    wait_done(command);
+    if (command.handshake_cfg != core_release_cfg + 2)
+      report($sformatf("test mode: read after the core reset taken at clk_cfg edge %0d after the release, not 3",
+                       command.handshake_cfg - core_release_cfg + 1));
+
+    // beats sampled at the first clk_core edge after the release are taken
+    configure(scene, 20, 100);
+    set_run(1'b1);
+    for (int phase = 0; phase < 2; phase++) stream_through_reset(scene, 3, 1 + 3 * phase, phase);
+    read_registers();
+    test_mode = 1'b0;
   endtask
 
   // COEFFICIENT LOADS, IDLE AND UNDER TRAFFIC
@@ -970,8 +1046,10 @@ module lpe_tb;
     configure(scene, 16, 64);
     set_run(1'b1);
 
-    // full-rate frames while words that lanes read are rewritten
+    // Full-rate frames while words that lanes read are rewritten. The idle cycle between them
+    // moves the lane reads of every line to the other clk_core phase against clk_cfg.
     push_scene_frame(scene, 0, 0, COLUMNS - 1, 1'b1);
+    push_idle(1);
     push_scene_frame(scene, 1, 0, COLUMNS - 1, 1'b1);
     axi_random_delays = 1'b1;
     while (driven_frames < 2 || driven_column < 1000) begin
@@ -1115,6 +1193,40 @@ module lpe_tb;
     push_scene_frame(scene, 1, 0, 12, 1'b1);
     settle();
     read_registers();
+    count_saturation(scene);
+  endtask
+
+  // COUNT SATURATION
+  // Eight qualified candidates a column that no line takes raise COUNT.drops by eight, so 8,200
+  // columns pass its limit. Lone beat 1s then raise COUNT.beats by one a cycle, and 65,600 of
+  // them pass that limit too.
+  task automatic count_saturation(lpe_scene scene);
+    axi_write(ADDR_GATE, 32'd0);
+    axi_write(ADDR_THRESH, 32'd0);
+    expect_register(ADDR_COUNT, 32'hFFFF_FFFF, 32'd0, "COUNT before the saturation runs");
+    for (int column = 0; column < 8200; column++) begin
+      candidate_t found [$];
+      candidate_t slots [LINES];
+      for (int j = 0; j < LINES; j++) found.push_back(make_peak(rng, scene.nominal[j] + 100, 1, 255));
+      pack_candidates(rng, found, slots);
+      push_column(column % COLUMNS == 0, column % COLUMNS, slots);
+      stream_below(64);
+    end
+    settle();
+    expect_register(ADDR_COUNT, 32'h0000_FFFF, 32'h0000_FFFF, "COUNT.drops after 65,600 drops");
+
+    for (int n = 0; n < 65600; n++) begin
+      candidate_t none [$];
+      candidate_t slots [LINES];
+      column_beat_t first;
+      column_beat_t second;
+      pack_candidates(rng, none, slots);
+      make_beats(1'b0, n % COLUMNS, slots, 4'h0, 4'h0, first, second);
+      push_beat(second);
+      stream_below(64);
+    end
+    settle();
+    expect_register(ADDR_COUNT, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "COUNT after 65,600 dropped beats");
   endtask
 
   // REVIEW CASES
@@ -1310,6 +1422,54 @@ module lpe_tb;
       model.fault("the review frames miss one of their cases");
   endfunction
 
+  // FIT CASES
+  // Every slot of every lane sees peak samples with the leading one at each position, against
+  // neighbours at each position below it. The table words weigh t alone at full scale, so that z
+  // moves by one for every eight steps of the fine row and an error in one logarithm shows in z.
+  task automatic fit_cases(lpe_scene scene);
+    candidate_t shapes [$];
+    int count;
+    int found;
+    for (int e = 0; e < 8; e++) begin
+      for (int side = 0; side <= e; side++) begin
+        int peak;
+        int near;
+        int far;
+        peak = rng.range(1 << e, (2 << e) - 1);
+        near = rng.range(1 << side, ((2 << side) - 1 < peak) ? (2 << side) - 1 : peak);
+        far = rng.range(0, peak);
+        shapes.push_back(make_samples(0, near, peak, far));
+        shapes.push_back(make_samples(0, far, peak, near));
+      end
+    end
+    count = shapes.size();
+    axi_write(ADDR_THRESH, 32'd0);
+    for (int segment = 0; segment <= (count - 1) >> 4; segment++) begin
+      for (int line = 0; line < LINES; line++) axi_write(ADDR_COEF + 12'(4 * (line * 64 + segment)), {9'd0, 11'd1023, 12'd0});
+    end
+
+    // 72 shapes, so that the rotation puts each shape once on each slot
+    keep_checked = 1'b1;
+    for (int column = 0; column < count; column++) begin
+      candidate_t slots [LINES];
+      for (int i = 0; i < LINES; i++) begin
+        slots[i] = shapes[(column + i * count / LINES) % count];
+        slots[i].row = 11'(scene.nominal[i] + column % 5 - 2);
+      end
+      push_column(column == 0, column, slots);
+    end
+    settle();
+    found = 0;
+    foreach (checked[n]) begin
+      for (int j = 0; j < LINES; j++) if (checked[n].assignment.found[j]) found++;
+    end
+    $display("fit cases: %0d shapes, %0d of %0d points found", count, found, LINES * count);
+    if (checked.size() != count || found != LINES * count) model.fault("the fit cases lose points");
+    checked.delete();
+    keep_checked = 1'b0;
+    axi_write(ADDR_THRESH, 32'd16);
+  endtask
+
   task automatic test_review();
     lpe_scene scene;
     check_arithmetic();
@@ -1319,6 +1479,7 @@ module lpe_tb;
     configure(scene, 16, 64);
     load_table(0, 63, 0);
     set_run(1'b1);
+    fit_cases(scene);
 
     // R4, R8, R9 and R3 over two full frames
     keep_checked = 1'b1;
@@ -1408,6 +1569,76 @@ module lpe_tb;
     expect_register(ADDR_FRAMES, 32'hFFFF_FFFF, 32'd3, "FRAMES after the short frames");
   endtask
 
+  // WRITE BUFFER
+  // Rows of line j in the write-buffer frames, 12 rows lower for each column, so that a column
+  // that reads a row one frame too old misses its line even with the correction of the column
+  // before.
+  function automatic void buffer_column(int column, int shift, output candidate_t slots [LINES]);
+    candidate_t found [$];
+    for (int j = 0; j < LINES; j++) found.push_back(make_peak(rng, 120 + 200 * j + 12 * column + shift, 60, 240));
+    pack_candidates(rng, found, slots);
+  endfunction
+
+  // A column followed by lone beat 0s, which are dropped for want of a beat 1 but still read the
+  // pair of their index. Those reads block a write-back of that pair and push it into the buffer.
+  function automatic void push_buffered(bit frame_start, int column, int shift, int lone_beats, int lone_column);
+    candidate_t slots [LINES];
+    column_beat_t first;
+    column_beat_t second;
+    buffer_column(column, shift, slots);
+    make_beats(frame_start, column, slots, 4'h0, 4'h0, first, second);
+    push_beat(first);
+    push_beat(second);
+    first.frame_start = 1'b0;
+    first.column = 10'(lone_column);
+    for (int n = 0; n < lone_beats; n++) push_beat(first);
+  endfunction
+
+  task automatic write_buffer_frames();
+    int columns;
+    int all_found;
+    settle();
+    set_run(1'b0);
+    for (int j = 0; j < LINES; j++) axi_write(ADDR_LINE_ROW + 12'(4 * j), 32'(120 + 200 * j));
+    axi_write(ADDR_GATE, 32'd30);
+    set_run(1'b1);
+
+    // a full frame at the nominal rows, then the same 16 columns twice, the odd ones buffered the
+    // first time, so that the second reads the rows that left the buffer
+    for (int column = 0; column < COLUMNS; column++) begin
+      candidate_t slots [LINES];
+      buffer_column(0, 0, slots);
+      push_column(column == 0, column, slots);
+    end
+    settle();
+    checked.delete();
+    keep_checked = 1'b1;
+    for (int column = 0; column < 16; column++) push_buffered(column == 0, column, 0, (column % 2) ? 4 : 0, column);
+    for (int column = 0; column < 16; column++) push_buffered(column == 0, column, 0, 0, 0);
+
+    // Two-column frames back to back, each 16 rows lower than the one before. Column 0 waits in
+    // the buffer behind 2 to 7 lone beats, and the next frame's column 0 takes it from there.
+    for (int frame = 1; frame <= 6; frame++) begin
+      push_buffered(1'b1, 0, 16 * frame, 0, 0);
+      push_buffered(1'b0, 1, 16 * frame - 12, frame + 1, 2);
+    end
+    push_buffered(1'b1, 0, 112, 0, 0);
+    settle();
+
+    columns = checked.size();
+    all_found = 0;
+    foreach (checked[n]) begin
+      bit every;
+      every = 1'b1;
+      for (int j = 0; j < LINES; j++) if (!checked[n].assignment.found[j]) every = 1'b0;
+      if (every) all_found++;
+    end
+    $display("write-buffer frames: %0d columns, every line found in %0d", columns, all_found);
+    if (columns != 2 * 16 + 2 * 6 + 1 || all_found != columns) model.fault("the write-buffer frames lose lines");
+    checked.delete();
+    keep_checked = 1'b0;
+  endtask
+
   // SECOND REVIEW CASES
   task automatic test_second_review();
     lpe_scene scene;
@@ -1488,6 +1719,8 @@ module lpe_tb;
                             checked.size(), missing_three, found_four));
     keep_checked = 1'b0;
     expect_register(ADDR_FRAMES, 32'hFFFF_FFFF, 32'd4, "FRAMES after four frames");
+    write_buffer_frames();
+    expect_register(ADDR_FRAMES, 32'hFFFF_FFFF, 32'd5, "FRAMES after the write-buffer frames");
   endtask
 
   // RANDOM CONFIGURATION AND TRAFFIC

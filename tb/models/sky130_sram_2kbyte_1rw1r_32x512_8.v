@@ -53,8 +53,14 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     addr1_reg <= addr1;
   end
 
+  // The macro gives no defined data for a word that port 0 writes in the same cycle.
   always @(negedge clk1) begin
-    if (!csb1_reg) dout1_reg <= mem[addr1_reg];
+    if (!csb1_reg) begin
+      if (!csb0_reg && !web0_reg && addr0_reg == addr1_reg)
+        dout1_reg <= 32'bx;
+      else
+        dout1_reg <= mem[addr1_reg];
+    end
   end
 
   assign dout1 = dout1_reg;
