@@ -64,20 +64,20 @@ AXI4-Lite slave
 Registers
 ---------
 
-=============== ======= ====== ============================ ======================================================
-address         name    access reset                        fields
-=============== ======= ====== ============================ ======================================================
-0x000           ID      RO     0x4C504531                   block identifier
-0x004           CTRL    RW     0                            [0] run
-0x008           THRESH  RW     0x10                         [7:0] level, least peak sample of a candidate
-0x00C           GATE    RW     0x40                         [10:0] rows, greatest match distance
-0x010           STATUS  RO     0                            [0] active (started at a frame_start), [1] frame_ok
-0x014           COUNT   RO     0                            [15:0] drops, [31:16] beats, both saturating
-0x018           FRAMES  RO     0                            [15:0] count of complete frames, wrapping
-0x040 + 4j      LINE_ROW RW    128 + 256j                   [10:0] nominal row of line j (j = 0 to 7)
-0x060 + 4j      XMAP    RW     0x01000000                   [15:0] x0, [31:16] x1 of line j
-0x800 + 4a      COEF    RW     none (SRAM)                  coefficient word a = {line, segment}, 0 to 511
-=============== ======= ====== ============================ ======================================================
+=============== ======== ====== ============================ ======================================================
+address         name     access reset                        fields
+=============== ======== ====== ============================ ======================================================
+0x000           ID       RO     0x4C504531                   block identifier
+0x004           CTRL     RW     0                            [0] run
+0x008           THRESH   RW     0x10                         [7:0] level, least peak sample of a candidate
+0x00C           GATE     RW     0x40                         [10:0] rows, greatest match distance
+0x010           STATUS   RO     0                            [0] active (started at a frame_start), [1] frame_ok
+0x014           COUNT    RO     0                            [15:0] drops, [31:16] beats, both saturating
+0x018           FRAMES   RO     0                            [15:0] count of complete frames, wrapping
+0x040 + 4j      LINE_ROW RW     128 + 256j                   [10:0] nominal row of line j (j = 0 to 7)
+0x060 + 4j      XMAP     RW     0x01000000                   [15:0] x0, [31:16] x1 of line j
+0x800 + 4a      COEF     RW     none (SRAM)                  coefficient word a = {line, segment}, 0 to 511
+=============== ======== ====== ============================ ======================================================
 
 Bits that a register does not define read 0 and are ignored on writes.
 COUNT and FRAMES are cleared by a core reset and keep counting through a configuration reset.
@@ -90,29 +90,33 @@ When it is 0 the engine drops the beat, clears STATUS.active and ``frame_ok``, a
 Where requests meet
 -------------------
 
-=============================================== =====================================================================
-case                                            outcome
-=============================================== =====================================================================
-coefficient write and a lane read of the same   the write waits one cycle, the read returns the old word
-address in one cycle
-coefficient write and a lane read of another    both in the same cycle
-address
-column in flight during a coefficient or        it may use the old or the new word or value (free order); columns
-register write                                  whose beat 0 enters after the write response use the new one
-prediction read of a column whose rows are      the read takes the rows of the newest such column (forwarded),
-still in the assigner, write-back or buffer     never the memory's older word
-prediction write and read on one pair           the read goes first, the write waits in its one-entry buffer
-AXI read and write offered together             they take turns, write first after a reset
-AXI access while ``rst_cfg_n`` is asserted       ready outputs low, nothing is taken
-AXI access while only ``rst_core_n`` is          ready outputs low, nothing is taken; a command taken before the
-asserted                                        core reset is performed and answered after it
-AXI access in the first cycle after             taken once the slave's synchronizer and ``core_up`` have released it
-``rst_cfg_n`` ends                              (at the fourth ``clk_cfg`` edge after the release), answered as usual
-AXI access in the first cycle after             taken once ``core_up`` is seen (at the fourth ``clk_cfg`` edge after
-``rst_core_n`` ends                             the release, at most the sixth), answered as usual
-column beats while ``rst_core_n`` is            dropped; after the reset the engine waits for the next
-asserted, or at the first two ``clk_core``      ``frame_start`` with run set
-edges after it
-column beats after ``rst_cfg_n`` alone          columns in flight complete; later beats are dropped until run is set
-                                                and a ``frame_start`` arrives
-=============================================== =====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - coefficient write and a lane read of the same address in one cycle
+     - the write waits one cycle, the read returns the old word
+   * - coefficient write and a lane read of another address
+     - both in the same cycle
+   * - column in flight during a coefficient or register write
+     - it may use the old or the new word or value (free order); columns whose beat 0 enters after the write response use the new one
+   * - prediction read of a column whose rows are still in the assigner, write-back or buffer
+     - the read takes the rows of the newest such column (forwarded), never the memory's older word
+   * - prediction write and read on one pair
+     - the read goes first, the write waits in its one-entry buffer
+   * - AXI read and write offered together
+     - they take turns, write first after a reset
+   * - AXI access while ``rst_cfg_n`` is asserted
+     - ready outputs low, nothing is taken
+   * - AXI access while only ``rst_core_n`` is asserted
+     - ready outputs low from at most two ``clk_cfg`` cycles after the assertion, nothing is taken; a command taken before is performed and answered after the core reset
+   * - AXI access in the first cycle after ``rst_cfg_n`` ends
+     - taken once the slave's synchronizer and ``core_up`` have released it, at the fourth ``clk_cfg`` edge after the release (the third in test mode), answered as usual
+   * - AXI access in the first cycle after ``rst_core_n`` ends
+     - taken once ``core_up`` is seen, at the fourth ``clk_cfg`` edge after the release and at most the sixth (the third in test mode), answered as usual
+   * - column beats while ``rst_core_n`` is asserted, or at the first two ``clk_core`` edges after it ends
+     - dropped; the engine then waits for the next ``frame_start`` with run set (in test mode the first edge after the release can take a beat)
+   * - column beats after ``rst_cfg_n`` alone
+     - columns in flight complete; later beats are dropped until run is set and a ``frame_start`` arrives

@@ -52,19 +52,19 @@ The engine never stalls the front end, and the formatter never stalls the engine
 
 Column beat (``col_data``, 160 bits):
 
-=========== ============== ===========================================================
-bits        field          meaning
-=========== ============== ===========================================================
-159         frame_start    1 on both beats of column 0 of a frame
-158         beat           0 for candidates 0 to 3, 1 for candidates 4 to 7
-157:148     column         column index 0 to 1,023
-147:144     reserved       ignored
-36k+35      valid          candidate ``4*beat + k`` is present (k = 0 to 3)
-36k+34:36k+24 row          integer row of the peak sample, 0 to 2,047
-36k+23:36k+16 sample_minus sample at row - 1, 0 to 255
-36k+15:36k+8  sample_peak  sample at row
-36k+7:36k     sample_plus  sample at row + 1
-=========== ============== ===========================================================
+============== ============== ===========================================================
+bits           field          meaning
+============== ============== ===========================================================
+159            frame_start    1 on both beats of column 0 of a frame
+158            beat           0 for candidates 0 to 3, 1 for candidates 4 to 7
+157:148        column         column index 0 to 1,023
+147:144        reserved       ignored
+36k+35         valid          candidate ``4*beat + k`` is present (k = 0 to 3)
+36k+34:36k+24  row            integer row of the peak sample, 0 to 2,047
+36k+23:36k+16  sample_minus   sample at row - 1, 0 to 255
+36k+15:36k+8   sample_peak    sample at row
+36k+7:36k      sample_plus    sample at row + 1
+============== ============== ===========================================================
 
 Profile beat (``prof_data``, 176 bits):
 
@@ -278,13 +278,13 @@ The chip keeps the skew between the two clock pins within 0.15 ns at every corne
 
 Each reset is asserted asynchronously and released synchronously through ``lpe_reset_sync``:
 
-=============== =================== ==============================================================
-synchronizer    clock               drives
-=============== =================== ==============================================================
-``u_core_reset`` ``clk_core``       datapath, frame state, counters
-``u_cfg_reset``  ``clk_cfg``        AXI slave
-``u_link_reset`` ``clk_core``       core end of the handshake and all registers (``rst_cfg_n``)
-=============== =================== ==============================================================
+==================== =============== ==============================================================
+synchronizer         clock           drives
+==================== =============== ==============================================================
+``u_core_reset``     ``clk_core``    datapath, frame state, counters
+``u_cfg_reset``      ``clk_cfg``     AXI slave
+``u_link_reset``     ``clk_core``    core end of the handshake and all registers (``rst_cfg_n``)
+==================== =============== ==============================================================
 
 ``rst_core_n`` alone clears the datapath, ``frame_ok``, the corrections and the counters, and drops the columns in flight.
 The registers, the handshake and the tables keep their contents.
