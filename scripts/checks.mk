@@ -9,7 +9,7 @@ CHECK_TIMEOUT := 900
 # The netlist of the latest stage that wrote one, unless given.
 CHECK_NETLIST ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(RESULTS)/$(stage).v)))
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
-RESET_NETLIST ?= $(RESULTS)/synth.v
+RESET_NETLIST ?= $(CHECK_NETLIST)
 
 .PHONY: scan_flush reset_check reset_check_netlist banned_list banned_cells test_own_checks
 

@@ -69,6 +69,21 @@ foreach chain $chains {
     foreach entry $route { dict lappend domains [dict get $flops [lindex [lindex $entry 0] 0]] [lindex $entry 0] }
     set order [lsort -decreasing -integer -index 1 [lmap {domain list} $domains { list $domain [llength $list] }]]
     set stretches [lmap pair $order { dict get $domains [lindex $pair 0] }]
+
+    # The chain ends on a flop with a reset, so that scan_out is known from the first reset on in
+    # functional mode. The nearest such flop to the end of the last stretch moves to its end.
+    set last [lindex $stretches end]
+    set end_unit -1
+    for {set position [expr {[llength $last] - 1}]} {$position >= 0} {incr position -1} {
+        set unit [lindex $last $position]
+        if {[llength $unit] == 1 && [regexp {__sdf[rs]tp} [[[lindex $unit 0] getMaster] getName]]} {
+            set end_unit $position
+            break
+        }
+    }
+    if {$end_unit < 0} { error "chain [llength $ordered_chains] has no flop with a reset to end on" }
+    set last [concat [lreplace $last $end_unit $end_unit] [list [lindex $last $end_unit]]]
+    lset stretches end $last
     lappend ordered_chains $stretches
 }
 
