@@ -11,6 +11,10 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 # A Tcl error in the stage script ends the run with exit code 1.
 LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
+# The layout tool's own options, which the stage scripts add to OpenROAD's commands.
+LAYOUT_OPTIONS := tools/layout_options.tcl
+export LAYOUT_OPTIONS
+
 # The timer's warning for a constraint whose object list matches nothing, and the global router's
 # summary of congestion.
 UNMATCHED_CONSTRAINT := STA-036[0-9]\].* not found
