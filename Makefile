@@ -9,6 +9,8 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -30,12 +32,12 @@ KIT := $(BUILD)/kit
 SRAM_LEF := $(KIT)/$(SRAM).lef
 SRAM_LIB := $(KIT)/$(SRAM).lib
 
-export TOP RTL_FILES SDC LIB_SLOW SRAM_LIB TECH_LEF SC_LEF SRAM_LEF PLATFORM_DIR DONT_USE THREADS RESULTS REPORTS
+export TOP RTL_FILES SDC LIB_SLOW LIB_FAST RC_RULES SRAM_LIB TECH_LEF SC_LEF SRAM_LEF PLATFORM_DIR DONT_USE THREADS RESULTS REPORTS
 export PYTHONDONTWRITEBYTECODE := 1
 
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route eco finish
 
-.PHONY: all synth $(STAGES) check_floorplan utilization test_checks congestion equiv pictures readme_picture times clean_flow FORCE
+.PHONY: all synth $(STAGES) gds check_floorplan utilization test_checks clock_report hold_share congestion equiv pictures readme_picture times clean_flow FORCE
 all: place_detail
 
 include tools/sim.mk
@@ -78,12 +80,17 @@ synth: $(RESULTS)/synth.v
 
 # LAYOUT STAGES
 STAGE_INPUTS := flow/settings/design.tcl flow/scripts/load.tcl flow/scripts/save.tcl $(SDC_FILES) \
-    $(SRAM_LEF) $(SRAM_LIB)
+    $(SRAM_LEF) $(SRAM_LIB) $(LAYOUT_OPTIONS)
 STAGE_FILES_floorplan := flow/settings/floorplan.tcl flow/pin_order.tcl
 STAGE_FILES_pdn := flow/settings/power.tcl
 STAGE_FILES_scan_stitch := flow/settings/scan.tcl flow/scripts/scan_common.tcl
 STAGE_FILES_place_global := flow/settings/place.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_place_detail := flow/settings/place.tcl flow/scripts/report_timing.tcl
+STAGE_FILES_cts := flow/settings/cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
+STAGE_FILES_route := flow/settings/route.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
+STAGE_FILES_eco := flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/scripts/legalize.tcl \
+    flow/scripts/clock_arrival.tcl flow/scripts/report_timing.tcl
+STAGE_FILES_finish := flow/settings/finish.tcl flow/scripts/report_timing.tcl
 
 define layout_stage
 $(STAMPS)/$(1): $(2) FORCE
@@ -108,6 +115,32 @@ $(eval $(call layout_stage,scan_swap,$(RESULTS)/pdn.odb))
 $(eval $(call layout_stage,place_global,$(RESULTS)/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,$(RESULTS)/place_global.odb))
 $(eval $(call layout_stage,place_detail,$(RESULTS)/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(RESULTS)/place_detail.odb))
+$(eval $(call layout_stage,route,$(RESULTS)/cts.odb))
+$(eval $(call layout_stage,eco,$(RESULTS)/route.odb))
+$(eval $(call layout_stage,finish,$(RESULTS)/eco.odb))
+
+# GDS
+# KLayout streams the finished DEF with the kit's cell layouts and the SRAM's, copies the block's
+# pins to the drawing datatype and draws the routed block. Sign-off reads final.def and final.gds.
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
+
+$(RESULTS)/final.gds: $(RESULTS)/finish.odb flow/scripts/gds.py
+	cp $(RESULTS)/finish.def $(RESULTS)/final.def
+	@echo "== gds"
+	@start=$$(date +%s); \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(RESULTS)/final.def -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd top=$(TOP) \
+	    -rd out_file=$@.new -r flow/scripts/gds.py > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(LOGS)/gds.seconds
+	@mv $@.new $@
+
+$(REPORTS)/final.png: $(RESULTS)/final.gds flow/scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds_file=$< -rd image_file=$@ -rd top=$(TOP) \
+	    -r flow/scripts/gds_picture.py > $(LOGS)/picture_final.log 2>&1 || { tail -n 10 $(LOGS)/picture_final.log; exit 1; }
+
+gds: $(RESULTS)/final.gds $(REPORTS)/final.png
 
 # CHECKS
 # The floorplan check reads the placed design unless CHECK_STAGE names an earlier stage.
@@ -131,6 +164,24 @@ check_floorplan: $(FACTS)
 test_checks: $(RESULTS)/pdn.odb
 	@mkdir -p $(BUILD)/tests
 	$(PYTHON) scripts/expect_failure.py --layout "$(LAYOUT)" --unmatched '$(UNMATCHED_CONSTRAINT)' tests/cases
+
+# CLOCK REPORT
+# Insertion delay and skew of each clock at both corners, port registers and SRAM clock pins
+# included, for CLOCK_STAGE. The judge fails when a section of the report is missing.
+CLOCK_STAGE ?= cts
+
+clock_report: $(RESULTS)/$(CLOCK_STAGE).odb scripts/clock_report.tcl scripts/clock_report.py flow/scripts/clock_arrival.tcl
+	@rm -f $(REPORTS)/$(CLOCK_STAGE)_clocks.txt
+	STAGE=$(CLOCK_STAGE) DB_IN=$< $(LAYOUT) scripts/clock_report.tcl > $(LOGS)/clocks_$(CLOCK_STAGE).log 2>&1 \
+	    || { tail -n 20 $(LOGS)/clocks_$(CLOCK_STAGE).log; exit 1; }
+	$(PYTHON) scripts/clock_report.py $(REPORTS)/$(CLOCK_STAGE)_clocks.txt
+
+# HOLD BUFFERS
+# Area of the hold buffers as a share of the cell area of HOLD_STAGE, which must stay under 8%.
+HOLD_STAGE ?= finish
+
+hold_share: $(RESULTS)/$(HOLD_STAGE).odb scripts/hold_share.py
+	$(PYTHON) scripts/hold_share.py --lef $(SC_LEF) --lef $(SRAM_LEF) $(RESULTS)/$(HOLD_STAGE).def
 
 # CONGESTION
 # Trial global route
@@ -172,7 +223,7 @@ readme_picture: $(RESULTS)/place_detail.def
 	    || { tail -n 10 $(LOGS)/picture_readme.log; exit 1; }
 
 times:
-	@for stage in synth $(STAGES); do \
+	@for stage in synth $(STAGES) gds; do \
 	    test -f $(LOGS)/$$stage.seconds && printf '%-14s %6s s\n' $$stage "$$(cat $(LOGS)/$$stage.seconds)"; \
 	done; true
 

@@ -1,7 +1,7 @@
 # Edge, start and end of the span, and the ports in order. The span counts from the south-west corner,
 # as a share of the die width on the south edge and of the band height on the west edge.
 set PIN_ORDER {
-    bottom 0.02 0.48 {col_valid col_data[0:159]}
+    bottom 0.25 0.48 {col_valid col_data[0:159]}
     bottom 0.52 0.98 {prof_valid prof_data[0:175]}
     left 0.04 0.30 {scan_in[0:7] scan_out[0:7] scan_en test_mode}
     left 0.33 0.42 {rst_core_n rst_cfg_n clk_core clk_cfg}

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow at the commit named.
+Each row is one run of the flow at the commit named, and a plus marks changes on top of it that were not yet committed.
 WNS and TNS are setup figures at ``ss_100C_1v60``; before the clock tree they use ideal clocks.
+Rows that reached finishing give sign-off's setup and hold slack over both modes and all three corners.
 Area is the standard-cell area in um2, taps included.
 
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
@@ -11,9 +12,20 @@ run                         commit    stage reached  WNS ns    TNS ns    hold ns
 first synthesis, 4 lanes    0f837a1   synthesis      +0.01     0         n/a       n/a        n/a   354,357
 first synthesis, 3 lanes    0f837a1   synthesis      +0.01     0         n/a       n/a        n/a   322,118
 placement, density 0.50     2401316   detailed place +0.732    0         n/a       8% > 115%  n/a   474,211
+south-edge fix              0e03ae2+  detailed place +0.649    0         n/a       none       n/a   not kept
+max-rule wires              0e03ae2+  detailed place -0.054    -0.05     n/a       12% > 115% n/a   not kept
+column channels at 10%      0e03ae2+  clock tree     +0.664    0         +0.099    none       n/a   not kept
+first routed layout         0e03ae2+  finish         +0.214    0         +0.075    none       0     522,875
+port buffers, clkbuf_4      0e03ae2+  finish         +0.075    0         -0.009    none       0     not kept
+ECO hold margin             0e03ae2+  finish         +0.078    0         +0.073    none       0     not kept
+ECO in rounds               0e03ae2+  finish         +0.109    0         +0.078    none       0     525,130
+chains end on reset flops   2b2bf6f+  finish         +0.051    0         +0.092    none       0     535,597
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Records of the runs that decided something:
 
 - *First synthesis: lane count*;
-- *Placement runs*, on the placement density and the channel mouths.
+- *Placement runs*, on the placement density and the channel mouths;
+- *South-edge congestion*, on the column stream's pins, the channel mouths and the column channels;
+- *Clock tree*, on the two trees, their balance and the legalizing of new cells;
+- *First routed layout*, on repair at global route, the ECO stage and sign-off's timing checks.

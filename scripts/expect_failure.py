@@ -23,7 +23,7 @@ def main():
     parser.add_argument("folder")
     args = parser.parse_args()
 
-    cases = sorted(path for path in pathlib.Path(args.folder).iterdir() if path.suffix in (".facts", ".tcl"))
+    cases = sorted(path for path in pathlib.Path(args.folder).iterdir() if path.suffix in (".facts", ".tcl", ".def", ".clocks"))
     if not cases:
         sys.exit(f"no cases in {args.folder}")
     passed = failed = 0

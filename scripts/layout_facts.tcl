@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
         set kind std
     }
     set area($kind) [expr {$area($kind) + $size}]
-    if {[$inst getPlacementStatus] ne "NONE"} { lappend cells [list $inst $size] }
+    if {[$inst getPlacementStatus] ne "NONE" && $kind ni {fill decap}} { lappend cells [list $inst $size] }
     if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $name -> flop]} {
         set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$flop]
         set area(pending_scan) [expr {$area(pending_scan) + [$twin getWidth] * [$twin getHeight] / $dbu / $dbu - $size}]
@@ -174,7 +174,7 @@ proc chain_targets {net} {
                 lappend targets [list flop $inst $parity]
             } elseif {[string match *dlxtn* $master] && $pin eq "D"} {
                 lappend targets [list lockup $inst $parity]
-            } elseif {[regexp {__(buf|clkbuf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|inv|clkinv|bufinv)_[0-9]+$} $master -> kind]} {
+            } elseif {[regexp {__(buf|clkbuf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|inv|clkinv|bufinv)_[0-9]+$} $master -> kind]} {
                 set flip [expr {$kind in {inv clkinv bufinv} ? !$parity : $parity}]
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [list [$out getNet] $flip] }
@@ -270,7 +270,7 @@ while {[llength $nets]} {
         set master [[$inst getMaster] getName]
         if {[[$term getMTerm] getName] eq "SCE"} {
             if {$parity} { incr inverted } else { incr reached }
-        } elseif {[regexp {__(buf|clkbuf|bufbuf|inv|clkinv|bufinv)_[0-9]+$} $master -> kind]} {
+        } elseif {[regexp {__(buf|clkbuf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|inv|clkinv|bufinv)_[0-9]+$} $master -> kind]} {
             incr buffers
             set flip [expr {$kind in {inv clkinv bufinv} ? !$parity : $parity}]
             foreach out [$inst getITerms] {

@@ -143,14 +143,16 @@ set regions [list \
     [list 0 $block_bottom $west_edge $block_top] \
     [list $east_edge $block_bottom $core_width $block_top] \
     [list $west_edge $upper_top $east_edge $block_top]]
+set mouths {}
+set column_channels {}
 for {set column 1} {$column < $columns} {incr column} {
     set x [expr {$MACRO_MARGIN + $column * $macro_width + ($column - 1) * $MACRO_CHANNEL}]
-    lappend regions [list $x $block_bottom [expr {$x + $MACRO_CHANNEL}] $upper_top]
+    lappend column_channels [list $x $block_bottom [expr {$x + $MACRO_CHANNEL}] $upper_top]
 
-    # The routes of the upper macros leave each channel at its mouth and fan out over the band,
+    # The port-0 routes of the SRAMs leave each channel at its mouth and fan out over the band,
     # so the band keeps room for them there.
     lassign $CHANNEL_MOUTH depth reach
-    lappend regions [list [expr {$x - $reach}] [expr {$block_bottom - $depth}] [expr {$x + $MACRO_CHANNEL + $reach}] $block_bottom]
+    lappend mouths [list [expr {$x - $reach}] [expr {$block_bottom - $depth}] [expr {$x + $MACRO_CHANNEL + $reach}] $block_bottom]
 }
 for {set row 1} {$row < $rows} {incr row} {
     set y [expr {$band + $row * $macro_height + ($row - 1) * $MACRO_CHANNEL}]
@@ -158,6 +160,15 @@ for {set row 1} {$row < $rows} {incr row} {
 }
 foreach region $regions {
     create_blockage -region $region -max_density $CHANNEL_DENSITY
+}
+
+# The column channels carry the port-0 wires of the upper SRAMs down to the band, and cells there
+# take the tracks that these wires need.
+foreach region $column_channels {
+    create_blockage -region $region -max_density $COLUMN_DENSITY
+}
+foreach region $mouths {
+    create_blockage -region $region -max_density $MOUTH_DENSITY
 }
 
 # PINS
@@ -262,6 +273,52 @@ foreach macro $placed {
         $driver setLocation $x $y
         $driver setPlacementStatus FIRM
         lappend occupied $box
+
+        # The buffer ahead of each driver stands next to it, on the side away from the macro, so that
+        # the driver's input edge stays sharp.
+        set predriver ""
+        foreach other [[[$driver findITerm A] getNet] getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $PREDRIVER_MASTER} {
+                set predriver [$other getInst]
+            }
+        }
+        if {$predriver eq ""} { error "no $PREDRIVER_MASTER drives [$driver getName]" }
+        set pre_width [[$predriver getMaster] getWidth]
+        set before [expr {-$pre_width}]
+        set after $width
+        set offsets [expr {$face eq "right" ? [list $after 0 $before 0] : [list $before 0 $after 0]}]
+        lappend offsets [expr {$before - $site_dbu}] 0 [expr {$after + $site_dbu}] 0 $before $row_dbu $before [expr {-$row_dbu}]
+        set found 0
+        foreach {dx dy} $offsets {
+            set pre_x [expr {$x + $dx}]
+            set pre_y [expr {$y + $dy}]
+            set pre_box [list $pre_x $pre_y [expr {$pre_x + $pre_width}] [expr {$pre_y + $row_dbu}]]
+            set free 1
+            foreach used $occupied {
+                if {[lindex $pre_box 0] < [lindex $used 2] && [lindex $used 0] < [lindex $pre_box 2] &&
+                    [lindex $pre_box 1] < [lindex $used 3] && [lindex $used 1] < [lindex $pre_box 3]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free && [lindex $pre_box 0] >= [$outline xMax] || $free && [lindex $pre_box 2] <= [$outline xMin] ||
+                $free && [lindex $pre_box 3] <= [$outline yMin] || $free && [lindex $pre_box 1] >= [$outline yMax]} {
+                set pre_row [lsearch -inline -all [lmap row [$block getRows] {
+                    set area [$row getBBox]
+                    expr {[$area yMin] == $pre_y && [$area xMin] <= $pre_x && [$area xMax] >= $pre_x + $pre_width ? $row : ""}
+                }] ?*]
+                if {[llength $pre_row] == 1} {
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {!$found} { error "no free site beside [$driver getName] for [$predriver getName]" }
+        $predriver setOrient [[lindex $pre_row 0] getOrient]
+        $predriver setLocation $pre_x $pre_y
+        $predriver setPlacementStatus FIRM
+        lappend occupied $pre_box
+
         set out [lindex [lmap other [$driver getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
         set reach [expr {abs([lindex [$out getAvgXY] 1] - $pin_x) + abs([lindex [$out getAvgXY] 2] - $pin_y)}]
         if {[microns $reach] > $DRIVER_REACH} {

@@ -1,11 +1,27 @@
 source flow/settings/design.tcl
 
+# Options that the layout tool adds to OpenROAD's commands, none unless its file names them.
+proc tool_options {step} { return {} }
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} { source $::env(LAYOUT_OPTIONS) }
+
 # LIBRARIES
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
-read_liberty $::env(LIB_SLOW)
-read_liberty $::env(SRAM_LIB)
+
+# Stages from the clock tree on time both corners. The SRAM has a typical view alone, which
+# serves at each of them under its own derate.
+set both_corners [expr {[info exists ::timing_corners] && $::timing_corners}]
+if {$both_corners} {
+    define_corners {*}[lmap {corner library rules capacitance} $CORNERS { set corner }]
+    foreach {corner library rules capacitance} $CORNERS {
+        read_liberty -corner $corner $::env($library)
+        read_liberty -corner $corner $::env(SRAM_LIB)
+    }
+} else {
+    read_liberty $::env(LIB_SLOW)
+    read_liberty $::env(SRAM_LIB)
+}
 
 # DESIGN
 if {[info exists ::env(DB_IN)] && $::env(DB_IN) ne ""} {
@@ -19,6 +35,52 @@ if {[info exists ::env(DB_IN)] && $::env(DB_IN) ne ""} {
 set ::scan_inputs_free 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# WIRES
+# The platform's wire resistance lies near the kit's minimum rules, so each corner takes the
+# resistance of a minimum-width wire from its own rules and scales the platform's capacitance.
+proc rule_resistance {rules} {
+    set channel [open $rules]
+    set lines [split [read $channel] \n]
+    close $channel
+    set layers {li1 met1 met2 met3 met4 met5}
+    set found {}
+    foreach index [lsearch -all -regexp $lines {^Metal [0-9]+ RESOVER 0$}] {
+        regexp {^Metal ([0-9]+)} [lindex $lines $index] -> number
+        set values [lindex $lines [expr {$index + 2}]]
+        if {![regexp {^DIST count [0-9]+ width} [lindex $lines [expr {$index + 1}]]] || [llength $values] != 4} {
+            error "$rules: no resistance after line [expr {$index + 1}]"
+        }
+        dict set found [lindex $layers [expr {$number - 1}]] [lindex $values 3]
+    }
+    if {[dict size $found] != [llength $layers]} { error "$rules gives the resistance of [dict size $found] layers" }
+    return $found
+}
+
+proc corner_wires {corner rules capacitance} {
+    set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set resistance [rule_resistance $::env(RC_RULES).$rules.calibre]
+    set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set layers 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) } $line -> layer value]} {
+            set_layer_rc {*}$options -layer $layer -capacitance [expr {$value * $capacitance}] \
+                -resistance [dict get $resistance $layer]
+            incr layers
+        }
+    }
+    close $channel
+    if {$layers != 6} { error "setRC.tcl gives the capacitance of $layers layers" }
+    set_wire_rc {*}$options -signal -layer $::MIN_ROUTING_LAYER
+    set_wire_rc {*}$options -clock -layer $::MIN_CLK_ROUTING_LAYER
+}
+
+if {$both_corners} {
+    foreach {corner library rules capacitance} $CORNERS { corner_wires $corner $rules $capacitance }
+} else {
+    lassign $CORNERS corner library rules capacitance
+    corner_wires "" $rules $capacitance
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -14,6 +14,9 @@ foreach blockage [$block getBlockages] {
 # REPAIR
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on either side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Every port that switches meets a buffer beside its pin, which also keeps the pin's wire short.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

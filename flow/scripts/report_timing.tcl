@@ -2,6 +2,16 @@ set stage $::env(STAGE)
 set report [open $::env(REPORTS)/${stage}_timing.txt w]
 puts $report "worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
 puts $report "total negative slack [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+if {$both_corners} {
+    foreach scene [sta::scenes] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts $report [format "corner %s setup %.3f ns, TNS %.2f ns, hold %.3f ns, TNS %.2f ns" [$scene name] {*}$figures]
+    }
+}
 puts $report ""
 
 # The unit is the RTL instance under lpe_top, the part of the instance name before its first dot.

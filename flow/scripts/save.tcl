@@ -1,8 +1,24 @@
 # Unconstrained endpoints
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
-if {[string trim $unconstrained] ne ""} {
+# An input port that drives nothing has no path to time. Once its delay names a reference pin behind
+# the clock tree the timer lists it all the same, so such ports are left out here.
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set listed {}
+set count 0
+foreach line [split [string trim $unconstrained] \n] {
+    if {[regexp {There are ([0-9]+) unconstrained endpoints} $line -> count]} continue
+    if {[regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line]} continue
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set term [$block findBTerm $name]
+    if {$term ne "NULL" && [$term getIoType] eq "INPUT" && ([$term getNet] eq "NULL" || ![llength [[$term getNet] getITerms]])} {
+        incr count -1
+        continue
+    }
+    lappend listed $name
+}
+if {[llength $listed] || $count} {
     puts $unconstrained
-    error "the constraints leave endpoints unconstrained"
+    error "the constraints leave endpoints unconstrained: [join $listed {, }] ($count not matched)"
 }
 
 # Macro legality

@@ -52,6 +52,37 @@ foreach entry $by_height {
 lappend chains $chain
 if {[llength $chains] != $SCAN_CHAINS} { error "made [llength $chains] chains, not $SCAN_CHAINS" }
 
+# Every chain ends on a flop with a reset. A chain that has none takes the one nearest to it from
+# the closest chain that has two or more.
+proc reset_units {chain} {
+    lmap unit $chain {
+        expr {[llength $unit] == 1 && [regexp {__sdf[rs]tp} [[[lindex $unit 0] getMaster] getName]] ? $unit : [continue]}
+    }
+}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    if {[llength [reset_units $chain]]} continue
+    set heights [lmap unit $chain { lindex [center [lindex $unit 0]] 1 }]
+    set middle [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+    set taken 0
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
+        set donor [expr {$index + $step}]
+        if {$donor < 0 || $donor >= [llength $chains]} continue
+        set candidates [reset_units [lindex $chains $donor]]
+        if {[llength $candidates] < 2} continue
+        set nearest [lindex [lsort -integer -index 1 [lmap unit $candidates {
+            list $unit [expr {abs([lindex [center [lindex $unit 0]] 1] - $middle)}]
+        }]] 0 0]
+        set donor_chain [lindex $chains $donor]
+        set position [lsearch -exact $donor_chain $nearest]
+        lset chains $donor [lreplace $donor_chain $position $position]
+        lset chains $index [concat $chain [list $nearest]]
+        set taken 1
+        break
+    }
+    if {!$taken} { error "chain $index has no flop with a reset, and no other chain can spare one" }
+}
+
 set ordered_chains {}
 foreach chain $chains {
     set heights [lsort -integer [lmap unit $chain { lindex [center [lindex $unit 0]] 1 }]]
@@ -71,7 +102,20 @@ foreach chain $chains {
     set stretches [lmap pair $order { dict get $domains [lindex $pair 0] }]
 
     # The chain ends on a flop with a reset, so that scan_out is known from the first reset on in
-    # functional mode. The nearest such flop to the end of the last stretch moves to its end.
+    # functional mode. The nearest such flop to the end of the last stretch moves to its end. Where
+    # the last stretch has none, a stretch that has one goes last, which keeps one change of clock.
+    set has_reset {}
+    foreach stretch $stretches {
+        lappend has_reset [expr {[llength [lsearch -all -inline -regexp [lmap unit $stretch {
+            expr {[llength $unit] == 1 ? [[[lindex $unit 0] getMaster] getName] : ""}
+        }] {__sdf[rs]tp}]] > 0}]
+    }
+    if {![lindex $has_reset end]} {
+        set index [lsearch -exact $has_reset 1]
+        if {$index >= 0} {
+            set stretches [concat [lreplace $stretches $index $index] [list [lindex $stretches $index]]]
+        }
+    }
     set last [lindex $stretches end]
     set end_unit -1
     for {set position [expr {[llength $last] - 1}]} {$position >= 0} {incr position -1} {

@@ -5,8 +5,10 @@ set MACRO_CHANNEL 60             ;# between macro columns and rows
 set MACRO_HALO 2                 ;# rows kept clear round each macro
 set MACRO_GRID_STEP 6.9
 set MACRO_TOP_OFFSET {0.8 1.5}   ;# top edges routed clean within this span above a grid line
-set CHANNEL_DENSITY 30           ;# percent, channels and margins
-set CHANNEL_MOUTH {30 30}        ;# depth into the band and reach either side, um, at that density
+set CHANNEL_DENSITY 30           ;# percent, row channel and margins
+set COLUMN_DENSITY 10            ;# percent, column channels
+set CHANNEL_MOUTH {60 30}        ;# depth into the band and reach either side, um
+set MOUTH_DENSITY 15             ;# percent, below each column channel
 set DRIVER_REACH 40              ;# address driver to its SRAM pin, um
 
 # Macro, column (west to east), row (south to north), orientation.
