@@ -15,9 +15,12 @@ sdc = ["constraints/lpe_func.sdc"]
 name = "shift"
 sdc = ["constraints/lpe_shift.sdc"]
 
+# The flow's run-time copy of the SRAM's LEF gives each input a gate area, so
+# that the antenna check sees the macro's inputs; the layout was made with it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -41,3 +44,36 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+
+# CROSSINGS
+# Both reset pins are asynchronous and reach only their two-stage synchronizers
+# in functional mode. Test mode bypasses the synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "asynchronous core reset pin, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.stages", "u_link_reset.stages"]
+modes = ["func"]
+reason = "asynchronous configuration reset pin, released through its synchronizers in clk_cfg and in clk_core"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_core registers to clk_cfg registers"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["col_data[144]", "col_data[145]", "col_data[146]", "col_data[147]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "reserved bits of the column beat, and the byte address bits below a 32-bit word, which the interface ignores"

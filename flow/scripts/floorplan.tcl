@@ -286,8 +286,14 @@ foreach macro $placed {
         set pre_width [[$predriver getMaster] getWidth]
         set before [expr {-$pre_width}]
         set after $width
-        set offsets [expr {$face eq "right" ? [list $after 0 $before 0] : [list $before 0 $after 0]}]
-        lappend offsets [expr {$before - $site_dbu}] 0 [expr {$after + $site_dbu}] 0 $before $row_dbu $before [expr {-$row_dbu}]
+        set offsets {}
+        foreach rows {0 -1 1 -2 2} {
+            for {set sites 0} {$sites < 24} {incr sites} {
+                set away [list [expr {$before - $sites * $site_dbu}] [expr {$rows * $row_dbu}]]
+                set toward [list [expr {$after + $sites * $site_dbu}] [expr {$rows * $row_dbu}]]
+                lappend offsets {*}[expr {$face eq "right" ? [concat $toward $away] : [concat $away $toward]}]
+            }
+        }
         set found 0
         foreach {dx dy} $offsets {
             set pre_x [expr {$x + $dx}]
