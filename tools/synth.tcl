@@ -27,6 +27,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # The instantiated clock gates and SRAM address drivers stay as written.
 set_dont_touch [get_cells -hierarchical *u_gate]
 set_dont_touch [get_cells -hierarchical *u_addr*_drive*]
+set_dont_touch [get_cells -hierarchical *u_addr*_predrive*]
 
 # BUILD
 set out $::env(RESULTS)
