@@ -24,3 +24,14 @@ CONGESTION_SUMMARY := GRT-9012|GRT-0115|Total overflow
 EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIB) --remove-port scan_out
 EQUIV_JOB = $(PYTHON) tools/equiv_job.py
 EQUIV = $(EQUIV_TOOL) --config
+
+# TOOLS PRESENT
+# The tools come with the machine image; CI stops at once if one is missing.
+REQUIRED_TOOLS := signoff $(SYNTH_TOOL) $(LAYOUT_TOOL) poppy $(EQUIV_TOOL) verilator openroad yosys klayout
+
+.PHONY: check_tools
+check_tools:
+	@for tool in $(REQUIRED_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(REQUIRED_TOOLS)"
