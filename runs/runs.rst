@@ -20,6 +20,8 @@ port buffers, clkbuf_4      0e03ae2+  finish         +0.075    0         -0.009 
 ECO hold margin             0e03ae2+  finish         +0.078    0         +0.073    none       0     not kept
 ECO in rounds               0e03ae2+  finish         +0.109    0         +0.078    none       0     525,130
 chains end on reset flops   2b2bf6f+  finish         +0.051    0         +0.092    none       0     535,597
+address buffers, freeze     d67278d   detailed place +0.390    0         n/a       n/a        n/a   n/a
+address buffers, freeze     d67278d   finish         +0.163    0         +0.099    none       0     538,089
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Records of the runs that decided something:
@@ -28,4 +30,7 @@ Records of the runs that decided something:
 - *Placement runs*, on the placement density and the channel mouths;
 - *South-edge congestion*, on the column stream's pins, the channel mouths and the column channels;
 - *Clock tree*, on the two trees, their balance and the legalizing of new cells;
-- *First routed layout*, on repair at global route, the ECO stage and sign-off's timing checks.
+- *First routed layout*, on repair at global route, the ECO stage and sign-off's timing checks;
+- *SRAM address drivers*, on the slew limit of the SRAM address pins;
+- *RTL freeze*, on the synthesis at freeze and the outline;
+- *Whole sign-off*, on the run of the frozen design.
