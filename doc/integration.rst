@@ -38,6 +38,6 @@ Power
 Hand-off views
 --------------
 
-The hand-off is the GDS, the LEF abstract, a Liberty timing model for each corner, the netlist, SPEF and SDC of the block, and the pin order.
-Each timing view is to be written in a session with one corner loaded, so that the fast view does not carry the slow corner's clock-to-output.
-The stages that write these views are not in the flow yet.
+``make views`` writes the hand-off into ``build/flow/views``: the GDS, the LEF abstract, a Liberty timing model and the SPEF for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, the netlist, the SDC, and the pin order.
+Each timing model is written in a session with its corner alone, so that the fast model does not carry the slow corner's clock-to-output, and with the inputs driven ideally, so that the block's own port drivers are not counted into its arcs.
+The models are written from the frozen design, which is not signed off yet (see the README), and the SRAM's timing is typical only, so figures through the macros are estimates.
