@@ -21,7 +21,7 @@ ECO hold margin             0e03ae2+  finish         +0.078    0         +0.073 
 ECO in rounds               0e03ae2+  finish         +0.109    0         +0.078    none       0     525,130
 chains end on reset flops   2b2bf6f+  finish         +0.051    0         +0.092    none       0     535,597
 address buffers, freeze     d67278d   detailed place +0.390    0         n/a       n/a        n/a   n/a
-address buffers, freeze     d67278d   finish         +0.163    0         +0.099    none       0     538,089
+address buffers, freeze     d67278d   finish         +0.351    0         +0.107    none       0     538,089
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Records of the runs that decided something:
