@@ -45,8 +45,8 @@ First review
    * - R6
      - SRAM address pins allow 0.04 ns of slew and read-data pins 27.6 fF.
      - serious
-     - An ``inv_16`` within 40 um of each address pin, wmask tied, one buffer beside each used read-data pin.
-     - ``make check_floorplan`` (driver distance); sign-off ``electrical`` is open until routing
+     - An ``inv_16`` within 40 um of each address pin with a ``buf_8`` beside it, wmask tied, one buffer beside each used read-data pin.
+     - ``make check_floorplan`` (driver distance) and sign-off ``electrical``: the read-data loads pass at every corner, and the address slew passes at tt and ff but reads up to 0.052 ns at ss, which stays open
    * - R7
      - Short frames read stale rows.
      - moderate
@@ -104,7 +104,7 @@ Second review
      - The skew between the two clock pins has no figure, and the constraints treat the edges as aligned.
      - moderate
      - The chip holds the skew within 0.15 ns, and the constraints add it to the setup and hold uncertainty between the two clocks.
-     - sign-off ``slack`` in func at every corner (open until routing)
+     - sign-off ``slack`` in func at every corner on the routed layout
 
 Notes
 -----

@@ -325,8 +325,13 @@ Utilization is the standard-cell area (taps included, fill and decap excluded) o
 Cells in the channels count in the area.
 For a cell area ``A`` at 45% the band is ``A / (0.45 * 2992.4)`` high: 371 um for 0.50 mm2 and 446 um for 0.60 mm2, which gives a core of 2.99 by 1.30 to 1.38 mm, an aspect of 2.3:1 to 2.2:1.
 The outline is fixed at RTL freeze from the cell area then.
+At freeze the synthesized cells take 353,724 um2, and with the expected scan growth and the taps 45% asks for a band of 306.5 um.
+The band is rounded up to 308.81 um, so that the top edges of both macro rows fall 0.8 to 1.5 um above a 6.9 um line, which routes clean over the SRAMs.
+The core is then 2,992.76 by 1,243.04 um, an aspect of 2.41:1, over the 2.3:1 that the plan allows.
 Sign-off's utilisation figure counts the macros and is a different number.
 
 Signals route on met1 to met4, the block grid uses met4 straps and met5 straps with the block power pins on met5, and no signal crosses a macro.
-The column stream is pinned on the west half of the south edge and the profile stream on the east half, in bus order, and the pin order table lives in ``flow/pin_order.tcl``.
+The column stream is pinned on the west half of the south edge, between 25% and 48% of the width under the input stage and the assigner, and the profile stream on the east half, both in bus order.
+The pin order table lives in ``flow/pin_order.tcl``.
+Each used SRAM address pin is driven by an ``inv_16`` beside the pin with a ``buf_8`` next to it, so that the inverter's input edge stays sharp.
 AXI4-Lite, clocks, resets and test ports are on the west edge.
