@@ -44,7 +44,8 @@ If the foundry means the inverting gates too, eight more families are banned, an
 Current netlist
 ---------------
 
-The netlist of detailed placement holds 3,194 banned instances.
+The netlist of detailed placement at commit dec161d held 3,194 banned instances, and the finished netlist of the frozen design (commit d67278d) holds 4,579 of its 55,613, with the hold buffers' delay cells and the clock tree's drive-1 cells added.
+The table gives the first of these.
 Synthesis gives all of the AND-OR and OR-AND gates and 10 ``clkbuf_1``, and repair after placement adds the other drive-1 clock buffers and inverters.
 
 ===================== ========= ============

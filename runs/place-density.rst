@@ -33,3 +33,4 @@ run                              global     detailed   over    peak     place of
 
 We kept 0.50 with the channel mouths, which is the best timing at both points with the same congestion within the spread of the runs.
 The congestion itself is not fixed, and only routing will tell whether it closes.
+The later runs of *South-edge congestion* changed the wire model and the floorplan, so these figures hold for their own day only.
