@@ -5,6 +5,8 @@ The sign-off command ran whole (``signoff run signoff/lpe.toml --record``) on th
 It took about 35 minutes, with DRC the longest check (21 minutes).
 Both modes (``func`` and ``shift``) were timed at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95`` on parasitics that sign-off extracted itself.
 
+``runs/images/routed.png`` is the picture of this layout that ``make gds`` draws from the GDS.
+
 Lines of the report::
 
     PASS  slack        45 of 45 items passed, 152 s
