@@ -91,3 +91,10 @@ max = 2048
 [[goal]]
 figure = "bench_max_latency_cycles"   # FIGURE latency_cycles: worst column in to last profile beat out
 max = 24
+
+# OUTLINE, fixed at RTL freeze: cells with scan growth, taps and macros fill 45% of the core at the
+# floorplan, at 2:1 (about 3,503 x 1,751 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5980000
+max = 6290000
