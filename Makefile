@@ -35,7 +35,7 @@ SRAM_LIB := $(KIT)/$(SRAM).lib
 export TOP RTL_FILES SDC LIB_SLOW LIB_FAST RC_RULES SRAM_LIB TECH_LEF SC_LEF SRAM_LEF PLATFORM_DIR DONT_USE THREADS RESULTS REPORTS
 export PYTHONDONTWRITEBYTECODE := 1
 
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route eco finish
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route repair finish
 
 .PHONY: all synth $(STAGES) gds views check_floorplan utilization test_checks clock_report hold_share congestion equiv pictures readme_picture times clean_flow FORCE
 all: place_detail
@@ -88,7 +88,7 @@ STAGE_FILES_place_global := flow/settings/place.tcl flow/scripts/report_timing.t
 STAGE_FILES_place_detail := flow/settings/place.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_cts := flow/settings/cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_route := flow/settings/route.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
-STAGE_FILES_eco := flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/scripts/legalize.tcl \
+STAGE_FILES_repair := flow/settings/repair.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/scripts/legalize.tcl \
     flow/scripts/clock_arrival.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_finish := flow/settings/finish.tcl flow/scripts/report_timing.tcl
 
@@ -117,8 +117,8 @@ $(eval $(call layout_stage,scan_stitch,$(RESULTS)/place_global.odb))
 $(eval $(call layout_stage,place_detail,$(RESULTS)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(RESULTS)/place_detail.odb))
 $(eval $(call layout_stage,route,$(RESULTS)/cts.odb))
-$(eval $(call layout_stage,eco,$(RESULTS)/route.odb))
-$(eval $(call layout_stage,finish,$(RESULTS)/eco.odb))
+$(eval $(call layout_stage,repair,$(RESULTS)/route.odb))
+$(eval $(call layout_stage,finish,$(RESULTS)/repair.odb))
 
 # GDS
 # KLayout streams the finished DEF with the kit's cell layouts and the SRAM's, copies the block's

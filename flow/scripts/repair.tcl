@@ -1,7 +1,7 @@
 set timing_corners 1
 set clock_tree_built 1
 source flow/scripts/load.tcl
-source flow/settings/eco.tcl
+source flow/settings/repair.tcl
 source flow/settings/route.tcl
 source flow/settings/cts.tcl
 source flow/scripts/legalize.tcl
@@ -10,13 +10,13 @@ set_dont_use $::env(DONT_USE)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 proc read_parasitics {stage} {
-    global CORNERS ECO_PARASITICS
+    global CORNERS REPAIR_PARASITICS
     foreach {corner library rules capacitance} $CORNERS {
-        if {$ECO_PARASITICS ne "" && $stage eq "1"} {
-            set spef $ECO_PARASITICS/$corner.spef
+        if {$REPAIR_PARASITICS ne "" && $stage eq "1"} {
+            set spef $REPAIR_PARASITICS/$corner.spef
         } else {
             extract_parasitics -ext_model_file $::env(RC_RULES).$rules.calibre
-            set spef $::env(RESULTS)/eco_${stage}_$corner.spef
+            set spef $::env(RESULTS)/repair_${stage}_$corner.spef
             write_spef $spef
         }
         read_spef -corner $corner $spef
@@ -46,11 +46,11 @@ read_sdc $::env(SDC)
 # ROUNDS
 # Each round times the layout on extracted wires, repairs what misses, and routes the touched nets
 # again. The rounds end at one that changes nothing.
-set rounds [open $::env(REPORTS)/eco_rounds.txt w]
+set rounds [open $::env(REPORTS)/repair_rounds.txt w]
 set touched_in_all 0
 set violations 0
 set antennas 0
-for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
+for {set round 1} {$round <= $REPAIR_ROUNDS} {incr round} {
     read_parasitics $round
     set setup_missed 0
     set hold_missed 0
@@ -59,7 +59,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
         set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
         puts $rounds [format "round %d corner %s setup %.3f ns, hold %.3f ns" $round [$scene name] $setup $hold]
         if {$setup < 0} { set setup_missed 1 }
-        if {$hold < $ECO_HOLD_MARGIN} { set hold_missed 1 }
+        if {$hold < $REPAIR_HOLD_MARGIN} { set hold_missed 1 }
     }
     set slews [sta::max_slew_violation_count]
     puts $rounds [format "round %d slew violations %d" $round $slews]
@@ -73,7 +73,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     set before [net_pins]
     set snapshot [placement_snapshot]
     global_route -start_incremental
-    repair_design -slew_margin $ECO_SLEW_MARGIN
+    repair_design -slew_margin $REPAIR_SLEW_MARGIN
 
     # CLOCK BALANCE
     # The chain behind the clk_cfg port was sized on estimated wires. It takes more buffers where
@@ -108,9 +108,9 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     # Only the failing paths are repaired, so that few nets are routed again. Hold comes last,
     # since the other edits take hold slack too.
     if {$setup_missed} {
-        repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}[tool_options eco_setup]
+        repair_timing -setup -setup_margin $REPAIR_SETUP_MARGIN {*}[tool_options repair_setup]
     }
-    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}[tool_options eco_hold]
+    repair_timing -hold -hold_margin $REPAIR_HOLD_MARGIN {*}[tool_options repair_hold]
     legalize_changes $snapshot
 
     # The wires of every net whose pins changed or moved are taken up and routed again.
@@ -127,11 +127,11 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     if {!$touched} break
     incr touched_in_all $touched
 
-    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt
-    set file [open $::env(REPORTS)/eco_drc.rpt]
+    detailed_route -output_drc $::env(REPORTS)/repair_drc.rpt
+    set file [open $::env(REPORTS)/repair_drc.rpt]
     set violations [regexp -all -line {^violation type} [read $file]]
     close $file
-    set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
+    set antennas [check_antennas -report_file $::env(REPORTS)/repair_antennas.rpt]
     global_connect
     if {$violations || $antennas} break
 }
@@ -140,7 +140,7 @@ close $rounds
 source flow/scripts/save.tcl
 if {$touched} { read_parasitics final }
 source flow/scripts/report_timing.tcl
-set report [open $::env(REPORTS)/eco_timing.txt a]
+set report [open $::env(REPORTS)/repair_timing.txt a]
 puts $report "nets touched $touched_in_all"
 puts $report "router violations $violations"
 puts $report "antenna violations $antennas"
