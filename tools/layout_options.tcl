@@ -3,8 +3,8 @@
 proc tool_options {step} {
     switch $step {
         clock_tree { return [list -max_skew $::CTS_MAX_SKEW -max_slew $::CTS_MAX_SLEW] }
-        eco_setup { return {-few_cells} }
-        eco_hold { return {-hold_missed_only} }
+        repair_setup { return {-few_cells} }
+        repair_hold { return {-hold_missed_only} }
         default { return {} }
     }
 }
