@@ -19,41 +19,36 @@ module lpe_sram #(
   logic [8:0] macro_addr0;
   logic [8:0] macro_addr1;
   logic [8:0] addr0_n;
-  logic [8:0] addr0_sharp;
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
 
   // ADDRESS DRIVERS
-  // The address pins allow 0.04 ns of slew, which an inv_16 beside the pin
-  // gives only from a sharp input. A buf_8 placed next to it makes that edge
-  // whatever the slew of the address logic.
-  assign addr0_n = ~addr0;
-
-  sky130_fd_sc_hd__buf_8 u_addr0_predrive [8:0] (
-    .A (addr0_n),
-    .X (addr0_sharp)
+  // The address pins allow 0.04 ns of slew at every corner. A clkinv_16
+  // beside the pin meets it at ss only from an edge that an inv_16 next to
+  // it gives, whatever the slew of the address logic.
+  sky130_fd_sc_hd__inv_16 u_addr0_predrive [8:0] (
+    .A (addr0),
+    .Y (addr0_n)
   );
 
-  sky130_fd_sc_hd__inv_16 u_addr0_drive [8:0] (
-    .A (addr0_sharp),
+  sky130_fd_sc_hd__clkinv_16 u_addr0_drive [8:0] (
+    .A (addr0_n),
     .Y (macro_addr0)
   );
 
   // PORT 1
   if (READ_PORT) begin : g_port1
     logic [8:0] addr1_n;
-    logic [8:0] addr1_sharp;
 
-    assign addr1_n = ~addr1;
     assign macro_csb1 = csb1;
 
-    sky130_fd_sc_hd__buf_8 u_addr1_predrive [8:0] (
-      .A (addr1_n),
-      .X (addr1_sharp)
+    sky130_fd_sc_hd__inv_16 u_addr1_predrive [8:0] (
+      .A (addr1),
+      .Y (addr1_n)
     );
 
-    sky130_fd_sc_hd__inv_16 u_addr1_drive [8:0] (
-      .A (addr1_sharp),
+    sky130_fd_sc_hd__clkinv_16 u_addr1_drive [8:0] (
+      .A (addr1_n),
       .Y (macro_addr1)
     );
 

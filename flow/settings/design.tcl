@@ -3,8 +3,8 @@ set PLACE_SITE unithd
 set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
 set TAP_DISTANCE 14
 set SRAM_MASTER sky130_sram_2kbyte_1rw1r_32x512_8
-set DRIVER_MASTER sky130_fd_sc_hd__inv_16
-set PREDRIVER_MASTER sky130_fd_sc_hd__buf_8
+set DRIVER_MASTER sky130_fd_sc_hd__clkinv_16
+set PREDRIVER_MASTER sky130_fd_sc_hd__inv_16
 
 # ROUTING
 set MIN_ROUTING_LAYER met1
