@@ -310,28 +310,72 @@ Floorplan
 The macros take the north of the block and the logic takes a band along the south edge, so data moves west to east past them:
 
 - Prediction memory in the two west columns, ``u_pmem0`` and ``u_pmem1`` in column 1 (MY), ``u_pmem2`` and ``u_pmem3`` in column 2 (R0).
-  The port-0 west faces of both columns share the channel between them, and the lower macros' south faces look at the logic.
+  The port-0 west faces of all four share the channel between the two columns, and the lower macros' south faces look at the logic.
 - Calibration tables in the two east columns, ``u_cmem0`` and ``u_cmem2`` in column 3 (MX), ``u_cmem1`` and ``u_cmem3`` in column 4 (R180), lower row first.
-  Port 1's ``dout1`` faces south towards the lanes, and the port-1 east faces share the channel between the two columns.
-- 60 um channels between macro columns and between the rows, a 40 um margin to the north, west and east edges.
+  Port 1's ``dout1`` faces south towards the lanes, and the port-1 east faces of all four share the channel between the two columns.
+- A 40 um margin to the west, east and north edges, a row channel of at least 100 um, and column channels that share the rest of the width.
   Channels and margins hold rows at a low density, for the SRAM pin drivers, read registers and repair buffers.
 
-Macro block:
+Utilization is what sign-off reports as utilisation: standard cells, taps and macros over the core, with every flop counted at its scan twin's size, on the frozen netlist at the floorplan.
+The target is 45% at an aspect of 2:1.
+A figure over the standard-cell region alone cannot reach about 2:1 with these macros, since two rows of four give 2.41:1 at best and three rows about 1.4:1.
 
-- width ``40 + 4 * 683.1 + 3 * 60 + 40 = 2,992.4 um``;
-- height ``2 * 416.54 + 60 + 40 = 933.1 um`` above the band.
+The outline is derived from the frozen netlist in ``flow/scripts/floorplan.tcl``:
 
-Utilization is the standard-cell area (taps included, fill and decap excluded) over the standard-cell region, the core less the macro block.
-Cells in the channels count in the area.
-For a cell area ``A`` at 45% the band is ``A / (0.45 * 2992.4)`` high: 371 um for 0.50 mm2 and 446 um for 0.60 mm2, which gives a core of 2.99 by 1.30 to 1.38 mm, an aspect of 2.3:1 to 2.2:1.
-The outline is fixed at RTL freeze from the cell area then.
-At freeze the synthesized cells take 353,724 um2, and with the expected scan growth and the taps 45% asks for a band of 306.5 um.
-The band is rounded up to 308.81 um, so that the top edges of both macro rows fall 0.8 to 1.5 um above a 6.9 um line, which routes clean over the SRAMs.
-The core is then 2,992.76 by 1,243.04 um, an aspect of 2.41:1, over the 2.3:1 that the plan allows.
-Sign-off's utilisation figure counts the macros and is a different number.
+=============================== ================= ===========================================
+item                            value             source
+=============================== ================= ===========================================
+standard cells                  355,392 um2       synthesized netlist
+scan growth                     35,713 um2        scan twins of every flop
+macros                          2,276,308 um2     8 x 683.1 x 416.54 um
+taps                            62,415 um2        tap cells of the final core, every 14 um
+core area at 45%                6,066,284 um2     sum over 0.45
+core                            3,483.12 x        width on the 0.46 um site, height on the
+                                1,740.80 um       2.72 um row, at 2:1 (2.001:1)
+utilization                     45.02%            at the floorplan
+=============================== ================= ===========================================
+
+The core is inset from the die by 4.6 um (10 sites) at the west and east edges and 2.72 um (one row) at the south and north edges, so that the rails, strap ends and wells of the edge rows stay inside the block where both neighbours abut.
+The die is then 3,492.32 x 1,746.24 um, 6,098,471 um2 at 2.000:1, inside the 5.98 to 6.29 mm2 that the limits give for the outline.
+Our floorplan check holds the aspect within 1.95 to 2.05:1 and the starting utilization within 44% to 46%.
+
+Heights from south to north:
+
+- The top edges of both macro rows must lie 0.8 to 1.5 um above a multiple of 6.9 um, which routes clean over the SRAMs.
+  The row channel is therefore the narrowest from 100 um up that keeps both rows at one offset, 100.895 um.
+- The macro block is ``2 * 416.54 + 100.895 = 933.975 um`` high.
+- The band is the highest that leaves 40 um above the block and puts the top edges on the grid, 764.755 um, which leaves a north margin of 42.07 um.
+
+Widths from west to east:
+
+- The macros and margins take ``40 + 4 * 683.1 + 40 = 2,812.4 um`` and leave 670.72 um for the three column channels.
+- The channels between the two prediction columns and between the two calibration columns each take a share of 1, and the channel between the prediction and calibration columns a share of 0.6: 257.96, 154.78 and 257.96 um.
+- The wide channels carry what the requirements name as the risk. The first holds the port-0 address, select and clock pins of all four prediction memories and the upper pair's read and write data on their way down to the assigner. The third holds the port-1 address pins of all four calibration memories and the upper pair's ``dout1`` on their way down to the lanes.
+- The middle channel faces only the unused port 1 of the prediction memories and the AXI write port of the calibration memories, both slow.
+
+The faces of each macro after its orientation, by pin group of the kit's LEF (port 1 of the prediction memories is tied off):
+
+=========== ====== ============================ ===================================== ========================== =================================== ==============
+macro       orient ``addr0[8:2]``, ``csb0``,    ``din0``, ``dout0``, ``wmask0``,      ``addr1[6:2]``, ``csb1``   ``dout1``, ``addr1[1:0]``, ``clk1`` ``addr1[8:7]``
+                   ``web0``, ``clk0``           ``addr0[1:0]``
+=========== ====== ============================ ===================================== ========================== =================================== ==============
+``u_pmem0`` MY     channel 1                    band                                  west margin (tied)         row channel (tied)                  band (tied)
+``u_pmem1`` MY     channel 1                    row channel                           west margin (tied)         north margin (tied)                 row channel
+``u_pmem2`` R0     channel 1                    band                                  channel 2 (tied)           row channel (tied)                  band (tied)
+``u_pmem3`` R0     channel 1                    row channel                           channel 2 (tied)           north margin (tied)                 row channel
+``u_cmem0`` MX     channel 2                    row channel                           channel 3                  band                                row channel
+``u_cmem2`` MX     channel 2                    north margin                          channel 3                  row channel                         north margin
+``u_cmem1`` R180   east margin                  row channel                           channel 3                  band                                row channel
+``u_cmem3`` R180   east margin                  north margin                          channel 3                  row channel                         north margin
+=========== ====== ============================ ===================================== ========================== =================================== ==============
+
+The margins thus hold 22 address driver pairs as well (14 in the east margin, 8 in the north margin), within their track capacity.
+The mask pins ``wmask0`` are tied high, since every write is a whole word, so they carry no slew.
+
+The band of 3,483 x 765 um holds the logic at 14.7% of its area at the floorplan (16.4% with its taps), so the placement density of 0.50 is what decides how closely each unit gathers under its memories and its pins.
 
 Signals route on met1 to met4, the block grid uses met4 straps and met5 straps with the block power pins on met5, and no signal crosses a macro.
 The column stream is pinned on the west half of the south edge, between 25% and 48% of the width under the input stage and the assigner, and the profile stream on the east half, both in bus order.
 The pin order table lives in ``flow/pin_order.tcl``.
-Each used SRAM address pin is driven by an ``inv_16`` beside the pin with a ``buf_8`` next to it, so that the inverter's input edge stays sharp.
+Each used SRAM address pin is driven by a ``clkinv_16`` at the nearest free site to the pin, with an ``inv_16`` next to it, so that the driver's input edge stays sharp.
 AXI4-Lite, clocks, resets and test ports are on the west edge.

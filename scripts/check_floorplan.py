@@ -4,7 +4,8 @@ from facts import Verdicts, run, stage_at_least
 
 # FLOORPLAN TARGETS
 MARGIN = 40.0
-CHANNEL = 60.0
+ROW_CHANNEL = 100.0
+COLUMN_CHANNEL = 60.0   # at least
 GRID_STEP = 6.9
 TOP_EDGE_SPAN = (0.8, 1.5)
 MACROS = {
@@ -22,7 +23,7 @@ DRIVER_REACH = 40.0
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 SUPPLY_PIN_LAYER = "met5"
 SETTINGS = {"MIN_ROUTING_LAYER": "met1", "MAX_ROUTING_LAYER": "met4", "CORE_UTILIZATION": "45",
-            "MACRO_MARGIN": "40", "MACRO_CHANNEL": "60", "SCAN_CHAINS": "8"}
+            "CORE_ASPECT": "2.0", "MACRO_MARGIN": "40", "MACRO_ROW_CHANNEL": "100", "SCAN_CHAINS": "8"}
 SCAN_CHAINS = 8
 SCAN_BALANCE = 0.05
 SCAN_ENABLE_PORT_LOADS = 16
@@ -77,12 +78,12 @@ def check_macros(facts, verdicts):
             macro = grid[column, row]
             if column + 1 < columns:
                 gap = grid[column + 1, row]["x0"] - macro["x1"]
-                verdicts.rule(abs(gap - CHANNEL) <= EPSILON,
-                              f"channel of {gap:.2f} um east of {macro['name']} is {CHANNEL} um")
+                verdicts.rule(gap >= COLUMN_CHANNEL - EPSILON,
+                              f"channel of {gap:.2f} um east of {macro['name']} is at least {COLUMN_CHANNEL} um")
             if row + 1 < rows:
                 gap = grid[column, row + 1]["y0"] - macro["y1"]
-                verdicts.rule(abs(gap - CHANNEL) <= EPSILON,
-                              f"channel of {gap:.2f} um north of {macro['name']} is {CHANNEL} um")
+                verdicts.rule(ROW_CHANNEL - EPSILON <= gap <= ROW_CHANNEL + GRID_STEP + EPSILON,
+                              f"channel of {gap:.2f} um north of {macro['name']} is {ROW_CHANNEL} um to a grid step more")
             if row > 0:
                 verdicts.rule(abs(macro["x0"] - grid[column, 0]["x0"]) <= EPSILON, f"{macro['name']} stands in its column")
             if column > 0:
@@ -94,7 +95,8 @@ def check_macros(facts, verdicts):
     north = core["y1"] - max(macro["y1"] for macro in placed.values())
     verdicts.rule(abs(west - MARGIN) <= EPSILON, f"west margin {west:.2f} um is {MARGIN} um")
     verdicts.rule(MARGIN - EPSILON <= east <= MARGIN + site["width"] + EPSILON, f"east margin {east:.2f} um is {MARGIN} um to a site more")
-    verdicts.rule(MARGIN - EPSILON <= north <= MARGIN + site["height"] + EPSILON, f"north margin {north:.2f} um is {MARGIN} um to a row more")
+    verdicts.rule(MARGIN - EPSILON <= north <= MARGIN + GRID_STEP + site["height"] + EPSILON,
+                  f"north margin {north:.2f} um is {MARGIN} um to a grid step and a row more")
 
 
 def covered(region, blockage):

@@ -6,7 +6,7 @@ proc microns {value} { return [expr {$value / double($::dbu)}] }
 proc to_dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # CELL AREA
-# The band is sized for the cells after the scan swap, so the flops count at their scan twins' size.
+# The core is sized for the cells after the scan swap, so the flops count at their scan twins' size.
 set cell_area 0.0
 set scan_growth 0.0
 set macros {}
@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
+# Utilization counts cells with their scan growth, taps and macros over the core, so the core area
+# follows from the netlist and the taps, and the core takes the set aspect on the site and row grid.
 set sram [[ord::get_db] findMaster $SRAM_MASTER]
 set macro_width [microns [$sram getWidth]]
 set macro_height [microns [$sram getHeight]]
@@ -35,54 +37,75 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
+set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
 set columns [expr {1 + [tcl::mathfunc::max {*}[lmap {name column row orient} $MACRO_PLACEMENT {set column}]]}]
 set rows [expr {1 + [tcl::mathfunc::max {*}[lmap {name column row orient} $MACRO_PLACEMENT {set row}]]}]
-set block_width [expr {2 * $MACRO_MARGIN + $columns * $macro_width + ($columns - 1) * $MACRO_CHANNEL}]
-set core_width [expr {ceil($block_width / $site_width - 1e-6) * $site_width}]
-set block_height [expr {$rows * $macro_height + ($rows - 1) * $MACRO_CHANNEL + $MACRO_MARGIN}]
+if {[llength $MACRO_CHANNEL_SHARES] != $columns - 1} { error "MACRO_CHANNEL_SHARES needs [expr {$columns - 1}] shares" }
 
-# Every macro's top edge must sit within MACRO_TOP_OFFSET above a multiple of the router's grid step,
-# since other offsets overflowed the router at the SRAMs' upper pins. The band is the lowest height,
-# from 0.5 points of utilization over the target upward, that places both rows so.
-proc band_for {height} {
-    global macro_height rows MACRO_CHANNEL MACRO_GRID_STEP MACRO_TOP_OFFSET CORE_UTILIZATION
-    lassign $MACRO_TOP_OFFSET low high
-    set band [expr {round($height * $CORE_UTILIZATION / ($CORE_UTILIZATION + 0.5) * 200) / 200.0}]
-    for {set step 0} {$step < 2 * $MACRO_GRID_STEP * 200} {incr step} {
-        set fits 1
-        for {set row 0} {$row < $rows} {incr row} {
-            set top [expr {$band + $row * ($macro_height + $MACRO_CHANNEL) + $macro_height}]
-            set offset [expr {$top - floor($top / $MACRO_GRID_STEP) * $MACRO_GRID_STEP}]
-            if {$offset < $low + 0.05 || $offset > $high - 0.05} { set fits 0 }
-        }
-        if {$fits} { return $band }
-        set band [expr {$band + 0.005}]
-    }
-    error "no band height puts the macros' top edges on the grid"
+# Both rows of macros keep their top edges within MACRO_TOP_OFFSET above a multiple of the router's
+# grid step, since other offsets overflowed the router at the SRAMs' upper pins. The row channel
+# is the narrowest from MACRO_ROW_CHANNEL up that keeps both rows at one offset within a tenth of
+# the span.
+lassign $MACRO_TOP_OFFSET low high
+set row_channel $MACRO_ROW_CHANNEL
+while 1 {
+    set step [expr {$macro_height + $row_channel}]
+    set drift [expr {$step - round($step / $MACRO_GRID_STEP) * $MACRO_GRID_STEP}]
+    if {abs($drift) <= 0.1 * ($high - $low)} break
+    set row_channel [expr {$row_channel + 0.005}]
+    if {$row_channel > $MACRO_ROW_CHANNEL + $MACRO_GRID_STEP} { error "no row channel keeps the macro rows on the grid" }
 }
+set block_height [expr {$rows * $macro_height + ($rows - 1) * $row_channel}]
 
-proc build_floorplan {band} {
-    global block core_width block_height row_height PLACE_SITE TAP_CELL_NAME TAP_DISTANCE MACRO_HALO
+proc build_floorplan {width height} {
+    global block PLACE_SITE
     foreach row [$block getRows] { odb::dbRow_destroy $row }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
     }
-    set core_height [expr {ceil(($band + $block_height) / $row_height) * $row_height}]
-    initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-        -core_area [list 0 0 $core_width $core_height] -site $PLACE_SITE
+    lassign $::CORE_INSET inset_x inset_y
+    initialize_floorplan -die_area [list 0 0 [expr {$width + 2 * $inset_x}] [expr {$height + 2 * $inset_y}]] \
+        -core_area [list $inset_x $inset_y [expr {$width + $inset_x}] [expr {$height + $inset_y}]] -site $PLACE_SITE
     source $::env(PLATFORM_DIR)/make_tracks.tcl
-    return $core_height
+}
+
+# The band is the highest that leaves at least MACRO_MARGIN above the macros and puts the lower
+# row's top edge on the grid.
+proc band_for {core_height} {
+    global block_height macro_height MACRO_MARGIN MACRO_GRID_STEP MACRO_TOP_OFFSET CORE_INSET
+    lassign $MACRO_TOP_OFFSET low high
+    set band [expr {floor(($core_height - $MACRO_MARGIN - $block_height) * 200) / 200.0}]
+    for {set step 0} {$step < 2 * $MACRO_GRID_STEP * 200} {incr step} {
+        set top [expr {[lindex $CORE_INSET 1] + $band + $macro_height}]
+        set offset [expr {$top - floor($top / $MACRO_GRID_STEP) * $MACRO_GRID_STEP}]
+        if {$offset >= $low + 0.1 && $offset <= $high - 0.1} { return $band }
+        set band [expr {$band - 0.005}]
+    }
+    error "no band height puts the macros' top edges on the grid"
 }
 
 set target [expr {$CORE_UTILIZATION / 100.0}]
-set band [band_for [expr {($cell_area + $scan_growth) / ($target * $core_width)}]]
-
-# BAND AND TAPS
-for {set pass 0} {$pass < 4} {incr pass} {
-    set core_height [build_floorplan $band]
+lassign $CORE_INSET inset_x inset_y
+set taps 0.0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set area [expr {($cell_area + $scan_growth + $macro_area + $taps) / $target}]
+    set core_width [expr {round(sqrt($area * $CORE_ASPECT) / $site_width) * $site_width}]
+    set core_height [expr {round($area / $core_width / $row_height) * $row_height}]
+    build_floorplan $core_width $core_height
+    set band [band_for $core_height]
 
     # MACROS
+    # The column channels share the width that the macros and margins leave.
+    set spare [expr {$core_width - 2 * $MACRO_MARGIN - $columns * $macro_width}]
+    set shares [tcl::mathop::+ {*}$MACRO_CHANNEL_SHARES]
+    set column_x [list $MACRO_MARGIN]
+    set column_channels {}
+    foreach share $MACRO_CHANNEL_SHARES {
+        set channel [expr {floor($spare * $share / $shares * 200) / 200.0}]
+        lappend column_channels $channel
+        lappend column_x [expr {[lindex $column_x end] + $macro_width + $channel}]
+    }
     set placed {}
     foreach {name column row orient} $MACRO_PLACEMENT {
         # A generate block may stand above the wrapper, so the name is matched at its end.
@@ -92,8 +115,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
         if {[llength $found] != 1} { error "macro $name matches [llength $found] macros of the design" }
         set inst [lindex $found 0]
         set name [$inst getName]
-        set x [expr {$MACRO_MARGIN + $column * ($macro_width + $MACRO_CHANNEL)}]
-        set y [expr {$band + $row * ($macro_height + $MACRO_CHANNEL)}]
+        set x [expr {$inset_x + [lindex $column_x $column]}]
+        set y [expr {$inset_y + $band + $row * ($macro_height + $row_channel)}]
         $inst setPlacementStatus PLACED
         place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
@@ -106,65 +129,57 @@ for {set pass 0} {$pass < 4} {incr pass} {
     tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME \
         -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
 
-    set taps_in_band 0.0
-    set taps_above 0.0
+    set measured 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE_WELLTAP"} continue
-        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-        if {[microns [lindex [$inst getLocation] 1]] < $band} {
-            set taps_in_band [expr {$taps_in_band + $area}]
-        } else {
-            set taps_above [expr {$taps_above + $area}]
-        }
+        set measured [expr {$measured + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    set area [expr {$cell_area + $scan_growth + $taps_in_band + $taps_above}]
-    set utilization [expr {$area / ($core_width * $band)}]
-    puts [format "pass %d: band %.3f um, taps %.0f um2, utilization %.2f%%" $pass $band \
-        [expr {$taps_in_band + $taps_above}] [expr {100 * $utilization}]]
-    set per_height [expr {$taps_in_band / $band}]
-    set next [band_for [expr {($cell_area + $scan_growth + $taps_above) / ($target * $core_width - $per_height)}]]
-    if {$next == $band} break
-    set band $next
+    set utilization [expr {($cell_area + $scan_growth + $macro_area + $measured) / ($core_width * $core_height)}]
+    puts [format "pass %d: core %.2f x %.2f um, taps %.0f um2, utilization %.2f%%" $pass $core_width $core_height \
+        $measured [expr {100 * $utilization}]]
+    if {abs($measured - $taps) < 0.002 * $taps} break
+    set taps $measured
 }
-if {$next != $band} { error "the band did not settle" }
-if {$utilization > $target + 0.005} { error "utilization [format %.2f [expr {100 * $utilization}]]% is over the target" }
+if {abs($measured - $taps) >= 0.002 * $taps} { error "the tap area did not settle" }
+if {abs($utilization - $target) > 0.005} { error "utilization [format %.2f [expr {100 * $utilization}]]% misses the target" }
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # CHANNELS AND MARGINS
-set core [$block getCoreArea]
-set block_top [microns [$core yMax]]
-set block_bottom $band
-set west_edge [expr {$MACRO_MARGIN}]
-set east_edge [expr {$MACRO_MARGIN + $columns * $macro_width + ($columns - 1) * $MACRO_CHANNEL}]
-set upper_top [expr {$band + $rows * $macro_height + ($rows - 1) * $MACRO_CHANNEL}]
+set core_left $inset_x
+set core_right [expr {$inset_x + $core_width}]
+set block_top [expr {$inset_y + $core_height}]
+set block_bottom [expr {$inset_y + $band}]
+set west_edge [expr {$inset_x + $MACRO_MARGIN}]
+set east_edge [expr {$inset_x + [lindex $column_x end] + $macro_width}]
+set upper_top [expr {$block_bottom + $block_height}]
 set regions [list \
-    [list 0 $block_bottom $west_edge $block_top] \
-    [list $east_edge $block_bottom $core_width $block_top] \
+    [list $core_left $block_bottom $west_edge $block_top] \
+    [list $east_edge $block_bottom $core_right $block_top] \
     [list $west_edge $upper_top $east_edge $block_top]]
 set mouths {}
-set column_channels {}
-for {set column 1} {$column < $columns} {incr column} {
-    set x [expr {$MACRO_MARGIN + $column * $macro_width + ($column - 1) * $MACRO_CHANNEL}]
-    lappend column_channels [list $x $block_bottom [expr {$x + $MACRO_CHANNEL}] $upper_top]
+set channel_regions {}
+foreach x [lrange $column_x 1 end] channel $column_channels {
+    set x [expr {$inset_x + $x - $channel}]
+    lappend channel_regions [list $x $block_bottom [expr {$x + $channel}] $upper_top]
 
     # The port-0 routes of the SRAMs leave each channel at its mouth and fan out over the band,
     # so the band keeps room for them there.
     lassign $CHANNEL_MOUTH depth reach
-    lappend mouths [list [expr {$x - $reach}] [expr {$block_bottom - $depth}] [expr {$x + $MACRO_CHANNEL + $reach}] $block_bottom]
+    lappend mouths [list [expr {$x - $reach}] [expr {$block_bottom - $depth}] [expr {$x + $channel + $reach}] $block_bottom]
 }
 for {set row 1} {$row < $rows} {incr row} {
-    set y [expr {$band + $row * $macro_height + ($row - 1) * $MACRO_CHANNEL}]
-    lappend regions [list $west_edge $y $east_edge [expr {$y + $MACRO_CHANNEL}]]
+    set y [expr {$block_bottom + $row * $macro_height + ($row - 1) * $row_channel}]
+    lappend regions [list $west_edge $y $east_edge [expr {$y + $row_channel}]]
 }
 foreach region $regions {
     create_blockage -region $region -max_density $CHANNEL_DENSITY
 }
 
-# The column channels carry the port-0 wires of the upper SRAMs down to the band, and cells there
-# take the tracks that these wires need.
-foreach region $column_channels {
+# The column channels carry the wires of the upper SRAMs down to the band and hold the address
+# drivers, read registers and repair buffers of the macros beside them, at a low density.
+foreach region $channel_regions {
     create_blockage -region $region -max_density $COLUMN_DENSITY
 }
 foreach region $mouths {
@@ -201,19 +216,59 @@ foreach term [$block getBTerms] {
 }
 
 # ADDRESS DRIVERS
-set occupied {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-        set box [$inst getBBox]
-        lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
+# Each used SRAM address pin has an inverter pair of its own. The driver takes the free site whose
+# output lies nearest the pin, outside the macro's halo, and the predriver the free site nearest
+# the driver's input, so that both edges stay sharp and the last wire runs straight to the pin.
 set site_dbu [$site getWidth]
 set row_dbu [$site getHeight]
 set halo [to_dbu [expr {$MACRO_HALO + 1}]]
+set search [to_dbu 30]
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        set box [$inst getBBox]
+        lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set occupied {}
+
+proc overlaps {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach used $boxes {
+        if {$x0 < [lindex $used 2] && [lindex $used 0] < $x1 && $y0 < [lindex $used 3] && [lindex $used 1] < $y1} { return 1 }
+    }
+    return 0
+}
+
+# Free sites for a cell of the given width whose centre lies within the search window of a point,
+# nearest first, outside every macro and its halo.
+proc nearest_sites {point_x point_y width keepouts} {
+    global block search site_dbu halo taps occupied
+    set window [list [expr {$point_x - $search}] [expr {$point_y - $search}] [expr {$point_x + $search}] [expr {$point_y + $search}]]
+    set near [lmap used [concat $taps $occupied] { expr {[overlaps $used [list $window]] ? $used : [continue]} }]
+    set candidates {}
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        set y [$area yMin]
+        if {$y + [$area dy] < [lindex $window 1] || $y > [lindex $window 3]} continue
+        set first [expr {max([$area xMin], [lindex $window 0])}]
+        set first [expr {$first + ($site_dbu - ($first - [$area xMin]) % $site_dbu) % $site_dbu}]
+        for {set x $first} {$x + $width <= min([$area xMax], [lindex $window 2] + $width)} {incr x $site_dbu} {
+            set box [list $x $y [expr {$x + $width}] [expr {$y + [$area dy]}]]
+            if {[overlaps $box $keepouts] || [overlaps $box $near]} continue
+            set cost [expr {abs($x + $width / 2 - $point_x) + abs($y + [$area dy] / 2 - $point_y)}]
+            lappend candidates [list $cost $box [$row getOrient]]
+        }
+    }
+    return [lsort -real -index 0 $candidates]
+}
+
+set keepouts [lmap macro $placed {
+    set outline [$macro getBBox]
+    list [expr {[$outline xMin] - $halo}] [expr {[$outline yMin] - $halo}] [expr {[$outline xMax] + $halo}] [expr {[$outline yMax] + $halo}]
+}]
 set drivers 0
 foreach macro $placed {
-    set outline [$macro getBBox]
     foreach term [$macro getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [[$term getMTerm] getIoType] ne "INPUT"} continue
@@ -227,55 +282,15 @@ foreach macro $placed {
         set pin [$term getBBox]
         set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set width [[$driver getMaster] getWidth]
-        set faces [list \
-            left [expr {$pin_x - [$outline xMin]}] right [expr {[$outline xMax] - $pin_x}] \
-            bottom [expr {$pin_y - [$outline yMin]}] top [expr {[$outline yMax] - $pin_y}]]
-        set face [lindex [lsort -stride 2 -index 1 -integer $faces] 0]
-        set found 0
-        for {set step 0} {$step < 40 && !$found} {incr step} {
-            switch $face {
-                left {
-                    set x [expr {[$outline xMin] - $halo - $width - $step * $site_dbu}]
-                    set y [expr {$pin_y - ($pin_y % $row_dbu)}]
-                }
-                right {
-                    set x [expr {[$outline xMax] + $halo + $step * $site_dbu}]
-                    set y [expr {$pin_y - ($pin_y % $row_dbu)}]
-                }
-                bottom {
-                    set x [expr {$pin_x - $width / 2 + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $width}]
-                    set y [expr {([$outline yMin] - $halo) - (([$outline yMin] - $halo) % $row_dbu) - $row_dbu * (1 + $step / 8)}]
-                }
-                top {
-                    set x [expr {$pin_x - $width / 2 + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $width}]
-                    set y [expr {([$outline yMax] + $halo) + ($row_dbu - ([$outline yMax] + $halo) % $row_dbu) % $row_dbu + $row_dbu * ($step / 8)}]
-                }
-            }
-            set x [expr {$x - ($x % $site_dbu)}]
-            set box [list $x $y [expr {$x + $width}] [expr {$y + $row_dbu}]]
-            set free 1
-            foreach used $occupied {
-                if {[lindex $box 0] < [lindex $used 2] && [lindex $used 0] < [lindex $box 2] &&
-                    [lindex $box 1] < [lindex $used 3] && [lindex $used 1] < [lindex $box 3]} {
-                    set free 0
-                    break
-                }
-            }
-            set row [lsearch -inline -all [lmap row [$block getRows] {
-                set area [$row getBBox]
-                expr {[$area yMin] == $y && [$area xMin] <= $x && [$area xMax] >= $x + $width ? $row : ""}
-            }] ?*]
-            if {$free && [llength $row] == 1} { set found 1 }
-        }
-        if {!$found} { error "no free site beside [$macro getName]/[[$term getMTerm] getName] for [$driver getName]" }
-        $driver setOrient [[lindex $row 0] getOrient]
-        $driver setLocation $x $y
+
+        set sites [nearest_sites $pin_x $pin_y [[$driver getMaster] getWidth] $keepouts]
+        if {![llength $sites]} { error "no free site near [$macro getName]/[[$term getMTerm] getName] for [$driver getName]" }
+        lassign [lindex $sites 0] cost box orient
+        $driver setOrient $orient
+        $driver setLocation {*}[lrange $box 0 1]
         $driver setPlacementStatus FIRM
         lappend occupied $box
 
-        # The buffer ahead of each driver stands next to it, on the side away from the macro, so that
-        # the driver's input edge stays sharp.
         set predriver ""
         foreach other [[[$driver findITerm A] getNet] getITerms] {
             if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $PREDRIVER_MASTER} {
@@ -283,47 +298,15 @@ foreach macro $placed {
             }
         }
         if {$predriver eq ""} { error "no $PREDRIVER_MASTER drives [$driver getName]" }
-        set pre_width [[$predriver getMaster] getWidth]
-        set before [expr {-$pre_width}]
-        set after $width
-        set offsets {}
-        foreach rows {0 -1 1 -2 2} {
-            for {set sites 0} {$sites < 24} {incr sites} {
-                set away [list [expr {$before - $sites * $site_dbu}] [expr {$rows * $row_dbu}]]
-                set toward [list [expr {$after + $sites * $site_dbu}] [expr {$rows * $row_dbu}]]
-                lappend offsets {*}[expr {$face eq "right" ? [concat $toward $away] : [concat $away $toward]}]
-            }
-        }
-        set found 0
-        foreach {dx dy} $offsets {
-            set pre_x [expr {$x + $dx}]
-            set pre_y [expr {$y + $dy}]
-            set pre_box [list $pre_x $pre_y [expr {$pre_x + $pre_width}] [expr {$pre_y + $row_dbu}]]
-            set free 1
-            foreach used $occupied {
-                if {[lindex $pre_box 0] < [lindex $used 2] && [lindex $used 0] < [lindex $pre_box 2] &&
-                    [lindex $pre_box 1] < [lindex $used 3] && [lindex $used 1] < [lindex $pre_box 3]} {
-                    set free 0
-                    break
-                }
-            }
-            if {$free && [lindex $pre_box 0] >= [$outline xMax] || $free && [lindex $pre_box 2] <= [$outline xMin] ||
-                $free && [lindex $pre_box 3] <= [$outline yMin] || $free && [lindex $pre_box 1] >= [$outline yMax]} {
-                set pre_row [lsearch -inline -all [lmap row [$block getRows] {
-                    set area [$row getBBox]
-                    expr {[$area yMin] == $pre_y && [$area xMin] <= $pre_x && [$area xMax] >= $pre_x + $pre_width ? $row : ""}
-                }] ?*]
-                if {[llength $pre_row] == 1} {
-                    set found 1
-                    break
-                }
-            }
-        }
-        if {!$found} { error "no free site beside [$driver getName] for [$predriver getName]" }
-        $predriver setOrient [[lindex $pre_row 0] getOrient]
-        $predriver setLocation $pre_x $pre_y
+        lassign [[$driver findITerm A] getAvgXY] found input_x input_y
+        if {!$found} { error "[$driver getName] has no input shape" }
+        set sites [nearest_sites $input_x $input_y [[$predriver getMaster] getWidth] $keepouts]
+        if {![llength $sites]} { error "no free site near [$driver getName] for [$predriver getName]" }
+        lassign [lindex $sites 0] cost box orient
+        $predriver setOrient $orient
+        $predriver setLocation {*}[lrange $box 0 1]
         $predriver setPlacementStatus FIRM
-        lappend occupied $pre_box
+        lappend occupied $box
 
         set out [lindex [lmap other [$driver getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
         set reach [expr {abs([lindex [$out getAvgXY] 1] - $pin_x) + abs([lindex [$out getAvgXY] 2] - $pin_y)}]
@@ -337,10 +320,15 @@ puts "address drivers placed: $drivers"
 
 # REPORT
 set report [open $::env(REPORTS)/floorplan.txt w]
-puts $report [format "core %.2f x %.2f um" $core_width $core_height]
-puts $report [format "band height %.2f um" $band]
-puts $report [format "cell area %.0f um2, scan growth %.0f um2, taps %.0f um2" $cell_area $scan_growth [expr {$taps_in_band + $taps_above}]]
-puts $report [format "utilization of the band %.2f%%" [expr {100 * $utilization}]]
+puts $report [format "core %.2f x %.2f um, area %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+set die [$block getDieArea]
+puts $report [format "die %.2f x %.2f um, aspect %.3f, area %.0f um2" [microns [$die dx]] [microns [$die dy]] \
+    [expr {double([$die dx]) / [$die dy]}] [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+puts $report [format "cell area %.0f um2, scan growth %.0f um2, taps %.0f um2, macros %.0f um2" $cell_area $scan_growth \
+    $measured $macro_area]
+puts $report [format "utilization %.2f%%" [expr {100 * $utilization}]]
+puts $report [format "band height %.2f um, row channel %.3f um, column channels %s um" $band $row_channel \
+    [join [lmap channel $column_channels {format %.2f $channel}] ", "]]
 foreach inst $placed {
     set box [$inst getBBox]
     set top [microns [$box yMax]]
