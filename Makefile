@@ -86,7 +86,7 @@ STAGE_FILES_pdn := flow/settings/power.tcl
 STAGE_FILES_scan_stitch := flow/settings/scan.tcl flow/scripts/scan_common.tcl
 STAGE_FILES_place_global := flow/settings/place.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_place_detail := flow/settings/place.tcl flow/scripts/report_timing.tcl
-STAGE_FILES_cts := flow/settings/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_arrival.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
+STAGE_FILES_cts := flow/settings/cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_route := flow/settings/route.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_repair := flow/settings/repair.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/scripts/legalize.tcl \
     flow/scripts/clock_arrival.tcl flow/scripts/report_timing.tcl

@@ -26,15 +26,12 @@ foreach inst [$block getInsts] {
 puts "address nets kept as they are: $driven"
 
 # TREES
-set snapshot [placement_snapshot]
-source flow/scripts/clock_trunk.tcl
-clock_tree_synthesis -clk_nets [local_clock_nets] -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER {*}[tool_options clock_tree]
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER {*}[tool_options clock_tree]
 
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-balance_clock_groups [lindex $CORNERS 0] $CLOCK_BALANCE_TOLERANCE $BALANCE_BUFFER
 
 # CLOCK BALANCE
 # clk_cfg reaches a few dozen registers beside the west edge, so its tree is far shorter than
@@ -45,6 +42,7 @@ set target [mean [dict values [register_arrivals clk_core $slow]]]
 set port [$block findBTerm clk_cfg]
 set box [$port getBBox]
 set location [list [expr {[$box xMax] / double($dbu) + 5}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+set snapshot [placement_snapshot]
 set chain 0
 while 1 {
     set arrival [mean [dict values [register_arrivals clk_cfg $slow]]]
