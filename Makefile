@@ -86,9 +86,9 @@ STAGE_FILES_pdn := flow/settings/power.tcl
 STAGE_FILES_scan_stitch := flow/settings/scan.tcl flow/scripts/scan_common.tcl
 STAGE_FILES_place_global := flow/settings/place.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_place_detail := flow/settings/place.tcl flow/scripts/report_timing.tcl
-STAGE_FILES_cts := flow/settings/cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
+STAGE_FILES_cts := flow/settings/cts.tcl flow/scripts/address_inputs.tcl flow/scripts/clock_arrival.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_route := flow/settings/route.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
-STAGE_FILES_repair := flow/settings/repair.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/scripts/legalize.tcl \
+STAGE_FILES_repair := flow/settings/repair.tcl flow/scripts/address_inputs.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/scripts/legalize.tcl \
     flow/scripts/clock_arrival.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_finish := flow/settings/finish.tcl flow/scripts/report_timing.tcl
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it.
+The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it, and the changed floorplan of the outline at 2:1 was reviewed a third time.
 Each row gives the failing case, its severity, the fix taken into the specification, and the testbench run or flow check that covers it.
 Runs are named by their plusargs (``+test=NAME``) and flow checks by their make target.
 
@@ -105,6 +105,55 @@ Second review
      - moderate
      - The chip holds the skew within 0.15 ns, and the constraints add it to the setup and hold uncertainty between the two clocks.
      - sign-off ``slack`` in func at every corner on the routed layout
+
+Floorplan review
+----------------
+
+The outline changed from 2,992.76 x 1,243.04 um to about 3,483 x 1,741 um at the RTL freeze, when utilization came to count the macros.
+This review had only the requirements and the changed floorplan, and rebuilt the outline, macros, taps and power grid from the kit's views to check them.
+It worked pin counts per edge, channel capacity, the longest macro-to-pin routes at ``ss``, the address slew, taps and halos, IR drop and the top-edge rule, and found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The core equals the die, so the ground rail of the edge rows, 128 strap ends with their via stacks and the wells of the edge cells lie up to 0.24 um outside the block, on the south edge where both neighbours abut.
+     - serious
+     - The core is inset from the die by 4.6 um at the west and east edges and 2.72 um at the south and north edges. The die is 3,492.32 x 1,746.24 um, 6.098 mm2.
+     - ``make check_floorplan``, sign-off ``routing`` and ``drc``
+   * - F2
+     - The clkinv_16 and inv_16 pair keeps an address pin within 0.04 ns at ``ss`` only while the inv_16's input stays under about 0.29 ns (40 um of wire) to 0.43 ns (10 um). The library allows 1.5 ns there.
+     - moderate
+     - The repair stage holds the predrivers' inputs under 0.25 ns, since the constraints cannot bound a single pin's slew.
+     - sign-off ``electrical`` at ``ss``
+   * - F3
+     - ``wmask0`` carries the same 0.04 ns limit and gets no driver.
+     - none
+     - The mask pins are tied high, since every write is a whole word, and a constant pin has no slew. The specification now says so.
+     - sign-off ``electrical``
+   * - F4
+     - The band's density at the floorplan was given as 12%, which is the figure over the whole core less the macros. The band itself holds 14.7%.
+     - minor
+     - Corrected in the specification.
+     - none needed
+   * - F5
+     - The specification did not say which faces of the calibration memories land in the east and north margins, where 22 address driver pairs then stand.
+     - minor
+     - A table of faces by pin group and macro in the specification. The margins have the track capacity for them.
+     - ``make check_floorplan`` (driver reach)
+   * - F6
+     - ``MACRO_HALO`` was commented as rows but is used in um.
+     - minor
+     - Comment corrected.
+     - none needed
+
+The cases that held: pins per edge (4.98 um and 9.05 um steps on the south edge, 3.68 um on the west), channel demand under 45% of the free tracks in every channel, the upper calibration memories' ``dout1`` reaching the band with 4.5 ns to spare, a register stage needed and present before the profile pins, taps in every row segment, static drop of 0.95 to 1.73% against 3% by its own mesh solution, and both macro rows on the 6.9 um grid.
 
 Notes
 -----

@@ -3,6 +3,7 @@ source flow/scripts/load.tcl
 source flow/settings/cts.tcl
 source flow/scripts/clock_arrival.tcl
 source flow/scripts/legalize.tcl
+source flow/scripts/address_inputs.tcl
 set_dont_use $::env(DONT_USE)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -63,6 +64,7 @@ estimate_parasitics -placement
 set snapshot [placement_snapshot]
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN
+puts "address predrivers sharpened: [sharpen_address_inputs $PREDRIVER_INPUT_SLEW $SHARPEN_BUFFER]"
 legalize_changes $snapshot
 optimize_mirroring
 check_placement -verbose

@@ -6,6 +6,7 @@ source flow/settings/route.tcl
 source flow/settings/cts.tcl
 source flow/scripts/legalize.tcl
 source flow/scripts/clock_arrival.tcl
+source flow/scripts/address_inputs.tcl
 set_dont_use $::env(DONT_USE)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -62,10 +63,11 @@ for {set round 1} {$round <= $REPAIR_ROUNDS} {incr round} {
         if {$hold < $REPAIR_HOLD_MARGIN} { set hold_missed 1 }
     }
     set slews [sta::max_slew_violation_count]
-    puts $rounds [format "round %d slew violations %d" $round $slews]
+    set blunt [llength [blunt_address_inputs $PREDRIVER_INPUT_SLEW]]
+    puts $rounds [format "round %d slew violations %d, address predrivers over %.2f ns %d" $round $slews $PREDRIVER_INPUT_SLEW $blunt]
 
     # A round that finds nothing to mend ends the stage, so that the last edits are always judged.
-    if {!$setup_missed && !$hold_missed && !$slews} {
+    if {!$setup_missed && !$hold_missed && !$slews && !$blunt} {
         set touched 0
         break
     }
@@ -111,6 +113,7 @@ for {set round 1} {$round <= $REPAIR_ROUNDS} {incr round} {
         repair_timing -setup -setup_margin $REPAIR_SETUP_MARGIN {*}[tool_options repair_setup]
     }
     repair_timing -hold -hold_margin $REPAIR_HOLD_MARGIN {*}[tool_options repair_hold]
+    sharpen_address_inputs $PREDRIVER_INPUT_SLEW $SHARPEN_BUFFER
     legalize_changes $snapshot
 
     # The wires of every net whose pins changed or moved are taken up and routed again.
