@@ -2,10 +2,14 @@ include = "signoff/lpe.limits.toml"
 design = "design.json"
 patience = 3
 
+# A copy of a finished layout can be judged while the flow runs on: -D results=FOLDER.
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "$results/synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +35,10 @@ reason = "scan chains are stitched after the first global placement"
 # PORT BUDGETS BEYOND THE LOCKED LIMITS
 # The limits give no budget to the scan ports in functional mode or to any
 # port in shift. The scan chain ends are registered at the pins, so half the
-# period each way is left to the chip.
+# period each way is left to the chip. These entries bind although the locked
+# "*" entry matches the same ports: with 12 ns and 40 ns put in their place,
+# the sdc check failed on the 16 scan ports in func and on 226 inputs and
+# 224 outputs in shift.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
