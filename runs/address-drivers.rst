@@ -36,7 +36,7 @@ The worst pins have 25 um of wire (``addr0[1]`` on the south faces), and pins wi
 The ``inv_16`` is the strongest inverter of the hd library, and ``buf_16`` and ``clkbuf_16`` give slower edges (0.049 and 0.054 ns into 9 fF at ``ss``).
 
 Third attempt: a ``clkinv_16`` behind an ``inv_16``
---------------------------------------------------
+---------------------------------------------------
 
 The ``ss_100C_1v60`` tables show that the ``inv_16`` is not the best driver for this load.
 Into 9 fF the ``clkinv_16`` gives 0.028 ns from a 0.05 ns input edge and 0.029 ns from 0.07 ns, against 0.034 and 0.035 ns for the ``inv_16`` (rising output, which was the one over).

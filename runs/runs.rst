@@ -22,6 +22,10 @@ ECO in rounds               0e03ae2+  finish         +0.109    0         +0.078 
 chains end on reset flops   2b2bf6f+  finish         +0.051    0         +0.092    none       0     535,597
 address buffers, freeze     d67278d   detailed place +0.390    0         n/a       n/a        n/a   n/a
 address buffers, freeze     d67278d   finish         +0.351    0         +0.107    none       0     538,089
+2:1 outline, core = die     6576aab+  detailed place +0.538    0         n/a       none       n/a   not kept
+2:1 outline, 8-tap trunk    df23312+  clock tree      n/a       n/a       n/a       n/a        n/a   not kept
+2:1 outline, inset core     fec6aa5   detailed place +0.765    0         n/a       none       n/a   n/a
+2:1 outline, inset core     fec6aa5   finish         +0.678    0         +0.090    none       n/a   568,597
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Records of the runs that decided something:
@@ -33,4 +37,7 @@ Records of the runs that decided something:
 - *First routed layout*, on repair at global route, the ECO stage and sign-off's timing checks;
 - *SRAM address drivers*, on the slew limit of the SRAM address pins;
 - *RTL freeze*, on the synthesis at freeze and the outline;
-- *Whole sign-off*, on the run of the frozen design.
+- *Whole sign-off*, on the run of the frozen design;
+- *Outline at 2:1*, on the outline, the channels and the placement at the new outline;
+- *Whole sign-off at 2:1*, on the run of the closed layout at the new outline.
+
