@@ -23,7 +23,7 @@ chains end on reset flops   2b2bf6f+  finish         +0.051    0         +0.092 
 address buffers, freeze     d67278d   detailed place +0.390    0         n/a       n/a        n/a   n/a
 address buffers, freeze     d67278d   finish         +0.351    0         +0.107    none       0     538,089
 2:1 outline, core = die     6576aab+  detailed place +0.538    0         n/a       none       n/a   not kept
-2:1 outline, 8-tap trunk    df23312+  clock tree      n/a       n/a       n/a       n/a        n/a   not kept
+2:1 outline, 8-tap trunk    df23312+  clock tree     n/a       n/a       n/a       n/a        n/a   not kept
 2:1 outline, inset core     fec6aa5   detailed place +0.765    0         n/a       none       n/a   n/a
 2:1 outline, inset core     fec6aa5   finish         +0.678    0         +0.090    none       n/a   568,597
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
