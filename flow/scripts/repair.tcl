@@ -66,25 +66,17 @@ for {set round 1} {$round <= $REPAIR_ROUNDS} {incr round} {
     set blunt [llength [blunt_address_inputs $PREDRIVER_INPUT_SLEW]]
     puts $rounds [format "round %d slew violations %d, address predrivers over %.2f ns %d" $round $slews $PREDRIVER_INPUT_SLEW $blunt]
 
-    # A round that finds nothing to mend ends the stage, so that the last edits are always judged.
-    if {!$setup_missed && !$hold_missed && !$slews && !$blunt} {
-        set touched 0
-        break
-    }
-
-    set before [net_pins]
-    set snapshot [placement_snapshot]
-    global_route -start_incremental
-    repair_design -slew_margin $REPAIR_SLEW_MARGIN
-
     # CLOCK BALANCE
     # The chain behind the clk_cfg port was sized on estimated wires. It takes more buffers where
-    # the extracted clk_cfg tree still comes early against clk_core.
+    # the extracted clk_cfg tree still comes early against clk_core, and gives some up where it
+    # comes late.
     set slow [lindex $CORNERS 0]
     set gap [expr {[mean [dict values [register_arrivals clk_core $slow]]] - [mean [dict values [register_arrivals clk_cfg $slow]]]}]
     set delays {}
+    set chain {}
     foreach inst [$block getInsts] {
         if {![string match clk_cfg_delay* [$inst getName]]} continue
+        lappend chain [$inst getName]
         set times {}
         foreach pin {A X} {
             with_output_to_variable text { report_arrival -scene $slow -digits 4 [get_pins [$inst getName]/$pin] }
@@ -97,6 +89,18 @@ for {set round 1} {$round <= $REPAIR_ROUNDS} {incr round} {
     }
     if {![llength $delays]} { error "no buffer of the clk_cfg chain found" }
     set step [mean $delays]
+
+    # A round that finds nothing to mend ends the stage, so that the last edits are always judged.
+    if {!$setup_missed && !$hold_missed && !$slews && !$blunt && abs($gap) <= $step / 2} {
+        set touched 0
+        break
+    }
+
+    set before [net_pins]
+    set snapshot [placement_snapshot]
+    global_route -start_incremental
+    repair_design -slew_margin $REPAIR_SLEW_MARGIN
+
     set added [expr {$gap > $step / 2 ? round($gap / $step) : 0}]
     set port [$block findBTerm clk_cfg]
     set box [$port getBBox]
@@ -105,7 +109,10 @@ for {set round 1} {$round <= $REPAIR_ROUNDS} {incr round} {
         insert_buffer -buffer_cell $BALANCE_BUFFER -net [[$port getNet] getName] -location $location \
             -buffer_name clk_cfg_delay -net_name clk_cfg_delay
     }
-    puts $rounds [format "round %d clk_cfg %.3f ns early at %.3f ns a buffer, %d buffers added" $round $gap $step $added]
+    set removed [expr {$gap < -$step / 2 ? min(round(-$gap / $step), [llength $chain] - 1) : 0}]
+    if {$removed} { remove_buffers {*}[lrange $chain end-[expr {$removed - 1}] end] }
+    puts $rounds [format "round %d clk_cfg %.3f ns early at %.3f ns a buffer, %d buffers added, %d removed" \
+        $round $gap $step $added $removed]
 
     # Only the failing paths are repaired, so that few nets are routed again. Hold comes last,
     # since the other edits take hold slack too.
