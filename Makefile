@@ -37,7 +37,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route repair finish
 
-.PHONY: all synth $(STAGES) gds views check_floorplan utilization test_checks clock_report hold_share congestion equiv pictures readme_picture times clean_flow FORCE
+.PHONY: all synth $(STAGES) gds check_floorplan utilization test_checks clock_report hold_share congestion equiv pictures readme_picture times clean_flow FORCE
 all: place_detail
 
 include tools/sim.mk
@@ -142,29 +142,6 @@ $(REPORTS)/final.png: $(RESULTS)/final.gds flow/scripts/gds_picture.py
 
 gds: $(RESULTS)/final.gds $(REPORTS)/final.png
 
-# HAND-OFF VIEWS
-# The abstract, netlist and constraints come from one session, and each corner's timing model and
-# parasitics from a session of its own. The GDS and the pin order go beside them.
-VIEWS := $(BUILD)/views
-LIB_TYPICAL_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-VIEW_CORNERS := ss_100C_1v60:$(LIB_SLOW):max tt_025C_1v80:$(LIB_TYPICAL_VIEW):nom ff_n40C_1v95:$(LIB_FAST):min
-
-views: $(RESULTS)/final.gds flow/scripts/views.tcl
-	@mkdir -p $(VIEWS)
-	DB_IN=$(RESULTS)/finish.odb VIEWS=$(VIEWS) VIEW_MAIN=1 VIEW_CORNER=ss_100C_1v60 VIEW_LIB=$(LIB_SLOW) VIEW_RULES=max \
-	    $(LAYOUT) flow/scripts/views.tcl > $(LOGS)/views_main.log 2>&1 || { tail -n 20 $(LOGS)/views_main.log; exit 1; }
-	@for entry in $(VIEW_CORNERS); do \
-	    corner=$${entry%%:*}; rest=$${entry#*:}; library=$${rest%%:*}; rules=$${rest#*:}; \
-	    DB_IN=$(RESULTS)/finish.odb VIEWS=$(VIEWS) VIEW_MAIN=0 VIEW_CORNER=$$corner VIEW_LIB=$$library VIEW_RULES=$$rules \
-	    $(LAYOUT) flow/scripts/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(RESULTS)/final.gds $(VIEWS)/lpe.gds
-	cp flow/pin_order.tcl $(VIEWS)/pin_order.tcl
-	@for view in lpe.gds lpe.lef lpe.v lpe.sdc pin_order.tcl $(foreach entry,$(VIEW_CORNERS),lpe_$(firstword $(subst :, ,$(entry))).lib lpe_$(firstword $(subst :, ,$(entry))).spef); do \
-	    test -s $(VIEWS)/$$view || { echo "view $$view was not written"; exit 1; }; \
-	done
-	@ls -l $(VIEWS)
-
 # CHECKS
 # The floorplan check reads the placed design unless CHECK_STAGE names an earlier stage.
 CHECK_STAGE ?= place_detail
@@ -256,3 +233,4 @@ clean_flow:
 FORCE:
 
 include scripts/checks.mk
+include flow/views.mk
