@@ -234,3 +234,4 @@ FORCE:
 
 include scripts/checks.mk
 include flow/views.mk
+include signoff/signoff.mk

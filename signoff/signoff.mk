@@ -1,0 +1,77 @@
+# RELEASE
+# Every step runs whatever the steps before it gave, and the summary fails the target unless each
+# one passed. A verdict of SIGNOFF OPEN fails it too, because only SIGNOFF PASS signs the block off.
+SIGNOFF_TOOL = signoff
+RELEASE_MAKE = $(MAKE) --no-print-directory
+RELEASE := build/release
+SIGNOFF_RUNS := build/signoff
+ECO_OUT := build/eco/results
+ECO_CLOCKS := build/eco/reports
+
+step = $(PYTHON) scripts/release.py run $(RELEASE)
+signoff_step = $(PYTHON) scripts/release.py signoff $(RELEASE)
+
+.PHONY: signoff clock_report_eco test_release_checks
+
+signoff:
+	@rm -rf $(RELEASE) && mkdir -p $(RELEASE)
+	@$(step) gds -- $(RELEASE_MAKE) gds
+	@$(step) eco -- $(RELEASE_MAKE) eco
+	@$(step) views -- $(RELEASE_MAKE) views
+
+	@$(signoff_step) signoff_frozen -- $(SIGNOFF_TOOL) run signoff/lpe.toml --out $(SIGNOFF_RUNS)/lpe
+	@$(signoff_step) signoff_eco -- $(SIGNOFF_TOOL) run signoff/lpe_eco.toml --out $(SIGNOFF_RUNS)/lpe_eco
+
+	@$(step) scan_flush_frozen -- $(RELEASE_MAKE) scan_flush CHECK_NETLIST=$(RESULTS)/finish.v CHECKS=$(RELEASE)/frozen
+	@$(step) scan_flush_eco -- $(RELEASE_MAKE) scan_flush CHECK_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
+	@$(step) reset_check -- $(RELEASE_MAKE) reset_check CHECKS=$(RELEASE)/rtl
+	@$(step) reset_check_netlist_frozen -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(RESULTS)/finish.v CHECKS=$(RELEASE)/frozen
+	@$(step) reset_check_netlist_eco -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
+	@$(step) check_floorplan -- $(RELEASE_MAKE) check_floorplan
+	@$(step) hold_share_frozen -- $(RELEASE_MAKE) hold_share HOLD_STAGE=finish
+	@$(step) hold_share_eco -- $(PYTHON) scripts/hold_share.py --lef $(SC_LEF) --lef $(SRAM_LEF) $(ECO_OUT)/eco.def
+	@$(step) banned_cells_eco -- $(RELEASE_MAKE) banned_cells CHECK_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
+	@$(step) clock_report_frozen -- $(RELEASE_MAKE) clock_report CLOCK_STAGE=finish
+	@$(step) clock_report_eco -- $(RELEASE_MAKE) clock_report_eco
+
+	@$(PYTHON) scripts/release.py summary $(RELEASE)
+
+# The ECO's clock report reads the parasitics that its last step extracted beside the database.
+clock_report_eco: $(ECO_OUT)/eco.odb scripts/clock_report.tcl scripts/clock_report.py flow/scripts/clock_arrival.tcl
+	@mkdir -p $(ECO_CLOCKS) $(LOGS)
+	@rm -f $(ECO_CLOCKS)/eco_clocks.txt
+	STAGE=eco DB_IN=$< RESULTS=$(ECO_OUT) REPORTS=$(ECO_CLOCKS) $(LAYOUT) scripts/clock_report.tcl > $(LOGS)/clocks_eco.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/clocks_eco.log; exit 1; }
+	$(PYTHON) scripts/clock_report.py $(ECO_CLOCKS)/eco_clocks.txt
+
+# CHECKS ON THEIR BAD INPUTS
+# The view check must fail on a helper-bound SDC, a model without insertion delays and an empty
+# view, and the release summary on an OPEN verdict and on a run cut off before its verdict. The
+# summary must pass a run that passed.
+RELEASE_CASES := build/checks/release_cases
+
+# $(call release_expect,NAME,COMMAND,TEXT): COMMAND fails and prints TEXT
+define release_expect
+@$(2) > $(RELEASE_CASES)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(3)' $(RELEASE_CASES)/$(1).log; then echo "PASS  $(1): exit $$status, '$(3)' found"; \
+	else echo "FAIL  $(1): exit $$status, no '$(3)' in $(RELEASE_CASES)/$(1).log"; echo $(1) >> $(RELEASE_CASES)/failures; fi; \
+	echo $(1) >> $(RELEASE_CASES)/runs
+endef
+
+test_release_checks:
+	@rm -rf $(RELEASE_CASES) && mkdir -p $(RELEASE_CASES)
+	@touch $(RELEASE_CASES)/failures $(RELEASE_CASES)/runs
+	$(call release_expect,sdc_helper,$(PYTHON) scripts/check_views.py tests/cases handoff_helper.sdc,calls a clock-arrival helper)
+	$(call release_expect,model_no_tree,$(PYTHON) scripts/check_views.py tests/cases handoff_no_tree.lib,no max_clock_tree_path)
+	$(call release_expect,view_empty,$(PYTHON) scripts/check_views.py tests/cases handoff_empty.lef,handoff_empty.lef: empty)
+	@$(PYTHON) scripts/release.py run $(RELEASE_CASES)/open check -- true > /dev/null
+	@$(PYTHON) scripts/release.py signoff $(RELEASE_CASES)/open signoff -- cat tests/cases/signoff_open.txt > /dev/null
+	$(call release_expect,signoff_open,$(PYTHON) scripts/release.py summary $(RELEASE_CASES)/open,OPEN   signoff)
+	@$(PYTHON) scripts/release.py signoff $(RELEASE_CASES)/cut signoff -- cat tests/cases/signoff_cut.txt > /dev/null
+	$(call release_expect,signoff_cut,$(PYTHON) scripts/release.py summary $(RELEASE_CASES)/cut,no verdict on the last line)
+	@$(PYTHON) scripts/release.py signoff $(RELEASE_CASES)/pass signoff -- cat tests/cases/signoff_pass.txt > /dev/null
+	@$(PYTHON) scripts/release.py summary $(RELEASE_CASES)/pass > $(RELEASE_CASES)/signoff_pass.log 2>&1 \
+	    && echo "PASS  signoff_pass: exit 0" || { echo "FAIL  signoff_pass: a passing run failed"; echo signoff_pass >> $(RELEASE_CASES)/failures; }
+	@echo signoff_pass >> $(RELEASE_CASES)/runs
+	@runs=$$(wc -l < $(RELEASE_CASES)/runs); failed=$$(wc -l < $(RELEASE_CASES)/failures); \
+	echo "$$((runs - failed)) passed, $$failed failed"; test $$failed -eq 0
