@@ -1,43 +1,199 @@
 Integration notes
 =================
 
-These notes are for the chip top that instantiates ``lpe_top`` as a hardened block.
+``lpe_top`` is a hardened block on sky130A hd cells with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+The macros take the north of the block, the logic a band along the south edge, and every signal pin lies on the south or west edge.
+Signals route on met1 to met4 inside the block, and the supply pins ``VDD`` and ``VSS`` are horizontal met5 straps, 1.6 um wide at a 27.2 um pitch.
+The LEF abstract blocks met1 to met5 over the whole outline, so the chip top routes nothing across the block and joins its supply only at the met5 straps.
+
+The hand-off views are written from the layout after the kit-update ECO.
+Figures below name the run that made them.
+The finished layout of commit fec6aa5 (before the ECO) is 3,492.32 x 1,746.24 um.
 
 Clocks
 ------
 
-- ``clk_core`` carries the 76.8 MHz chip clock, and ``clk_cfg`` the same source divided by two outside the block, rising edges aligned.
-- The arrival of ``clk_cfg`` at its pin must lie within 0.15 ns of the arrival of ``clk_core`` at its pin, early or late, at every corner.
-  The block's constraints add this figure to the setup and hold uncertainty between the two clocks, so the paths between them inside the block hold with that skew.
-  The chip top must check the figure at every corner, because the abstract timing model does not show the register paths between the two clocks inside the block.
-- In scan shift both clock pins carry the 20 MHz scan clock in phase, and the divider is bypassed.
+============ ========= ================================================== ===========
+pin          frequency source                                             active edge
+============ ========= ================================================== ===========
+``clk_core`` 76.8 MHz  chip clock, 13.02 ns                               rising
+``clk_cfg``  38.4 MHz  ``clk_core``'s source divided by two outside the   rising
+                       block, rising edges aligned with ``clk_core``
+============ ========= ================================================== ===========
+
+The rising edges of ``clk_core`` and ``clk_cfg`` must reach their pins within 0.15 ns of each other, early or late, at every corner.
+The block's constraints add this figure to the uncertainty between the two clocks, 0.40 + 0.15 = 0.55 ns for setup and 0.05 + 0.15 = 0.20 ns for hold, so the paths between the clocks inside the block are signed off for that phase error.
+The chip top must check the limit itself, because the timing models do not show the register paths between the two clocks.
+
+In scan shift both clock pins carry the 20 MHz scan clock in phase.
+Clock gates inside the block (``sdlclkp`` with the test enable on ``scan_en``) are open throughout shift.
+
+Insertion delay and skew
+------------------------
+
+Each timing model carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core`` and ``clk_cfg``, tabled against the transition at the pin, so a top that reads the models sees the block's insertion delay at every corner and can balance its own tree to it.
+No separate file of insertion delays is written.
+At a pin transition of 0.08 ns the models of the fec6aa5 layout give:
+
+============ ============================ ============================
+corner       ``clk_core`` min to max (ns)  ``clk_cfg`` min to max (ns)
+============ ============================ ============================
+ss_100C_1v60 4.735 to 5.108               5.212 to 5.315
+tt_025C_1v80 2.586 to 2.799               2.832 to 2.890
+ff_n40C_1v95 1.710 to 1.863               1.876 to 1.919
+============ ============================ ============================
+
+``make clock_report`` gives the arrival at every register clock pin, with the constraints' ``clkbuf_8`` driving each clock pin.
+The port registers are those that launch to or capture from a data port.
+On the finished layout of fec6aa5 (``make clock_report CLOCK_STAGE=finish``) it reads:
+
+============ ============ =========== ============== ========== ==================================
+clock        corner       mean (ns)   range (ns)     skew (ns)  port registers, furthest from mean
+============ ============ =========== ============== ========== ==================================
+``clk_core`` ss_100C_1v60 5.033       4.872 to 5.234 0.362      345, 0.150 ns
+``clk_cfg``  ss_100C_1v60 5.284       5.216 to 5.319 0.104      85, 0.069 ns
+``clk_core`` ff_n40C_1v95 1.822       1.748 to 1.900 0.152      345, 0.073 ns
+``clk_cfg``  ff_n40C_1v95 1.892       1.866 to 1.908 0.043      85, 0.027 ns
+============ ============ =========== ============== ========== ==================================
+
+Inside the block ``clk_cfg`` arrives 0.252 ns after ``clk_core`` at ss and 0.070 ns after it at ff.
+The neighbours on the two streams should have their registers clocked near the mean arrival of ``clk_core``, since the port budgets below count from it.
+``make signoff`` writes the same report for the ECO layout into ``build/eco/reports/eco_clocks.txt``.
 
 Resets
 ------
 
-- ``rst_core_n`` and ``rst_cfg_n`` are asynchronous, active low, and are synchronized inside the block.
-- A reset pulse must last at least two ``clk_cfg`` cycles, with both clocks running.
-- ``test_mode`` bypasses the synchronizers, so in test modes both resets act straight from the pins.
+=============== ============ ====================================================================
+pin             active       reaches
+=============== ============ ====================================================================
+``rst_core_n``  low, async   ``u_core_reset`` in ``clk_core``: datapath, frame state, counters
+``rst_cfg_n``   low, async   ``u_cfg_reset`` in ``clk_cfg`` (AXI slave) and ``u_link_reset`` in
+                             ``clk_core`` (registers and the core end of the handshake)
+=============== ============ ====================================================================
 
-Ports and pins
---------------
+Both resets are asserted asynchronously and released through two-stage synchronizers inside the block, so the chip needs no synchronizer of its own.
+A reset pulse must last at least two ``clk_cfg`` cycles (52.08 ns) with both clocks running.
+The assertion path from each pin is bounded at 6.5 ns in the functional constraints and 10 ns in shift, and has no hold or removal check at the pins.
+``test_mode`` bypasses the synchronizers, so in test modes both resets act straight from their pins.
 
-- The column stream (``col_*``) is pinned on the west half of the south edge and the profile stream (``prof_*``) on the east half, in bus order, as ``flow/pin_order.tcl`` lists them.
-  Both neighbours abut there.
-- AXI4-Lite, clocks, resets and test ports are on the west edge.
-- Inputs are registered at the pins, with 5.9 ns of the period given to the front end on ``col_*``, 5.2 ns to the formatter on ``prof_*``, and 13 ns each way on AXI4-Lite against ``clk_cfg``.
-- ``scan_in[7:0]`` and ``scan_out[7:0]`` are the ends of eight scan chains stitched by the flow.
+Pins
+----
 
-Power
------
+Every signal pin is a single shape on the die edge, met2 on the south edge and met3 on the west edge.
+``flow/pin_order.tcl`` places each group over a share of the die width (south edge) or of the logic band's height (west edge), and ``make views`` lists the column and profile pins in bus order with their edge, position and layer in ``lpe_pin_order.txt``.
+Positions on the fec6aa5 layout, in um from the south-west corner:
 
-- One supply pair, ``vccd1`` and ``vssd1``, with block power pins on met5.
-- Signals route on met1 to met4 inside the block, so the chip top may route over it on met5 only between the block's straps.
-- The static IR drop limit of 3% per rail is the block's share. The chip top must add its own drop to it.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 20 24
+
+   * - ports, in order
+     - edge
+     - layer
+     - span (um)
+     - direction of the order
+   * - ``col_valid``, then ``col_data[0]`` to ``col_data[159]``
+     - south
+     - met2
+     - 875.6 to 1,673.7
+     - west to east
+   * - ``prof_valid``, then ``prof_data[0]`` to ``prof_data[175]``
+     - south
+     - met2
+     - 1,820.5 to 3,418.0
+     - west to east
+   * - ``scan_in[0:7]``, ``scan_out[0:7]``, ``scan_en``, ``test_mode``
+     - west
+     - met3
+     - 35.7 to 223.4
+     - south to north
+   * - ``rst_core_n``, ``rst_cfg_n``, ``clk_core``, ``clk_cfg``
+     - west
+     - met3
+     - 260.1 to 311.8
+     - south to north
+   * - ``s_axil_*``, the write channels, then the read channels, as ``flow/pin_order.tcl`` lists them
+     - west
+     - met3
+     - 344.4 to 730.0
+     - south to north
+
+The front end abuts the column pins and the formatter abuts the profile pins.
+
+Port budgets
+------------
+
+The budgets are the functional mode's input and output delays.
+Each counts from the clock's arrival at a reference register inside the block, the one nearest the mean arrival of its clock, so a neighbour clocked at that mean has the whole budget for its own logic and wire.
+The hand-off SDC names that register (``-reference_pin``), and its name changes with every layout.
+A top that times the block flat reads the SDC with the block's instance as the current instance.
+
+============================================= ============ =============== =============== =======================
+ports                                         clock        input max/min   output max/min  left to the block at ss
+============================================= ============ =============== =============== =======================
+``col_valid``, ``col_data``                   ``clk_core`` 5.9 / 0 ns                      6.72 ns
+``prof_valid``, ``prof_data``                 ``clk_core``                 5.2 / 0 ns      7.42 ns
+``s_axil_*`` inputs                           ``clk_cfg``  13.0 / 0 ns                     12.64 ns
+``s_axil_*`` outputs                          ``clk_cfg``                  13.0 / 0 ns     12.64 ns
+``scan_en``, ``test_mode``, ``scan_in``       ``clk_core`` 6.5 / 0 ns                      6.12 ns
+``scan_out``                                  ``clk_core``                 6.5 / 0 ns      6.12 ns
+============================================= ============ =============== =============== =======================
+
+The last column is the period less the budget and the 0.40 ns setup uncertainty, for example 13.02 - 5.9 - 0.40 = 6.72 ns for ``col_*``.
+The resets have no budget against a clock and are bounded as given under Resets.
+Every input is driven by a ``sky130_fd_sc_hd__buf_2``, each clock pin by a ``clkbuf_8``, and every output loads 10 fF.
+In shift every port has 10 ns each way against the 50 ns scan clock, and the resets are bounded at 10 ns.
+Functional mode holds ``scan_en`` and ``test_mode`` at 0, and shift holds both at 1.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit is 3% of 1.80 V (54 mV) per rail for the block and the chip grid together.
+The whole sign-off run of the layout of commit d67278d measured 0.05% (0.92 mV) inside the block, with the grid fed at every met5 pin shape.
+The block thus takes 0.05 of the 3 percentage points and leaves 2.95% (53.1 mV) to the chip's grid and bumps.
+The same run gave 123.2 mW on the workload at tt, 82.1 mW of it in the SRAMs.
+
+The SRAM's typical view
+-----------------------
+
+The SRAM macro has one Liberty view, typical at 1.8 V and 25 C.
+The flow and sign-off time it at ss and ff under a cell derate of 0.90 early and 1.10 late, which the hand-off SDC carries.
+These figures therefore rest on that view and are estimates:
+
+- setup and hold slack of every path that starts or ends at a macro pin, at ss and ff;
+- the load of the macro clock pins on the clock tree, and so a small part of the insertion delay at ss and ff;
+- the power of the macros (two thirds of the block's in the d67278d run), and with it the IR drop above;
+- the address pin slew limit of 0.04 ns, which is the typical view's and is exceeded at ss on the d67278d layout (see *Yaroslavl-LPE*, section Status).
+
+No path from an input port or to an output port starts or ends at a macro, and the models hold no arc from an input to an output, so the port arcs of the models rest on the cell libraries alone.
+This was checked on the intermediate ECO layout.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off into ``build/flow/views``: the GDS, the LEF abstract, a Liberty timing model and the SPEF for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, the netlist, the SDC, and the pin order.
-Each timing model is written in a session with its corner alone, so that the fast model does not carry the slow corner's clock-to-output, and with the inputs driven ideally, so that the block's own port drivers are not counted into its arcs.
-The models are written from the frozen design, which is not signed off yet (see the README), and the SRAM's timing is typical only, so figures through the macros are estimates.
+``make views`` writes the views into ``build/views`` from the ECO database ``build/eco/results/eco.odb``, with the GDS beside it.
+``make views VIEW_DB=build/flow/results/finish.odb`` writes them from the flow's finished layout instead, with ``final.gds``.
+A change to the database, the GDS, the constraints or the script writes every view again, and the rule fails when a view is missing or empty.
+
+======================== ================================ ============================================================
+view                     file                             how it is made
+======================== ================================ ============================================================
+GDS                      ``lpe.gds``                      copy of the GDS beside the database, pin shapes on the drawing datatype
+LEF abstract             ``lpe.lef``                      ``write_abstract_lef -bloat_occupied_layers``, in one session with the netlist and pin order
+netlist                  ``lpe.v``                        ``write_verilog`` from the database
+pin order                ``lpe_pin_order.txt``            the column and profile ports' shapes in the database, sorted by bit
+SDC by mode              ``lpe_func.sdc``,                ``constraints/lpe_MODE.sdc`` read at ss with the routed wires and written back by the timer
+                         ``lpe_shift.sdc``
+SPEF by corner           ``lpe_CORNER.spef``              extraction with the max, nom or min rules, the ECO's scaled ones for an ECO database
+Liberty by corner        ``lpe_CORNER.lib``               ``write_timing_model`` in a session with that corner alone, from ``lpe_func.sdc`` less its driving cells and the corner's SPEF
+======================== ================================ ============================================================
+
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+With several corners loaded in one session, a model takes the slow corner's clock-to-output, which would hide hold misses at the top.
+The block's own mode files source the sign-off installation's clock-arrival helper, and the written SDCs do not.
+``make views`` fails when an SDC sources a file, names an absolute path or calls that helper, and when a model lacks the clock tree arcs.
+Each step logs to ``build/view_runs``.
+To rebuild one view, delete it and run ``make views`` again.
+
+``make views`` ran on the finished layout of fec6aa5 (twelve views in 27 s) and on an intermediate result of the kit-update ECO, and each time every SDC read back in the model sessions with no unmatched object.
+The models have not been compared with flat timing of the block at a top.

@@ -44,11 +44,18 @@ The RTL is frozen at commit 862075f. From there on an RTL change needs a reason 
     make test               # every bench run in the simulator and in Verilator
     make place_detail       # synthesis through detailed placement, a database per stage
     make gds                # clock tree, routing, ECO rounds, finishing and the GDS
-    make views              # hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC, pin order
+    make views              # hand-off views of the ECO layout in build/views (VIEW_DB=... for another)
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
     make scan_flush reset_check reset_check_netlist hold_share clock_report banned_cells
     signoff run signoff/lpe.toml    # the whole sign-off, after make gds
+    make signoff            # release: flow, ECO, views, both sign-offs and the project's checks
+
+`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO and the views, runs `signoff run` on `signoff/lpe.toml` and `signoff/lpe_eco.toml`, and then the scan flush, reset checks, floorplan check, hold share, banned cells and clock reports.
+Every step runs whatever the others gave, and `build/release` holds a log of each and a summary line per step.
+The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
+The summary shows such a run as OPEN, never as PASS.
+Most of the time goes to the two sign-off runs, each of them about 35 to 40 minutes and 30 GB like the whole run of d67278d.
 
 `make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the flow through placement with its checks, equivalence and an early sign-off of the placed layout.
 
