@@ -11,12 +11,12 @@ ECO_CLOCKS := build/eco/reports
 step = $(PYTHON) scripts/release.py run $(RELEASE)
 signoff_step = $(PYTHON) scripts/release.py signoff $(RELEASE)
 
-.PHONY: signoff clock_report_eco test_release_checks
+.PHONY: signoff eco_results clock_report_eco test_release_checks
 
 signoff:
 	@rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	@$(step) gds -- $(RELEASE_MAKE) gds
-	@$(step) eco -- $(RELEASE_MAKE) eco
+	@$(step) eco -- $(RELEASE_MAKE) eco eco_results
 	@$(step) views -- $(RELEASE_MAKE) views
 
 	@$(signoff_step) signoff_frozen -- $(SIGNOFF_TOOL) run signoff/lpe.toml --out $(SIGNOFF_RUNS)/lpe
@@ -35,6 +35,14 @@ signoff:
 	@$(step) clock_report_eco -- $(RELEASE_MAKE) clock_report_eco
 
 	@$(PYTHON) scripts/release.py summary $(RELEASE)
+
+# The ECO's outputs that the later steps read. Make takes the folder eco/ for a finished target
+# named eco when no rule builds it, so the step checks the files as well.
+eco_results:
+	@for file in eco.odb eco.def eco.v eco.gds; do \
+	    test -s $(ECO_OUT)/$$file || { echo "FAIL  no ECO output $(ECO_OUT)/$$file"; exit 1; }; \
+	done
+	@echo "ECO outputs present in $(ECO_OUT)"
 
 # The ECO's clock report reads the parasitics that its last step extracted beside the database.
 clock_report_eco: $(ECO_OUT)/eco.odb scripts/clock_report.tcl scripts/clock_report.py flow/scripts/clock_arrival.tcl
