@@ -22,6 +22,8 @@ signoff:
 	@$(signoff_step) signoff_frozen -- $(SIGNOFF_TOOL) run signoff/lpe.toml --out $(SIGNOFF_RUNS)/lpe
 	@$(signoff_step) signoff_eco -- $(SIGNOFF_TOOL) run signoff/lpe_eco.toml --out $(SIGNOFF_RUNS)/lpe_eco
 
+# The ECO keeps the frozen layout's chains, so both flushes read the flow's chain list. The ECO's
+# hold share reads its DEF directly, since make hold_share takes the layout from the flow.
 	@$(step) scan_flush_frozen -- $(RELEASE_MAKE) scan_flush CHECK_NETLIST=$(RESULTS)/finish.v CHECKS=$(RELEASE)/frozen
 	@$(step) scan_flush_eco -- $(RELEASE_MAKE) scan_flush CHECK_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
 	@$(step) reset_check -- $(RELEASE_MAKE) reset_check CHECKS=$(RELEASE)/rtl
