@@ -166,7 +166,7 @@ These figures therefore rest on that view and are estimates:
 - the address pin slew limit of 0.04 ns, which is the typical view's and is exceeded at ss on the d67278d layout (see *Yaroslavl-LPE*, section Status).
 
 No path from an input port or to an output port starts or ends at a macro, and the models hold no arc from an input to an output, so the port arcs of the models rest on the cell libraries alone.
-This was checked on the intermediate ECO layout.
+This was checked on the kit-update ECO of the d67278d layout.
 
 Hand-off views
 --------------
@@ -195,5 +195,5 @@ The block's own mode files source the sign-off installation's clock-arrival help
 Each step logs to ``build/view_runs``.
 To rebuild one view, delete it and run ``make views`` again.
 
-``make views`` ran on the finished layout of fec6aa5 (twelve views in 27 s) and on an intermediate result of the kit-update ECO, and each time every SDC read back in the model sessions with no unmatched object.
+``make views`` ran on the finished layout of fec6aa5 (twelve views in 27 s) and on the kit-update ECO of the d67278d layout (36 s), and each time every SDC read back in the model sessions with no unmatched object.
 The models have not been compared with flat timing of the block at a top.
