@@ -26,6 +26,7 @@ address buffers, freeze     d67278d   finish         +0.351    0         +0.107 
 2:1 outline, 8-tap trunk    df23312+  clock tree     n/a       n/a       n/a       n/a        n/a   not kept
 2:1 outline, inset core     fec6aa5   detailed place +0.765    0         n/a       none       n/a   n/a
 2:1 outline, inset core     fec6aa5   finish         +0.678    0         +0.090    none       n/a   568,597
+2:1 outline, clk_cfg chain  6818cdb   finish         +0.678    0         +0.090    none       0     568,589
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Records of the runs that decided something:

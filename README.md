@@ -12,38 +12,43 @@ The routed layout is drawn in `runs/images/routed.png`.
 ## Targets
 
 Figures come from the runs named, at the commit given; `runs/` holds the records.
-"Sign-off" is the whole run of the sign-off command on the finished layout of commit d67278d (the flow of that commit, RTL frozen at 862075f).
+"Sign-off" is the whole run of the sign-off command on the finished layout of the flow of commit 6818cdb at the locked outline (*Whole sign-off at 2:1*), which gave SIGNOFF PASS.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at ss_100C_1v60, both modes | slack at least 0 | +0.351 ns | sign-off, d67278d |
-| hold at every corner, both modes | slack at least 0 | +0.107 ns (ff_n40C_1v95) | sign-off, d67278d |
-| placed timing at ss, ideal clocks | WNS at least -0.65 ns | +0.390 ns | `make place_detail`, d67278d |
-| frame cycles at full input rate | at most 2,048 | 2,048 | bench `workload`, sign-off, d67278d |
-| latency, first beat in to last beat out | at most 24 cycles | 20 | bench `workload`, sign-off, d67278d |
-| standard cells | about 38,000 | 39,956 at synthesis, 55,605 placed (fill left out) | *RTL freeze*, 862075f; sign-off, d67278d |
-| utilization of the standard-cell region | 45% at the floorplan | 44.66% | *RTL freeze*, 862075f |
-| outline aspect | about 2:1, at most 2.3:1 | 2,992.76 x 1,243.04 um, 2.41:1 | *RTL freeze*, 862075f (open) |
-| static IR drop per rail | at most 3% | 0.05%, fed at the met5 pins | sign-off, d67278d |
-| hold buffers | under 8% of cell area | 2.05% | `make hold_share`, d67278d |
-| SRAM address pin slew | 0.04 ns | met at tt and ff; 0.0517 ns at ss | sign-off, d67278d (open) |
-| DRC, LVS, antenna | clean | clean | sign-off, d67278d |
-| mutants caught | 85% / 70% | 96.7% / 100% | sign-off, d67278d |
-| lines and branches covered | 90% | 100% / 100% | sign-off, d67278d |
-| banned cells after the kit-update ECO | none | ECO not run; 4,579 in the frozen netlist | `make banned_cells`, d67278d (open) |
+| setup at ss_100C_1v60, both modes | slack at least 0 | +0.678 ns | sign-off, 6818cdb |
+| hold at every corner, both modes | slack at least 0 | +0.090 ns (ff_n40C_1v95) | sign-off, 6818cdb |
+| placed timing at ss, ideal clocks | WNS at least -0.65 ns | +0.765 ns | `make place_detail`, 6818cdb |
+| frame cycles at full input rate | at most 2,048 | 2,048 | bench `workload`, sign-off, 6818cdb |
+| latency, first beat in to last beat out | at most 24 cycles | 20 | bench `workload`, sign-off, 6818cdb |
+| standard cells | about 38,000 | 39,950 at synthesis, 56,213 placed (fill left out) | sign-off, 6818cdb |
+| utilization (cells with scan growth, taps and macros over the core) | 45% at the floorplan | 45.02% | `make check_floorplan CHECK_STAGE=floorplan`, 6818cdb |
+| outline | about 2:1; die 5.98 to 6.29 mm2 | 3,492.32 x 1,746.24 um, 2.000:1, 6,098,429 um2 | sign-off goals, 6818cdb |
+| static IR drop per rail | at most 3% | 0.05%, fed at the met5 pins | sign-off, 6818cdb |
+| hold buffers | under 8% of cell area | 0.92% | `make hold_share`, 6818cdb |
+| SRAM address pin slew | 0.04 ns | 0.0369 ns at ss, 0.0246 ns at tt, 0.0191 ns at ff | sign-off, 6818cdb |
+| `clk_core` insertion delay and skew, ss | none set | mean 5.03 ns, 4.87 to 5.23 ns; port registers within 0.15 ns of the mean | `make clock_report CLOCK_STAGE=finish`, 6818cdb |
+| `clk_core` insertion delay and skew, ff | none set | mean 1.82 ns, 1.75 to 1.90 ns; port registers within 0.07 ns of the mean | `make clock_report CLOCK_STAGE=finish`, 6818cdb |
+| `clk_cfg` against `clk_core` inside the block | none set | +0.045 ns at ss, -0.002 ns at ff | `make clock_report CLOCK_STAGE=finish`, 6818cdb |
+| clock slew at register pins, tt | at most 150 ps | 128.9 ps | sign-off, 6818cdb |
+| DRC, LVS, antenna | clean | clean | sign-off, 6818cdb |
+| mutants caught | 85% / 70% | 96.7% / 100% | sign-off, 6818cdb |
+| lines and branches covered | 90% | 100% / 100% | sign-off, 6818cdb |
+| banned cells after the kit-update ECO | none | ECO not yet run on this layout; 3,917 of 56,222 instances in its netlist | `make banned_cells`, 6818cdb (open) |
 
 ## Status
 
-Not signed off. The block reaches GDS, and the whole sign-off run passes every check but one item: the SRAM address pins exceed the macro's 0.04 ns slew limit at the slow corner by up to 12 ps.
-That miss, the outline's aspect and the kit-update ECO stand in `signoff/pending` with their figures.
+The frozen design at the locked outline is signed off: the whole sign-off run of the layout of 6818cdb gave SIGNOFF PASS, with every check passed.
+The kit-update ECO, its sign-off configuration `signoff/lpe_eco.toml` and the release have not been run on this layout yet, and the banned cells stand in `signoff/pending` until they are.
+The hand-off is not complete until the ECO signs off too.
 
-The RTL is frozen at commit 862075f. From there on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
+The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt).
 
 ## Use
 
     make test               # every bench run in the simulator and in Verilator
     make place_detail       # synthesis through detailed placement, a database per stage
-    make gds                # clock tree, routing, ECO rounds, finishing and the GDS
+    make gds                # clock tree, routing, repair rounds, finishing and the GDS
     make views              # hand-off views of the ECO layout in build/views (VIEW_DB=... for another)
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
