@@ -256,3 +256,4 @@ clean_flow:
 FORCE:
 
 include scripts/checks.mk
+include eco/eco.mk
