@@ -17,10 +17,14 @@ set CLOCK_CELL_SWAPS {
 set DELAY_FAMILIES {^(dlygate|dlymetal|clkdlybuf)}
 
 # REPAIR
-set ECO_ROUNDS 6
+set ECO_ROUNDS 10
 set ECO_SLEW_MARGIN 20              ;# percent of the slew limits
 set ECO_SETUP_MARGIN 0.02           ;# ns
 set ECO_HOLD_MARGIN 0.05            ;# ns, as the repair stage of the flow
+
+# Setup slack at ss that every long route gets back, about what the slowest of them (the input
+# registers to the assigner) had before the kit update.
+set LONG_ROUTE_SLACK 0.5            ;# ns
 
 # ANTENNAS
 set ECO_ANTENNA_ROUNDS 3
