@@ -106,8 +106,13 @@ $(ECO_RESULTS)/synth.v: $(ECO_SYNTH)
 	@mkdir -p $(ECO_RESULTS)
 	cp $< $@
 
-eco: $(ECO_REPORTS)/eco_scale.txt $(ECO_RESULTS)/eco.gds $(ECO_RESULTS)/synth.v
-	@cat $(ECO_REPORTS)/eco_swap.txt $(ECO_REPORTS)/eco_rounds.txt $(ECO_REPORTS)/eco_finish.txt
+# Cells and nets that differ between the DEF of the start and the ECO's.
+$(ECO_REPORTS)/eco_changes.txt: $(ECO_RESULTS)/eco.odb scripts/eco_changes.py
+	$(PYTHON) scripts/eco_changes.py $(basename $(ECO_START)).def $(ECO_DEF) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+eco: $(ECO_REPORTS)/eco_scale.txt $(ECO_RESULTS)/eco.gds $(ECO_RESULTS)/synth.v $(ECO_REPORTS)/eco_changes.txt
+	@cat $(ECO_REPORTS)/eco_scale.txt $(ECO_REPORTS)/eco_swap.txt $(ECO_REPORTS)/eco_finish.txt $(ECO_REPORTS)/eco_changes.txt
 
 eco_times:
 	@for step in scale swap repair finish gds; do \
