@@ -20,7 +20,9 @@ set DELAY_FAMILIES {^(dlygate|dlymetal|clkdlybuf)}
 set ECO_ROUNDS 10
 set ECO_SLEW_MARGIN 20              ;# percent of the slew limits
 set ECO_SETUP_MARGIN 0.02           ;# ns
-set ECO_HOLD_MARGIN 0.05            ;# ns, as the repair stage of the flow
+# Sign-off's extraction puts some gated clocks' arrivals at ff up to 0.13 ns later than the
+# flow's does, and a margin of 0.05 ns left four scan links under its hold check.
+set ECO_HOLD_MARGIN 0.10            ;# ns
 
 # Setup slack at ss that every long route gets back, about what the slowest of them (the input
 # registers to the assigner) had before the kit update.
