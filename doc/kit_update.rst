@@ -69,3 +69,144 @@ Checks
 ``make banned_cells`` derives the list again, fails if the committed file differs, and then fails if the netlist holds a listed cell, printing the count of each banned type.
 It reads the netlist of the latest stage that wrote one, or ``CHECK_NETLIST``.
 ``make test_own_checks`` shows it failing on ``tests/cases/banned_cell.v``, which holds one ``mux4_1``, and passing ``tests/cases/allowed_cells.v``.
+
+The ECO
+-------
+
+The kit update is closed as an ECO on the signed-off routed database, so that the RTL, the synthesized netlist and the flow's scripts stay as they are and ``make`` still rebuilds the signed-off layout.
+``make eco`` starts from ``build/flow/results/finish.odb`` (``ECO_START``), whose DEF is ``final.def``, and from the synthesized netlist ``build/flow/results/synth.v`` (``ECO_SYNTH``), and writes ``build/eco``.
+Every step saves its database and reruns only when one of its inputs changes, with the same content stamps as the flow's stages.
+The ECO changes no RTL and no test, so it carries no patch.
+
+================ ================================================================= ==============================
+step             work                                                              result in ``build/eco``
+================ ================================================================= ==============================
+kit              banned list from the installed Liberty, scaled extraction rules   ``kit/``
+                 and wire model
+scale            the signed-off layout timed on the installed and on the scaled    ``reports/eco_scale.txt``
+                 rules
+swap             every banned instance replaced in place, legalized, touched nets  ``results/eco_swap.odb``
+                 routed again
+repair           rounds of slew, setup and hold repair on the scaled extraction,   ``results/eco_repair.odb``
+                 with the long routes repaired to their target
+finish           fill, netlist, DEF, timing on the scaled extraction               ``results/eco.odb``, ``eco.def``, ``eco.v``
+gds              the same GDS script as the flow's                                 ``results/eco.gds``
+================ ================================================================= ==============================
+
+``make eco`` also copies the synthesized netlist to ``results/synth.v`` for sign-off, and counts the cells and nets that differ from the start in ``reports/eco_changes.txt``.
+
+Kit files at build time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing of the kit is copied into the repository.
+The kit step derives the banned list again from the installed typical Liberty with ``scripts/banned_cells.py`` and stops if it differs from ``eco/banned_cells.txt``.
+It then writes scaled copies of the kit's OpenRCX rules (``rules.openrcx.sky130A.{min,nom,max}.calibre``) and of the platform's ``setRC.tcl`` with ``scripts/scale_wires.py``.
+The factors stand once, in ``WIRE_SCALE`` of ``eco/eco.mk``:
+
+============= ===================
+layers        wire capacitance
+============= ===================
+li1           unchanged
+met1 to met3  x 1.15
+met4, met5    x 1.08
+============= ===================
+
+Each table of the rules file describes a wire on one layer (``Metal N``, where ``Metal 1`` is li1 and ``Metal 6`` is met5), over, under or between others, and each row gives the spacing, the coupling capacitance to the neighbouring wire, the fringe capacitance and the resistance, per unit length.
+The script scales the coupling and fringe columns of every ``OVER``, ``UNDER``, ``OVERUNDER`` and ``DIAGUNDER`` table by the factor of the table's own layer.
+The ``RESOVER`` tables hold resistance alone and stay as they are, as does every resistance.
+
+Capacitance between two layers is scaled with the wire that the table describes.
+A met3 wire's capacitance to met4 above it therefore takes 1.15, and a met4 wire's capacitance to met3 below it takes 1.08.
+We chose this because the kit update gives capacitance per unit length of the wire on each layer, and the extractor charges each table to that wire, so the factor follows the wire whose length it multiplies.
+The other reading, the larger factor of the two layers for every term between them, would raise the terms of met4 and met5 wires towards met1 to met3 by a further 6.5%.
+
+The flow's own wire model, which repair and legalization use before extraction, takes the same factors.
+``load.tcl`` scales the platform's capacitance by each corner's factor (1.08 at ``ss``, 0.91 at ``ff``), and the ECO calls the same procedure on the scaled ``setRC.tcl``, so both factors apply.
+
+The script stops on any line it cannot read, on a table whose row count differs from its header, and when a layer to be scaled has no capacitance in the file.
+
+Swaps
+~~~~~
+
+Every banned instance is replaced where it stands by an allowed cell, or a small group, of the same function.
+Register names do not change, since no banned cell is a register.
+
+================================================ ===================================================
+banned cell                                      replacement
+================================================ ===================================================
+``a22o``, ``a31o``, ``a211o``, ``a2bb2o``,       the inverting twin (``a22oi`` and so on) followed by
+``o22a``, ``o31a``, ``o211a``, ``o2bb2a``        an ``inv`` of the same drive; the twin is drive 1 for
+                                                 drives 1 and 2, and drive 2 for drive 4
+``mux4``                                         two ``mux2_1`` on ``S0`` and a ``mux2`` of the same
+                                                 drive on ``S1``
+``clkbuf_1``, ``lpflow_clkbufkapwr_1``           ``clkbuf_2`` on a clock net, ``buf_1`` elsewhere
+``clkinv_1``, ``lpflow_clkinvkapwr_1``           ``clkinv_2`` on a clock net, ``inv_1`` elsewhere
+``dlygate``, ``dlymetal``, ``clkdlybuf``         ``buf`` of the same drive, then hold repair
+================================================ ===================================================
+
+The twin keeps the old instance's name and inputs, and the inverter is named after it with ``_eco_inv`` and drives the old output net.
+Cells of the same pins are swapped in place with ``replace_cell``, and groups are built with OpenDB.
+Fillers are taken out first, and every unchanged cell is locked while the new and swapped cells are legalized (``legalize_changes`` of the flow), so that nothing else moves.
+The step stops if a banned instance is left or a banned cell has no rule.
+
+Repair
+~~~~~~
+
+The repair step runs in rounds as the flow's repair stage does.
+Each round extracts both corners of the flow (``ss_100C_1v60`` with the max rules, ``ff_n40C_1v95`` with the min rules) with the scaled rules, times the functional mode with the test inputs held at 0, and repairs what misses:
+
+- slew with ``repair_design`` and a 20% margin on the limits;
+- setup with ``repair_timing -setup`` and a margin of 0.02 ns;
+- the long routes, see below;
+- hold last, with a margin of 0.05 ns at both corners.
+
+Every repair has the banned cells and the flow's ``DONT_USE`` as cells not to use, so hold is padded with plain buffers and sizing.
+The hold buffers keep the names ``hold`` and a number that ``scripts/hold_share.py`` counts, including the delay cells of the signed-off layout that became buffers.
+The rounds end at the first one that finds nothing to mend, and at most after 10.
+
+The long routes are the paths that cross the channels between the SRAM columns:
+
+- the calibration data from port 1 of the north-east SRAMs (``u_cmem0`` to ``u_cmem2`` and ``g_cmem3.u_cmem3``) to their read registers, on through the lanes (``g_cal``) and the packer (``u_pack``) to the ``prof_*`` pins;
+- the column stream from the ``col_*`` pins to the input registers (``u_input``) and on into the assigner (``u_assign``).
+
+Each is timed stage by stage.
+A stage with less than 0.5 ns of setup slack at ``ss`` gets a path delay of the clock period less 0.5 ns for the round, so that setup repair buffers and sizes it up to 0.5 ns, about what the slowest of them had before the kit update.
+The round checks that the exception takes exactly 0.5 ns off the stage's slack, so that it can never loosen a check, and takes it back after the repair.
+
+Reroute
+~~~~~~~
+
+Before its edits, a step records the pins, masters, places and orientations of every signal net.
+After legalization, the wires of each net whose record changed are destroyed (``odb::dbWire_destroy``), the incremental global route that was opened before the edits is closed, and the router finishes the touched nets.
+Antenna repair and detailed routing then alternate, up to three times, until ``check_antennas`` finds nothing, and the step fails on any router or antenna violation left.
+The finishing step fills the rows again and connects the supplies.
+
+What the ECO keeps
+~~~~~~~~~~~~~~~~~~
+
+``signoff/lpe_eco.toml`` includes the locked limits unchanged and adds the ECO's corners and its ``[frozen]`` table, whose start is the signed-off ``final.def``:
+
+================= ================================================================================
+kept              why
+================= ================================================================================
+``ports``         the chip top sees the same block
+``pins``          pin shapes stay, so the abutting front end and formatter need no change
+``pin_order``     the same edges and order for the column and profile streams
+``outline``       die and core as signed off
+``clock_tree``    no banned cell drives a clock net, and locked cells keep the trees' places
+met5 and via4     signals route on met1 to met4, so these layers hold the supply grid alone
+================= ================================================================================
+
+The ECO changes the netlist, the placement of new and swapped cells, and the wires of touched nets on met1 to met4, so ``netlist``, ``logic``, ``placement`` and ``base_layers`` are not kept.
+``logic`` in particular allows sizes, buffers and inverter pairs only, and a twin with its inverter is neither, so the equivalence check of sign-off stands for it.
+
+Checks of the ECO
+~~~~~~~~~~~~~~~~~
+
+=========================== ========================================================================
+target                      check
+=========================== ========================================================================
+``eco_banned_cells``        ``scripts/banned_cells.py`` on ``build/eco/results/eco.v`` (``ECO_NETLIST``), against the list of the installed Liberty
+``eco_hold_share``          ``scripts/hold_share.py`` on ``build/eco/results/eco.def`` (``ECO_DEF``), hold buffers under 8% of the cell area
+``test_eco_checks``         both targets on their bad inputs, the kit step on a stale banned list, and the wire scaler on a rules file with an unknown line and on one without met5, each expected to fail
+=========================== ========================================================================

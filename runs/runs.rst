@@ -22,6 +22,7 @@ ECO in rounds               0e03ae2+  finish         +0.109    0         +0.078 
 chains end on reset flops   2b2bf6f+  finish         +0.051    0         +0.092    none       0     535,597
 address buffers, freeze     d67278d   detailed place +0.390    0         n/a       n/a        n/a   n/a
 address buffers, freeze     d67278d   finish         +0.351    0         +0.107    none       0     538,089
+kit-update ECO of d67278d   c8b90b9   ECO            +0.192    0         +0.041    n/a        0     546,015
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Records of the runs that decided something:
@@ -33,4 +34,5 @@ Records of the runs that decided something:
 - *First routed layout*, on repair at global route, the ECO stage and sign-off's timing checks;
 - *SRAM address drivers*, on the slew limit of the SRAM address pins;
 - *RTL freeze*, on the synthesis at freeze and the outline;
-- *Whole sign-off*, on the run of the frozen design.
+- *Whole sign-off*, on the run of the frozen design;
+- *Kit-update ECO on the d67278d layout*, on the ECO that closes the kit update.

@@ -30,7 +30,7 @@ Figures come from the runs named, at the commit given; `runs/` holds the records
 | DRC, LVS, antenna | clean | clean | sign-off, d67278d |
 | mutants caught | 85% / 70% | 96.7% / 100% | sign-off, d67278d |
 | lines and branches covered | 90% | 100% / 100% | sign-off, d67278d |
-| banned cells after the kit-update ECO | none | ECO not run; 4,579 in the frozen netlist | `make banned_cells`, d67278d (open) |
+| banned cells after the kit-update ECO | none | 0 of 59,137 on the d67278d layout, against 4,579 before | `make eco_banned_cells`, *Kit-update ECO on the d67278d layout* (final database open) |
 
 ## Status
 
@@ -45,6 +45,7 @@ The RTL is frozen at commit 862075f. From there on an RTL change needs a reason 
     make place_detail       # synthesis through detailed placement, a database per stage
     make gds                # clock tree, routing, ECO rounds, finishing and the GDS
     make views              # hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC, pin order
+    make eco                # kit-update ECO on the signed-off layout, in build/eco
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
     make scan_flush reset_check reset_check_netlist hold_share clock_report banned_cells
@@ -64,5 +65,5 @@ The open tools (OpenROAD for pictures, KLayout for the GDS, Verilator, Yosys) co
 - `doc/interface.rst`, ports, registers and where requests meet;
 - `doc/design_review.rst`, the review findings and what covers each;
 - `doc/integration.rst`, notes for the chip top;
-- `doc/kit_update.rst`, the banned cells of the kit update;
+- `doc/kit_update.rst`, the banned cells of the kit update and the ECO that replaces them;
 - `flow/README.rst`, the stages of the flow.
