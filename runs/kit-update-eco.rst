@@ -34,12 +34,12 @@ Wire capacitance
 
 The scale step timed the start on the installed rules and on the scaled ones, with the flow's extraction:
 
-=============== ============= ============= ============= =============
-corner          setup, kit    setup, scaled hold, kit     hold, scaled
-=============== ============= ============= ============= =============
-``ss_100C_1v60`` +0.163 ns    -0.183 ns     +0.358 ns     +0.345 ns
-``ff_n40C_1v95`` +4.372 ns    +4.308 ns     +0.099 ns     +0.109 ns
-=============== ============= ============= ============= =============
+================ ============= ============= ============= =============
+corner           setup, kit    setup, scaled hold, kit     hold, scaled
+================ ============= ============= ============= =============
+``ss_100C_1v60`` +0.163 ns     -0.183 ns     +0.358 ns     +0.345 ns
+``ff_n40C_1v95`` +4.372 ns     +4.308 ns     +0.099 ns     +0.109 ns
+================ ============= ============= ============= =============
 
 The long routes, stage by stage, at ``ss``:
 
@@ -126,16 +126,19 @@ Lines of the report::
             fail slew/func/ss_100C_1v60: 108 pins over; worst u_pmem2.u_macro/addr0[1] 0.05303 ns (at most 0.04), u_pmem3.u_macro/addr0[1] 0.05212 ns (at most 0.04)
     PASS  slack        45 of 45 items passed, 136 s
     PASS  equiv        6 of 6 items passed, 35 s
+    PASS  antenna      1 of 1 items passed, 101 s
+    PASS  routing      6 of 6 items passed, 194 s
 
 The electrical item is the SRAM address slew of *SRAM address drivers*, which the ECO does not touch; the scale raised the worst pin from 0.0517 to 0.0530 ns.
 It stands in the pending list for ``lpe_eco`` as it does for ``lpe``.
-Corners, parasitics, clocks, constraints, exceptions and SDC passed.
+Corners, parasitics, clocks, constraints, exceptions and SDC passed as well.
+The routing check found no open, short or rule violation on the 61,231 signal nets, and no signal above met4.
 
 What was not checked
 --------------------
 
 - DRC, LVS, power, IR drop, placement, grid, structure, crossings and the function checks of sign-off were not run on the ECO layout, nor was a whole run.
-- The routing check of sign-off had not finished when this was written, and its antenna check passed (``PASS  antenna      1 of 1 items passed, 101 s``).
+- The equivalence check compared the functional mode alone (``scan_en`` and ``test_mode`` at 0, scan outputs left out), as ``[[inserted]]`` sets it, so the scan chains of the ECO netlist were not flushed again.
 - The flow repairs the ``ss`` and ``ff`` corners only, and ``tt`` is judged by sign-off alone.
 - The scale of coupling between layers is our reading of the kit update (*Kit update*), and the ECO was not timed with the other reading.
 - The run started from d67278d, not from the final database.
