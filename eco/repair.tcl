@@ -72,8 +72,9 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
         puts $rounds "round $round long route '$name' repaired up to $LONG_ROUTE_SLACK ns"
     }
 
-    # Hold comes last, since the other edits take hold slack too. Sizing and the slack that the
-    # start holds come first, and the hold buffers are plain buffers, as the delay cells are barred.
+    # Hold comes last, since the other edits take hold slack too. Only ends under the margin are
+    # padded, so the hold slack of the start is spent first, and the hold buffers are plain
+    # buffers, as the delay cells are barred.
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}[tool_options repair_hold]
     legalize_changes $snapshot
 
