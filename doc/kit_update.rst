@@ -131,18 +131,18 @@ Swaps
 Every banned instance is replaced where it stands by an allowed cell, or a small group, of the same function.
 Register names do not change, since no banned cell is a register.
 
-================================================ ===================================================
-banned cell                                      replacement
-================================================ ===================================================
-``a22o``, ``a31o``, ``a211o``, ``a2bb2o``,       the inverting twin (``a22oi`` and so on) followed by
-``o22a``, ``o31a``, ``o211a``, ``o2bb2a``        an ``inv`` of the same drive; the twin is drive 1 for
-                                                 drives 1 and 2, and drive 2 for drive 4
-``mux4``                                         two ``mux2_1`` on ``S0`` and a ``mux2`` of the same
-                                                 drive on ``S1``
-``clkbuf_1``, ``lpflow_clkbufkapwr_1``           ``clkbuf_2`` on a clock net, ``buf_1`` elsewhere
-``clkinv_1``, ``lpflow_clkinvkapwr_1``           ``clkinv_2`` on a clock net, ``inv_1`` elsewhere
-``dlygate``, ``dlymetal``, ``clkdlybuf``         ``buf`` of the same drive, then hold repair
-================================================ ===================================================
+============================================ ==========================================================
+banned cell                                  replacement
+============================================ ==========================================================
+``a22o``, ``a31o``, ``a211o``, ``a2bb2o``    ``a22oi``, ``a31oi``, ``a211oi``, ``a2bb2oi`` and an ``inv``
+``o22a``, ``o31a``, ``o211a``, ``o2bb2a``    ``o22ai``, ``o31ai``, ``o211ai``, ``o2bb2ai`` and an ``inv``
+``mux4``                                     two ``mux2_1`` on ``S0`` and a ``mux2`` on ``S1``
+``clkbuf_1``, ``lpflow_clkbufkapwr_1``       ``clkbuf_2`` on a clock net, ``buf_1`` elsewhere
+``clkinv_1``, ``lpflow_clkinvkapwr_1``       ``clkinv_2`` on a clock net, ``inv_1`` elsewhere
+``dlygate``, ``dlymetal``, ``clkdlybuf``     ``buf`` of the same drive, then hold repair
+============================================ ==========================================================
+
+The inverter and the last ``mux2`` take the drive of the banned cell, and the inverting twin takes drive 1 for drives 1 and 2, and drive 2 for drive 4, so that the pair fits near the old footprint.
 
 The twin keeps the old instance's name and inputs, and the inverter is named after it with ``_eco_inv`` and drives the old output net.
 Cells of the same pins are swapped in place with ``replace_cell``, and groups are built with OpenDB.
@@ -158,10 +158,11 @@ Each round extracts both corners of the flow (``ss_100C_1v60`` with the max rule
 - slew with ``repair_design`` and a 20% margin on the limits;
 - setup with ``repair_timing -setup`` and a margin of 0.02 ns;
 - the long routes, see below;
-- hold last, with a margin of 0.05 ns at both corners.
+- hold last, with a margin of 0.10 ns at both corners.
 
 Every repair has the banned cells and the flow's ``DONT_USE`` as cells not to use, so hold is padded with plain buffers and sizing.
-The hold buffers keep the names ``hold`` and a number that ``scripts/hold_share.py`` counts, including the delay cells of the signed-off layout that became buffers.
+The hold margin is twice the flow's repair stage's, because sign-off's extraction put some gated clocks' arrivals at ``ff`` up to 0.13 ns later than the flow's, and 0.05 ns left four scan links under sign-off's hold (*Kit-update ECO on the d67278d layout*).
+Hold buffers are named ``hold`` and a number, which ``scripts/hold_share.py`` counts, and the delay cells of the signed-off layout keep these names as buffers.
 The rounds end at the first one that finds nothing to mend, and at most after 10.
 
 The long routes are the paths that cross the channels between the SRAM columns:
