@@ -120,7 +120,7 @@ A met3 wire's capacitance to met4 above it therefore takes 1.15, and a met4 wire
 We chose this because the kit update gives capacitance per unit length of the wire on each layer, and the extractor charges each table to that wire, so the factor follows the wire whose length it multiplies.
 The other reading, the larger factor of the two layers for every term between them, would raise the terms of met4 and met5 wires towards met1 to met3 by a further 6.5%.
 
-The flow's own wire model, which repair and legalization use before extraction, takes the same factors.
+The flow's own wire model, which repair uses for new wires until they are extracted, takes the same factors.
 ``load.tcl`` scales the platform's capacitance by each corner's factor (1.08 at ``ss``, 0.91 at ``ff``), and the ECO calls the same procedure on the scaled ``setRC.tcl``, so both factors apply.
 
 The script stops on any line it cannot read, on a table whose row count differs from its header, and when a layer to be scaled has no capacitance in the file.
@@ -194,12 +194,14 @@ kept              why
 ``pins``          pin shapes stay, so the abutting front end and formatter need no change
 ``pin_order``     the same edges and order for the column and profile streams
 ``outline``       die and core as signed off
-``clock_tree``    no banned cell drives a clock net, and locked cells keep the trees' places
+``clock_tree``    no banned cell of the layout drives a clock net, and locked cells keep their places
 met5 and via4     signals route on met1 to met4, so these layers hold the supply grid alone
 ================= ================================================================================
 
 The ECO changes the netlist, the placement of new and swapped cells, and the wires of touched nets on met1 to met4, so ``netlist``, ``logic``, ``placement`` and ``base_layers`` are not kept.
 ``logic`` in particular allows sizes, buffers and inverter pairs only, and a twin with its inverter is neither, so the equivalence check of sign-off stands for it.
+The table lists no exception, since the ECO of the d67278d layout kept all of these (*Kit-update ECO on the d67278d layout*).
+A banned cell on a clock net would become a ``clkbuf_2`` or ``clkinv_2`` and break ``clock_tree``, and such cells would then be listed under ``except`` with that reason.
 
 Checks of the ECO
 ~~~~~~~~~~~~~~~~~

@@ -26,8 +26,8 @@ rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
 # FROZEN
 # The ECO keeps the block's outside as signed off: ports, pin shapes and order, outline and the
 # supply grid's met5 and via4. Signals route on met1 to met4 only, so these layers hold the grid
-# alone. The clock trees keep their cells, places and sinks, since no banned cell drives a clock
-# net and every unchanged cell is locked while the new ones are legalized.
+# alone. The clock trees keep their cells, places and sinks, since no banned cell of the layout
+# drives a clock net and every unchanged cell is locked while the new ones are legalized.
 [frozen]
 start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
