@@ -233,5 +233,6 @@ clean_flow:
 FORCE:
 
 include scripts/checks.mk
+include eco/eco.mk
 include flow/views.mk
 include signoff/signoff.mk

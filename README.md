@@ -34,7 +34,7 @@ Figures come from the runs named, at the commit given; `runs/` holds the records
 | DRC, LVS, antenna | clean | clean | sign-off, 6818cdb |
 | mutants caught | 85% / 70% | 96.7% / 100% | sign-off, 6818cdb |
 | lines and branches covered | 90% | 100% / 100% | sign-off, 6818cdb |
-| banned cells after the kit-update ECO | none | ECO not yet run on this layout; 3,917 of 56,222 instances in its netlist | `make banned_cells`, 6818cdb (open) |
+| banned cells after the kit-update ECO | none | not yet run on this layout (3,917 of 56,222 instances before); 0 of 59,137 on the earlier d67278d layout | `make banned_cells`, 6818cdb; *Kit-update ECO on the d67278d layout* (open) |
 
 ## Status
 
@@ -50,6 +50,7 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make place_detail       # synthesis through detailed placement, a database per stage
     make gds                # clock tree, routing, repair rounds, finishing and the GDS
     make views              # hand-off views of the ECO layout in build/views (VIEW_DB=... for another)
+    make eco                # kit-update ECO on the signed-off layout, in build/eco
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
     make scan_flush reset_check reset_check_netlist hold_share clock_report banned_cells
@@ -76,5 +77,5 @@ The open tools (OpenROAD for pictures, KLayout for the GDS, Verilator, Yosys) co
 - `doc/interface.rst`, ports, registers and where requests meet;
 - `doc/design_review.rst`, the review findings and what covers each;
 - `doc/integration.rst`, notes for the chip top;
-- `doc/kit_update.rst`, the banned cells of the kit update;
+- `doc/kit_update.rst`, the banned cells of the kit update and the ECO that replaces them;
 - `flow/README.rst`, the stages of the flow.
