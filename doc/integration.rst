@@ -7,8 +7,7 @@ Signals route on met1 to met4 inside the block, and the supply pins ``VDD`` and 
 The LEF abstract blocks met1 to met5 over the whole outline, so the chip top routes nothing across the block and joins its supply only at the met5 straps.
 
 The hand-off views are written from the layout after the kit-update ECO.
-Figures below name the run that made them.
-The finished layout of commit fec6aa5 (before the ECO) is 3,492.32 x 1,746.24 um.
+Figures below name the run that made them: the signed-off layout is that of the flow of commit 6818cdb, 3,492.32 x 1,746.24 um, and the ECO layout is the kit-update ECO of it (``make eco`` at commit 61ec4a6), timed on the kit update's scaled wire capacitance.
 
 Clocks
 ------
@@ -33,30 +32,32 @@ Insertion delay and skew
 
 Each timing model carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core`` and ``clk_cfg``, tabled against the transition at the pin, so a top that reads the models sees the block's insertion delay at every corner and can balance its own tree to it.
 No separate file of insertion delays is written.
-At a pin transition of 0.08 ns the models of the fec6aa5 layout give:
+At a pin transition of 0.08 ns the models of the ECO layout give (rising edge):
 
 ============ ============================ ============================
 corner       ``clk_core`` min to max (ns)  ``clk_cfg`` min to max (ns)
 ============ ============================ ============================
-ss_100C_1v60 4.735 to 5.108               5.212 to 5.315
-tt_025C_1v80 2.586 to 2.799               2.832 to 2.890
-ff_n40C_1v95 1.710 to 1.863               1.876 to 1.919
+ss_100C_1v60 4.986 to 5.387               5.133 to 5.239
+tt_025C_1v80 2.720 to 2.939               2.790 to 2.849
+ff_n40C_1v95 1.792 to 1.948               1.849 to 1.891
 ============ ============================ ============================
 
 ``make clock_report`` gives the arrival at every register clock pin, with the constraints' ``clkbuf_8`` driving each clock pin.
 The port registers are those that launch to or capture from a data port.
-On the finished layout of fec6aa5 (``make clock_report CLOCK_STAGE=finish``) it reads:
+On the ECO layout (``make clock_report_eco``, on the ECO's extraction with the scaled rules) it reads:
 
 ============ ============ =========== ============== ========== ==================================
 clock        corner       mean (ns)   range (ns)     skew (ns)  port registers, furthest from mean
 ============ ============ =========== ============== ========== ==================================
-``clk_core`` ss_100C_1v60 5.033       4.872 to 5.234 0.362      345, 0.150 ns
-``clk_cfg``  ss_100C_1v60 5.284       5.216 to 5.319 0.104      85, 0.069 ns
-``clk_core`` ff_n40C_1v95 1.822       1.748 to 1.900 0.152      345, 0.073 ns
-``clk_cfg``  ff_n40C_1v95 1.892       1.866 to 1.908 0.043      85, 0.027 ns
+``clk_core`` ss_100C_1v60 5.295       5.137 to 5.519 0.381      345, 0.155 ns
+``clk_cfg``  ss_100C_1v60 5.210       5.142 to 5.247 0.106      85, 0.069 ns
+``clk_core`` ff_n40C_1v95 1.909       1.835 to 1.991 0.155      345, 0.075 ns
+``clk_cfg``  ff_n40C_1v95 1.866       1.840 to 1.882 0.042      85, 0.026 ns
 ============ ============ =========== ============== ========== ==================================
 
-Inside the block ``clk_cfg`` arrives 0.252 ns after ``clk_core`` at ss and 0.070 ns after it at ff.
+Inside the block ``clk_cfg`` arrives 0.085 ns before ``clk_core`` at ss and 0.044 ns before it at ff.
+The SRAM clock pins arrive within 0.243 ns of the register mean at ss and 0.070 ns at ff.
+The signed-off layout before the ECO gave a ``clk_core`` mean of 5.033 ns at ss and 1.822 ns at ff on the kit's own rules (``make clock_report CLOCK_STAGE=finish``, 6818cdb).
 The neighbours on the two streams should have their registers clocked near the mean arrival of ``clk_core``, since the port budgets below count from it.
 ``make signoff`` writes the same report for the ECO layout into ``build/eco/reports/eco_clocks.txt``.
 
@@ -81,7 +82,7 @@ Pins
 
 Every signal pin is a single shape on the die edge, met2 on the south edge and met3 on the west edge.
 ``flow/pin_order.tcl`` places each group over a share of the die width (south edge) or of the logic band's height (west edge), and ``make views`` lists the column and profile pins in bus order with their edge, position and layer in ``lpe_pin_order.txt``.
-Positions on the fec6aa5 layout, in um from the south-west corner:
+Positions on the signed-off and ECO layouts, which share their pins, in um from the south-west corner:
 
 .. list-table::
    :header-rows: 1
