@@ -150,9 +150,9 @@ Power and IR drop
 -----------------
 
 The static IR drop limit is 3% of 1.80 V (54 mV) per rail for the block and the chip grid together.
-The whole sign-off run of the layout of commit d67278d measured 0.05% (0.92 mV) inside the block, with the grid fed at every met5 pin shape.
+The whole sign-off runs of the signed-off layout (6818cdb) and of its ECO measured 0.05% (0.89 mV) inside the block, with the grid fed at every met5 pin shape.
 The block thus takes 0.05 of the 3 percentage points and leaves 2.95% (53.1 mV) to the chip's grid and bumps.
-The same run gave 123.2 mW on the workload at tt, 82.1 mW of it in the SRAMs.
+The ECO layout takes 121.1 mW on the workload at tt, 82.1 mW of it in the SRAMs.
 
 The SRAM's typical view
 -----------------------
@@ -163,11 +163,11 @@ These figures therefore rest on that view and are estimates:
 
 - setup and hold slack of every path that starts or ends at a macro pin, at ss and ff;
 - the load of the macro clock pins on the clock tree, and so a small part of the insertion delay at ss and ff;
-- the power of the macros (two thirds of the block's in the d67278d run), and with it the IR drop above;
-- the address pin slew limit of 0.04 ns, which is the typical view's and is exceeded at ss on the d67278d layout (see *Yaroslavl-LPE*, section Status).
+- the power of the macros (two thirds of the block's), and with it the IR drop above;
+- the address pin slew limit of 0.04 ns, which is the typical view's; the ECO layout meets it at every corner, 0.037 ns at worst at ss.
 
 No path from an input port or to an output port starts or ends at a macro, and the models hold no arc from an input to an output, so the port arcs of the models rest on the cell libraries alone.
-This was checked on the kit-update ECO of the d67278d layout.
+This was checked on the kit-update ECO of the d67278d layout, an earlier layout of the same netlist.
 
 Hand-off views
 --------------
@@ -196,5 +196,5 @@ The block's own mode files source the sign-off installation's clock-arrival help
 Each step logs to ``build/view_runs``.
 To rebuild one view, delete it and run ``make views`` again.
 
-``make views`` ran on the finished layout of fec6aa5 (twelve views in 27 s) and on the kit-update ECO of the d67278d layout (36 s), and each time every SDC read back in the model sessions with no unmatched object.
+``make views`` ran on the ECO layout of the signed-off design (twelve views in 38 s, commit 61ec4a6), and every SDC read back in the model sessions with no unmatched object.
 The models have not been compared with flat timing of the block at a top.

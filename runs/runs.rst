@@ -28,6 +28,7 @@ address buffers, freeze     d67278d   finish         +0.351    0         +0.107 
 2:1 outline, inset core     fec6aa5   finish         +0.678    0         +0.090    none       n/a   568,597
 2:1 outline, clk_cfg chain  6818cdb   finish         +0.678    0         +0.090    none       0     568,589
 kit-update ECO of d67278d   c8b90b9   ECO            +0.192    0         +0.041    n/a        0     546,015
+kit-update ECO, 2:1         61ec4a6   ECO            +0.388    0         +0.021    none       0     576,027
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Records of the runs that decided something:
@@ -41,6 +42,6 @@ Records of the runs that decided something:
 - *RTL freeze*, on the synthesis at freeze and the outline;
 - *Whole sign-off*, on the run of the frozen design;
 - *Outline at 2:1*, on the outline, the channels and the placement at the new outline;
-- *Whole sign-off at 2:1*, on the run of the closed layout at the new outline.
-
-- *Kit-update ECO on the d67278d layout*, on the ECO that closes the kit update.
+- *Whole sign-off at 2:1*, on the run of the closed layout at the new outline;
+- *Kit-update ECO on the d67278d layout*, on the ECO that closes the kit update;
+- *Kit-update ECO on the signed-off layout*, on the ECO of the final database and its whole sign-off.

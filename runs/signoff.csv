@@ -14,3 +14,18 @@ lpe,setup_slack_ns,0.678227
 lpe,synth_cells,39950
 lpe,timed_endpoints,25719
 lpe,wire_length_um,2.87016e+06
+lpe_eco,bench_frame_cycles,2048
+lpe_eco,bench_latency_cycles,20
+lpe_eco,cell_area_um2,513613
+lpe_eco,core_area_um2,6.06342e+06
+lpe_eco,die_area_um2,6.09843e+06
+lpe_eco,excepted_endpoints,1832
+lpe_eco,exceptions,6
+lpe_eco,hold_slack_ns,0.020691
+lpe_eco,max_delays_ns,16.5
+lpe_eco,period_ns,13.02
+lpe_eco,power_mw,121.138
+lpe_eco,setup_slack_ns,0.388212
+lpe_eco,synth_cells,39950
+lpe_eco,timed_endpoints,25719
+lpe_eco,wire_length_um,2.89091e+06

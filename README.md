@@ -12,7 +12,7 @@ The routed layout is drawn in `runs/images/routed.png`.
 ## Targets
 
 Figures come from the runs named, at the commit given; `runs/` holds the records.
-"Sign-off" is the whole run of the sign-off command on the finished layout of the flow of commit 6818cdb at the locked outline (*Whole sign-off at 2:1*), which gave SIGNOFF PASS.
+"Sign-off" is the whole run of the sign-off command on the finished layout of the flow of commit 6818cdb at the locked outline (*Whole sign-off at 2:1*), and "ECO sign-off" the whole run of `signoff/lpe_eco.toml` on the kit-update ECO of that layout (*Kit-update ECO on the signed-off layout*); both gave SIGNOFF PASS.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -34,13 +34,17 @@ Figures come from the runs named, at the commit given; `runs/` holds the records
 | DRC, LVS, antenna | clean | clean | sign-off, 6818cdb |
 | mutants caught | 85% / 70% | 96.7% / 100% | sign-off, 6818cdb |
 | lines and branches covered | 90% | 100% / 100% | sign-off, 6818cdb |
-| banned cells after the kit-update ECO | none | not yet run on this layout (3,917 of 56,222 instances before); 0 of 59,137 on the earlier d67278d layout | `make banned_cells`, 6818cdb; *Kit-update ECO on the d67278d layout* (open) |
+| setup after the kit-update ECO, scaled wires | slack at least 0 | +0.388 ns (ss_100C_1v60) | ECO sign-off, 61ec4a6 |
+| hold after the kit-update ECO, scaled wires | slack at least 0 | +0.021 ns (ff_n40C_1v95) | ECO sign-off, 61ec4a6 |
+| hold buffers after the ECO | under 8% of cell area | 1.42% | `make eco_hold_share`, 61ec4a6 |
+| banned cells after the kit-update ECO | none | 0 of 59,389 instances (3,917 before) | `make eco_banned_cells`, 61ec4a6 |
+| what the ECO keeps | ports, pins, pin order, outline, clock trees, met5 and via4 | no change | ECO sign-off `frozen`, 61ec4a6 |
 
 ## Status
 
-The frozen design at the locked outline is signed off: the whole sign-off run of the layout of 6818cdb gave SIGNOFF PASS, with every check passed.
-The kit-update ECO, its sign-off configuration `signoff/lpe_eco.toml` and the release have not been run on this layout yet, and the banned cells stand in `signoff/pending` until they are.
-The hand-off is not complete until the ECO signs off too.
+The frozen design at the locked outline and its kit-update ECO are both signed off: the whole sign-off runs gave SIGNOFF PASS for `signoff/lpe.toml` on the layout of 6818cdb and for `signoff/lpe_eco.toml` on its ECO, and the ECO netlist holds no banned cell.
+The pending list is empty.
+Release 1.0 is the clean run of `make signoff` from a clone at commit c976e85 with an empty build folder (*Release 1.0*).
 
 The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt).
 
