@@ -57,7 +57,8 @@ reason = "scan chains are stitched after the first global placement"
 # PORT BUDGETS BEYOND THE LOCKED LIMITS
 # The limits give no budget to the scan ports in functional mode or to any
 # port in shift. The scan chain ends are registered at the pins, so half the
-# period each way is left to the chip.
+# period each way is left to the chip. These entries bind although the locked
+# "*" entry matches the same ports, as a probe on signoff/lpe.toml showed.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
