@@ -20,7 +20,7 @@ ECO_KIT_FILES := $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/setRC.tcl $(foreach corn
 ECO_NETLIST ?= $(ECO_RESULTS)/eco.v
 ECO_DEF ?= $(ECO_RESULTS)/eco.def
 
-.PHONY: eco eco_kit eco_scale eco_banned_cells eco_hold_share eco_times test_eco_checks
+.PHONY: eco eco_kit eco_scale eco_banned_cells eco_hold_share eco_times eco_picture test_eco_checks
 
 # KIT UPDATE
 # The banned list is derived again from the installed Liberty and must equal the committed one.
@@ -113,6 +113,12 @@ $(ECO_REPORTS)/eco_changes.txt: $(ECO_RESULTS)/eco.odb scripts/eco_changes.py
 
 eco: $(ECO_REPORTS)/eco_scale.txt $(ECO_RESULTS)/eco.gds $(ECO_RESULTS)/synth.v $(ECO_REPORTS)/eco_changes.txt
 	@cat $(ECO_REPORTS)/eco_scale.txt $(ECO_REPORTS)/eco_swap.txt $(ECO_REPORTS)/eco_finish.txt $(ECO_REPORTS)/eco_changes.txt
+
+# The ECO layout drawn from its GDS, as make gds draws the flow's.
+eco_picture: $(ECO_RESULTS)/eco.gds flow/scripts/gds_picture.py
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds_file=$< -rd image_file=$(ECO_REPORTS)/eco.png -rd top=$(TOP) \
+	    -r flow/scripts/gds_picture.py > $(ECO_LOGS)/picture.log 2>&1 || { tail -n 10 $(ECO_LOGS)/picture.log; exit 1; }
 
 eco_times:
 	@for step in scale swap repair finish gds; do \

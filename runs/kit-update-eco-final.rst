@@ -80,6 +80,8 @@ DRC, router markers, antenna      0, 0, 0             0, 0, 0
 The frozen check compared the ECO's DEF with the signed-off ``final.def`` and found no change to ports, pin shapes, pin order, outline, clock trees, met5 or via4; it counted 3,167 cells added, none removed, 3,921 resized or swapped, 25 moved and 13,953 nets rerouted.
 ``make eco_banned_cells`` passes on the ECO netlist (``59389 instances, 0 of banned cells``).
 
+``runs/images/eco_routed.png`` is the picture of the ECO layout that ``make eco_picture`` draws from its GDS.
+
 Notes
 -----
 
