@@ -44,4 +44,5 @@ Records of the runs that decided something:
 - *Outline at 2:1*, on the outline, the channels and the placement at the new outline;
 - *Whole sign-off at 2:1*, on the run of the closed layout at the new outline;
 - *Kit-update ECO on the d67278d layout*, on the ECO that closes the kit update;
-- *Kit-update ECO on the signed-off layout*, on the ECO of the final database and its whole sign-off.
+- *Kit-update ECO on the signed-off layout*, on the ECO of the final database and its whole sign-off;
+- *Release 1.0*, on the clean run of ``make signoff`` that released the block.

@@ -44,7 +44,10 @@ Figures come from the runs named, at the commit given; `runs/` holds the records
 
 The frozen design at the locked outline and its kit-update ECO are both signed off: the whole sign-off runs gave SIGNOFF PASS for `signoff/lpe.toml` on the layout of 6818cdb and for `signoff/lpe_eco.toml` on its ECO, and the ECO netlist holds no banned cell.
 The pending list is empty.
-Release 1.0 is the clean run of `make signoff` from a clone at commit c976e85 with an empty build folder (*Release 1.0*).
+Release 1.0 is commit 85c7c0f. `make signoff` from a clean clone of it with an empty build folder passed all 16 steps in 67 minutes: SIGNOFF PASS for `lpe` (29 checks passed) and for `lpe_eco` (30 checks passed), and the scan flushes, reset checks, floorplan check, hold shares, banned cells and clock reports on both layouts (*Release 1.0*).
+Every figure of that run equals the one in the table above.
+
+Left open, and written down in the records: hold at ff after the ECO is thin (+0.021 ns on a `clk_cfg` to `clk_core` path inside the configuration unit), the timing models have not been compared with flat timing at a chip top, figures through the SRAMs rest on their typical-only views, the static IR drop is fed at every met5 pin rather than at the chip's bumps, the clock tree is the tree builder's (our own trunk was tried and dropped, *Clock tree*), and the bench runs only at four lanes.
 
 The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt).
 
@@ -65,7 +68,7 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
 Every step runs whatever the others gave, and `build/release` holds a log of each and a summary line per step.
 The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
 The summary shows such a run as OPEN, never as PASS.
-Most of the time goes to the two sign-off runs, each of them about 35 to 40 minutes and 30 GB like the whole run of d67278d.
+Most of the time goes to the two sign-off runs, about 30 minutes each on this machine; the release run took 67 minutes in all.
 
 `make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the flow through placement with its checks, equivalence and an early sign-off of the placed layout.
 
