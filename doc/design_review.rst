@@ -45,8 +45,8 @@ First review
    * - R6
      - SRAM address pins allow 0.04 ns of slew and read-data pins 27.6 fF.
      - serious
-     - An ``inv_16`` within 40 um of each address pin with a ``buf_8`` beside it, wmask tied, one buffer beside each used read-data pin.
-     - ``make check_floorplan`` (driver distance) and sign-off ``electrical``: the read-data loads pass at every corner, and the address slew passes at tt and ff but reads up to 0.052 ns at ss, which stays open
+     - A ``clkinv_16`` within 40 um of each used address pin with an ``inv_16`` next to it, wmask tied, one buffer beside each used read-data pin.
+     - ``make check_floorplan`` (driver reach) and sign-off ``electrical`` in the whole sign-off of the flow of 6818cdb: no address pin over 0.04 ns at any corner (0.0369 ns at ``ss``) and no read-data pin over its load, run records *SRAM address drivers* (third attempt) and *Whole sign-off at 2:1*
    * - R7
      - Short frames read stale rows.
      - moderate
@@ -65,8 +65,8 @@ First review
    * - R10
      - 45% utilization against an outline of about 2:1.
      - moderate
-     - Utilization over the standard-cell region, measured by a project script beside sign-off's figure.
-     - ``make check_floorplan``; the outline is 2.41:1 and stands in the pending list
+     - Utilization counts cells with their scan growth, taps and macros over the core, as sign-off's utilisation does, and the outline is sized for 45% at 2:1.
+     - ``make check_floorplan`` (aspect 1.95 to 2.05:1, utilization 44% to 46%) and sign-off ``goals`` (die area 5.98 to 6.29 mm2): 2.000:1 and 45.02% at the floorplan, 6,098,429 um2 in the whole sign-off of the flow of 6818cdb, run records *Outline at 2:1* and *Whole sign-off at 2:1*
    * - R11
      - Keeping three lanes for their cell count misses the locked 2,048 cycles a frame.
      - moderate

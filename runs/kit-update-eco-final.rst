@@ -82,6 +82,49 @@ The frozen check compared the ECO's DEF with the signed-off ``final.def`` and fo
 
 ``runs/images/eco_routed.png`` is the picture of the ECO layout that ``make eco_picture`` draws from its GDS.
 
+Hold at ``ff``
+--------------
+
+Sign-off's worst hold path runs from ``u_cfg.request_data[13]`` (``clk_cfg``) to ``u_cfg.command_data[13]`` (``clk_core``), and all 32 bits of that transfer lie under +0.10 ns at ``ff_n40C_1v95``, 16 of them under +0.05 ns.
+On the signed-off layout the path had +0.355 ns, through ``hold41048``, a ``dlygate4sd3_1`` that the swap turned into a ``buf_1``.
+The repair never took it up, because on the ECO's own extraction the path stood at +0.119 ns after the swap, above the 0.10 ns hold margin, and hold repair pads only the endpoints under the margin.
+The second round then read +0.105 ns at ``g_fit[1].u_fit.log_row[1]`` as the worst hold at ``ff`` and found nothing to mend.
+
+We timed the path again in the layout tool on ``eco.odb`` with the functional constraints, with only the ``ff`` corner loaded as sign-off times it, and with both corners loaded by ``eco/load.tcl`` as the repair does.
+Each session read the ECO's SPEF, and, for comparison, sign-off's SPEF of the same layout.
+Launch and capture are the clock arrivals at the two registers' clock pins, in ns.
+
+=============================== ======= ====== ======= ===========
+session at ``ff_n40C_1v95``     slack   launch capture uncertainty
+=============================== ======= ====== ======= ===========
+``ff`` alone, ECO's SPEF        +0.1187 1.7811 2.0334  0.200
+both corners, ECO's SPEF        +0.1187 1.7811 2.0334  0.200
+``ff`` alone, sign-off's SPEF   +0.0207 1.7850 2.1279  0.200
+both corners, sign-off's SPEF   +0.0207 1.7850 2.1279  0.200
+=============================== ======= ====== ======= ===========
+
+Loading both corners changes nothing here.
+``clk_cfg`` is generated on its own port, which has no timing path from ``clk_core``, so it takes no latency from its master, and each corner times its own tree.
+The gap comes from the extraction.
+Sign-off's extraction of the same layout with the same scaled rules gives the trunk nets of ``clk_core`` on the capture side, which carry the tree's non-default rule, 12% more capacitance in all than the ECO's extraction does (24% more on ``clknet_5_3_0_clk_core``).
+The capture clock therefore reaches ``command_data[13]`` 0.094 ns later, while the short ``clk_cfg`` tree moves by 4 ps.
+From the ECO's SPEF and from sign-off's::
+
+    0.1842    0.1513    0.1954    1.4303 ^ clkbuf_7_4_0_clk_core/X (sky130_fd_sc_hd__clkbuf_16)
+              0.0676    0.0010    2.0334 ^ u_cfg.command_data[13]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                                  0.1187   slack (MET)
+
+    0.2129    0.1732    0.2129    1.5132 ^ clkbuf_7_4_0_clk_core/X (sky130_fd_sc_hd__clkbuf_16)
+              0.0656    0.0010    2.1279 ^ u_cfg.command_data[13]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                                  0.0207   slack (MET)
+
+With sign-off's parasitics on the 63 nets of the non-default rule alone, the ECO's SPEF gives +0.033 ns, and with sign-off's parasitics on all 655 clock nets +0.028 ns.
+The ECO's settings already note that sign-off's extraction puts some gated clocks' arrivals at ``ff`` up to 0.13 ns later than the flow's, which is more than the 0.10 ns margin, and a crossing whose capture tree is the long one loses most of the margin in the same way.
+To keep such a path at the 0.10 ns aim, a repair must time hold on sign-off's extraction of the routed layout (its SPEF for each corner, read with ``read_spef -corner``), or widen its margin by the whole gap of the clock trees.
+Timing hold one corner a session would not have moved this path.
+The ECO's scripts are left as they are.
+Not examined: why the two extractions differ on the trunk nets, the path at ``ss`` and ``tt`` and in shift mode, and the slack that a repair on sign-off's parasitics would reach.
+
 Notes
 -----
 
