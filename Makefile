@@ -44,8 +44,11 @@ include tools/sim.mk
 
 # RUN-TIME VIEWS
 # The SRAM's LEF gets a gate area on each input, so that the flow protects its pins from antenna
-# damage, and its Liberty loses the 0.04 ns pin slew limit that no cell meets. Both are for the
-# flow only, and sign-off reads the kit's own views.
+# damage. The flow's copy of its Liberty drops the 0.04 ns slew limit of the address and mask pins,
+# because design repair at ss stops on it (RSZ-0090) or, on placement estimates, leaves the address
+# drivers over it. In the flow those pins fall under the 0.75 ns that the SDC sets on the whole
+# design. Sign-off reads the kit's own Liberty and checks 0.04 ns on the macro pins, which the
+# address driver pairs meet on the extracted layout.
 $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
 	@mkdir -p $(KIT)
 	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e '/^NAMESCASESENSITIVE/d' -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
