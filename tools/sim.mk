@@ -1,14 +1,15 @@
 # SIMULATION
-# Runs every bench run that design.json lists, in Poppy and in Verilator, and
+# Runs every bench run that design.json (or DESIGN_JSON) lists, in Poppy and in Verilator, and
 # ends with one line 'N passed, N failed'.
 
-SIM_BUILD := build/sim
+DESIGN_JSON ?= design.json
+SIM_BUILD ?= build/sim
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SIM_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
-BENCH_FILES = $(shell $(PYTHON) -c "import json; d=json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-BENCH_RUNS = $(shell $(PYTHON) -c "import json; print('\n'.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))")
-PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d=json.load(open('$(DESIGN_JSON)')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print('\n'.join(r.replace(' ', ',') for r in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
+PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 
 # A run passes when the simulator exits 0 and the log holds BENCH PASS and no BENCH FAIL.
 define run_status
