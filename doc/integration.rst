@@ -187,6 +187,7 @@ SDC by mode              ``lpe_func.sdc``,                ``constraints/lpe_MODE
                          ``lpe_shift.sdc``
 SPEF by corner           ``lpe_CORNER.spef``              extraction with the max, nom or min rules, the ECO's scaled ones for an ECO database
 Liberty by corner        ``lpe_CORNER.lib``               ``write_timing_model`` in a session with that corner alone, from ``lpe_func.sdc`` less its driving cells and the corner's SPEF
+shift Liberty by corner  ``lpe_shift_CORNER.lib``         the same from ``lpe_shift.sdc``, in a session of its own
 ======================== ================================ ============================================================
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
@@ -197,4 +198,46 @@ Each step logs to ``build/view_runs``.
 To rebuild one view, delete it and run ``make views`` again.
 
 ``make views`` ran on the ECO layout of the signed-off design (twelve views in 38 s, commit 61ec4a6), and every SDC read back in the model sessions with no unmatched object.
-The models have not been compared with flat timing of the block at a top.
+With the shift models added, ``make views`` wrote its fifteen views on the same layout in 26 s.
+
+Timing models against flat timing
+---------------------------------
+
+``make model_check`` times each model against the routed block, at every corner and in both modes.
+The model stands as ``lpe_top`` in a wrapper that passes every port straight through.
+The flat run reads ``lpe.v``, the corner's SPEF, the kit's cell Liberty of that corner and the SRAM's run-time view.
+Both runs read one comparison SDC made from the mode's hand-off SDC, with the same drivers, loads and derates.
+The hand-off SDC counts the port budgets from a register inside the block (``-reference_pin``), which the model lacks, so the comparison SDC counts them from the clock at its port.
+Its slacks are therefore not the block's sign-off slacks, and the inputs read about one insertion delay short on hold.
+
+The figures are the setup and hold slack of every data port and the least and greatest clock latency (rising and falling) of each clock, 936 a run.
+A port slack is taken from the worst path that ends at a timing check or an output port, as only those have arcs in a model.
+26 of them have no path in either run (``scan_en`` and ``test_mode`` under case analysis, the reset ports on hold, and ports that reach nothing or are tied off).
+The check fails when a figure differs by more than 20 ps or is missing or untimed on one side only, and writes ``build/views/model_check.txt``.
+On the ECO layout it read (model less flat, worst of each run):
+
+============ ====== ========== ============================= ============================
+corner       mode   worst (ns) where                         input checks, clock latency
+============ ====== ========== ============================= ============================
+ss_100C_1v60 func   -0.0097    ``prof_data[136]`` setup      +0.0030 / -0.0034, +0.0037
+ss_100C_1v60 shift  -0.0097    ``prof_data[136]`` setup      +0.0030 / -0.0034, +0.0037
+tt_025C_1v80 func   -0.0048    ``prof_data[126]`` setup      +0.0015 / -0.0016, +0.0018
+tt_025C_1v80 shift  -0.0048    ``prof_data[107]`` setup      +0.0015 / -0.0016, +0.0018
+ff_n40C_1v95 func   -0.0031    ``prof_data[136]`` setup      +0.0009 / -0.0009, +0.0012
+ff_n40C_1v95 shift  -0.0031    ``prof_data[136]`` setup      +0.0008 / -0.0009, +0.0012
+============ ====== ========== ============================= ============================
+
+The clock-to-output arcs give the largest differences, and they fall on the safe side at both edges (later at setup, earlier at hold).
+They stay with the clock pin at zero transition and the load at a table point, so they do not come from table interpolation. Their cause inside the model writer was not traced.
+The input checks and clock latencies are read from tables on the pins' transitions and differ by up to 4 ps. With an ideal clock edge the clock latencies agree within 0.1 ps.
+
+Three things follow for a top that reads the models:
+
+- The delay arcs (clock-to-output and the clock tree arcs) hold delays without derates, while the setup and hold arcs already hold the block's derates. A top must read the models under the block's derates, 0.95 early and 1.05 late, on cell delays and not on checks.
+- The timer puts no derate on a model's clock tree arcs, so a latency or skew report at the top shows the block's insertion delay without its derates. At ss that is about 0.25 ns later for the earliest sink and 0.27 ns earlier for the latest than flat timing gives.
+- The models cannot hold the reset bound as the hand-off SDC gives it (``set_max_delay -ignore_clock_latency``). Their reset arcs are setup arcs that count the clock insertion delay, so the bound read against a model gives 11.06 ns of slack on ``rst_cfg_n`` at ss, where flat timing gives 6.25 ns at its synchronizers. The comparison SDC keeps the clock latency in the bound for this reason, and the reset bound must be checked flat.
+
+Flat timing also ends the reset bound at the test bypass muxes, whose data path case analysis stops (5.75 ns at ss), and the models have no arc there.
+``make test_model_check`` runs the check on a copy of the ss model whose setup arc from ``col_valid`` is 0.5 ns late, and expects it to fail on that port.
+It needs the views, so it stands apart from ``make test_release_checks``.
+The models have not been compared with flat timing at a chip top.

@@ -20,7 +20,7 @@ VIEW_RULES_tt_025C_1v80 := nom
 VIEW_RULES_ff_n40C_1v95 := min
 
 VIEW_FILES := lpe.gds lpe.lef lpe.v lpe_pin_order.txt $(foreach mode,$(VIEW_MODES),lpe_$(mode).sdc) \
-    $(foreach corner,$(VIEW_CORNERS),lpe_$(corner).lib lpe_$(corner).spef)
+    $(foreach corner,$(VIEW_CORNERS),lpe_$(corner).lib lpe_shift_$(corner).lib lpe_$(corner).spef)
 
 .PHONY: views
 
@@ -54,10 +54,14 @@ $(VIEWS)/lpe_%.sdc: $(VIEWS)/lpe_ss_100C_1v60.spef
 	$(call view_session,constraints,constraints_$*,$@,ss_100C_1v60,VIEW_MODE=$*)
 
 # TIMING MODELS
-# Each corner has a session of its own. With several corners loaded, a model takes the slow
-# corner's clock-to-output.
+# Each corner and mode has a session of its own. With several corners loaded, a model takes the
+# slow corner's clock-to-output. The functional models are lpe_CORNER.lib and the shift models
+# lpe_shift_CORNER.lib, and make takes the rule with the shorter stem for the latter.
 $(VIEWS)/lpe_%.lib: $(VIEWS)/lpe_%.spef $(VIEWS)/lpe_func.sdc
-	$(call view_session,model,model_$*,$@,$*)
+	$(call view_session,model,model_$*,$@,$*,VIEW_MODE=func)
+
+$(VIEWS)/lpe_shift_%.lib: $(VIEWS)/lpe_%.spef $(VIEWS)/lpe_shift.sdc
+	$(call view_session,model,model_shift_$*,$@,$*,VIEW_MODE=shift)
 
 $(VIEWS)/lpe.gds: $(VIEW_WORK)/stamp
 	@mkdir -p $(VIEWS)
@@ -66,3 +70,77 @@ $(VIEWS)/lpe.gds: $(VIEW_WORK)/stamp
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	$(PYTHON) scripts/check_views.py $(VIEWS) $(VIEW_FILES)
 	@ls -l $(VIEWS)
+
+# MODEL CHECK
+# Each model, in a wrapper that passes every port through, is timed against the routed block (its
+# netlist and SPEF with the kit's cells and the SRAM's run-time view) at every corner and in every
+# mode, a session for each side. The check fails when a figure differs by more than the tolerance,
+# or is missing or untimed on one side only.
+# The tolerance is twice the worst difference measured on the ECO layout (10 ps at ss, 5 at tt, 3 at
+# ff). The clock-to-output arcs gave most of it, on the safe side at both edges and also at the
+# slew and load that they were written for, so it does not come from their tables. The input checks
+# and the clock tree arcs, read from tables on the pins' transitions, gave up to 4 ps.
+MODEL_CHECK_TOLERANCE := 0.020
+MODEL_CHECK := $(VIEWS)/model_check
+MODEL_CHECK_CORNERS ?= $(VIEW_CORNERS)
+MODEL_CHECK_MODES ?= $(VIEW_MODES)
+MODEL_CASES := build/checks/model_cases
+
+# $(call model_file,CORNER,MODE)
+model_file = $(if $(filter func,$(2)),lpe_$(1).lib,lpe_$(2)_$(1).lib)
+
+.PHONY: model_check test_model_check
+
+$(MODEL_CHECK)/lpe_wrapper.v: $(VIEWS)/lpe.v scripts/model_check.py
+	@mkdir -p $(MODEL_CHECK)
+	$(PYTHON) scripts/model_check.py wrapper $< $@
+
+$(MODEL_CHECK)/lpe_%_compare.sdc $(MODEL_CHECK)/lpe_%_cells.sdc: $(VIEWS)/lpe_%.sdc scripts/model_check.py
+	@mkdir -p $(MODEL_CHECK)
+	$(PYTHON) scripts/model_check.py constraints $< $(MODEL_CHECK)/lpe_$*_compare.sdc $(MODEL_CHECK)/lpe_$*_cells.sdc
+
+# $(call model_check_session,SIDE,CORNER,MODE,OUTPUT,SETTINGS)
+define model_check_session
+@mkdir -p $(dir $(4))
+@echo "== model check $(1) $(2) $(3)"
+@rm -f $(4)
+@CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_OUT=$(4) CHECK_WORK=$(MODEL_CHECK) VIEWS=$(VIEWS) \
+    VIEW_LIB=$(VIEW_LIB_$(2)) $(5) $(LAYOUT) flow/scripts/model_check.tcl > $(basename $(4)).log 2>&1 \
+    || { rm -f $(4); tail -n 20 $(basename $(4)).log; exit 1; }
+@if grep -E '$(UNMATCHED_CONSTRAINT)' $(basename $(4)).log; then rm -f $(4); echo "a constraint matches nothing"; exit 1; fi
+endef
+
+# $(call model_check_rules,CORNER,MODE)
+define model_check_rules
+$(MODEL_CHECK)/flat_$(1)_$(2).txt: $(VIEWS)/lpe.v $(VIEWS)/lpe_$(1).spef $(MODEL_CHECK)/lpe_$(2)_compare.sdc \
+    $(SRAM_LEF) $(SRAM_LIB) flow/scripts/model_check.tcl
+	$$(call model_check_session,flat,$(1),$(2),$$@)
+
+$(MODEL_CHECK)/model_$(1)_$(2).txt: $(VIEWS)/$(call model_file,$(1),$(2)) $(VIEWS)/lpe.lef $(MODEL_CHECK)/lpe_wrapper.v \
+    $(MODEL_CHECK)/lpe_$(2)_compare.sdc flow/scripts/model_check.tcl
+	$$(call model_check_session,model,$(1),$(2),$$@,CHECK_MODEL=$$<)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call model_check_rules,$(corner),$(mode)))))
+
+MODEL_CHECK_RUNS := $(foreach corner,$(MODEL_CHECK_CORNERS),$(foreach mode,$(MODEL_CHECK_MODES),$(corner)_$(mode)))
+
+model_check: $(foreach run,$(MODEL_CHECK_RUNS),$(MODEL_CHECK)/flat_$(run).txt $(MODEL_CHECK)/model_$(run).txt)
+	$(PYTHON) scripts/model_check.py compare --tolerance $(MODEL_CHECK_TOLERANCE) --report $(VIEWS)/model_check.txt \
+	    $(foreach run,$(MODEL_CHECK_RUNS),--pair $(MODEL_CHECK)/flat_$(run).txt $(MODEL_CHECK)/model_$(run).txt)
+
+# The check must fail on a model whose setup arc from col_valid is 0.5 ns late. It needs the views,
+# so it stands apart from test_release_checks, which runs without a layout.
+test_model_check: $(MODEL_CHECK)/flat_ss_100C_1v60_func.txt $(VIEWS)/lpe_ss_100C_1v60.lib $(VIEWS)/lpe.lef \
+    $(MODEL_CHECK)/lpe_wrapper.v $(MODEL_CHECK)/lpe_func_compare.sdc tests/cases/model_arc_late.py
+	@rm -rf $(MODEL_CASES) && mkdir -p $(MODEL_CASES)
+	@$(PYTHON) tests/cases/model_arc_late.py $(VIEWS)/lpe_ss_100C_1v60.lib $(MODEL_CASES)/lpe_ss_100C_1v60.lib
+	$(call model_check_session,model,ss_100C_1v60,func,$(MODEL_CASES)/model_ss_100C_1v60_func.txt,\
+	    CHECK_MODEL=$(MODEL_CASES)/lpe_ss_100C_1v60.lib)
+	@$(PYTHON) scripts/model_check.py compare --tolerance $(MODEL_CHECK_TOLERANCE) --report $(MODEL_CASES)/model_check.txt \
+	    --pair $(MODEL_CHECK)/flat_ss_100C_1v60_func.txt $(MODEL_CASES)/model_ss_100C_1v60_func.txt > $(MODEL_CASES)/compare.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL  ss_100C_1v60 func: col_valid max: .* off by -0\.[45]' $(MODEL_CASES)/compare.log; then \
+	    echo "PASS  model_arc_late: exit $$status, col_valid max off by about 0.5 ns"; echo "1 passed, 0 failed"; \
+	else \
+	    echo "FAIL  model_arc_late: exit $$status, no col_valid failure in $(MODEL_CASES)/compare.log"; echo "0 passed, 1 failed"; exit 1; \
+	fi

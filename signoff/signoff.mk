@@ -56,8 +56,10 @@ clock_report_eco: $(ECO_OUT)/eco.odb scripts/clock_report.tcl scripts/clock_repo
 
 # CHECKS ON THEIR BAD INPUTS
 # The view check must fail on a helper-bound SDC, a model without insertion delays and an empty
-# view, and the release summary on an OPEN verdict and on a run cut off before its verdict. The
-# summary must pass a run that passed.
+# view, the model check's judge on a missing figure, a cut-off run and a line it cannot read, and
+# the release summary on an OPEN verdict and on a run cut off before its verdict. The judge must
+# pass figures within the tolerance, and the summary a run that passed. The model check on a
+# broken model needs the views and runs as make test_model_check.
 RELEASE_CASES := build/checks/release_cases
 
 # $(call release_expect,NAME,COMMAND,TEXT): COMMAND fails and prints TEXT
@@ -68,12 +70,21 @@ define release_expect
 	echo $(1) >> $(RELEASE_CASES)/runs
 endef
 
+model_judge = $(PYTHON) scripts/model_check.py compare --tolerance $(MODEL_CHECK_TOLERANCE) \
+    --report $(RELEASE_CASES)/model_check.txt --pair tests/cases/model_check_flat.txt
+
 test_release_checks:
 	@rm -rf $(RELEASE_CASES) && mkdir -p $(RELEASE_CASES)
 	@touch $(RELEASE_CASES)/failures $(RELEASE_CASES)/runs
 	$(call release_expect,sdc_helper,$(PYTHON) scripts/check_views.py tests/cases handoff_helper.sdc,calls a clock-arrival helper)
 	$(call release_expect,model_no_tree,$(PYTHON) scripts/check_views.py tests/cases handoff_no_tree.lib,no max_clock_tree_path)
 	$(call release_expect,view_empty,$(PYTHON) scripts/check_views.py tests/cases handoff_empty.lef,handoff_empty.lef: empty)
+	$(call release_expect,model_missing,$(model_judge) tests/cases/model_check_missing.txt,prof_valid min: missing from the model run)
+	$(call release_expect,model_cut,$(model_judge) tests/cases/model_check_cut.txt,cut off before its end line)
+	$(call release_expect,model_unparsed,$(model_judge) tests/cases/model_check_unparsed.txt,line 4 cannot be parsed)
+	@$(model_judge) tests/cases/model_check_good.txt > $(RELEASE_CASES)/model_good.log 2>&1 \
+	    && echo "PASS  model_good: exit 0" || { echo "FAIL  model_good: figures within the tolerance failed"; echo model_good >> $(RELEASE_CASES)/failures; }
+	@echo model_good >> $(RELEASE_CASES)/runs
 	@$(PYTHON) scripts/release.py run $(RELEASE_CASES)/open check -- true > /dev/null
 	@$(PYTHON) scripts/release.py signoff $(RELEASE_CASES)/open signoff -- cat tests/cases/signoff_open.txt > /dev/null
 	$(call release_expect,signoff_open,$(PYTHON) scripts/release.py summary $(RELEASE_CASES)/open,OPEN   signoff)

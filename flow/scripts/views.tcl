@@ -74,25 +74,27 @@ if {$step eq "constraints"} {
 }
 
 # TIMING MODEL
-# The model reads the functional hand-off constraints without their driving cells, so that no arc
-# counts a driver of the chip's. set_drive leaves a driving cell in place, so the lines are dropped
-# from a copy instead.
-set channel [open $out/lpe_func.sdc]
+# Each mode's model reads that mode's hand-off constraints without their driving cells, so that no
+# arc counts a driver of the chip's. set_drive leaves a driving cell in place, so the lines are
+# dropped from a copy instead. The functional models keep their names, lpe_CORNER.lib.
+set mode $::env(VIEW_MODE)
+set model_name [expr {$mode eq "func" ? "lpe_$::env(VIEW_CORNER)" : "lpe_${mode}_$::env(VIEW_CORNER)"}]
+set channel [open $out/lpe_$mode.sdc]
 set lines [split [read $channel] \n]
 close $channel
 set kept {}
 foreach line $lines {
     if {[string match {set_driving_cell *} $line]} {
-        if {[string index $line end] eq "\\"} { error "a set_driving_cell line of lpe_func.sdc goes on to the next" }
+        if {[string index $line end] eq "\\"} { error "a set_driving_cell line of lpe_$mode.sdc goes on to the next" }
         continue
     }
     lappend kept $line
 }
-set model_sdc $::env(VIEW_WORK)/lpe_func_model_$::env(VIEW_CORNER).sdc
+set model_sdc $::env(VIEW_WORK)/lpe_${mode}_model_$::env(VIEW_CORNER).sdc
 set channel [open $model_sdc w]
 puts $channel [join $kept \n]
 close $channel
 read_sdc $model_sdc
 read_spef $out/lpe_$::env(VIEW_CORNER).spef
 
-write_timing_model -library_name lpe_$::env(VIEW_CORNER) -cell_name $::env(TOP) $out/lpe_$::env(VIEW_CORNER).lib
+write_timing_model -library_name $model_name -cell_name $::env(TOP) $out/$model_name.lib

@@ -47,7 +47,7 @@ The pending list is empty.
 Release 1.0 is commit 85c7c0f. `make signoff` from a clean clone of it with an empty build folder passed all 16 steps in 67 minutes: SIGNOFF PASS for `lpe` (29 checks passed) and for `lpe_eco` (30 checks passed), and the scan flushes, reset checks, floorplan check, hold shares, banned cells and clock reports on both layouts (*Release 1.0*).
 Every figure of that run equals the one in the table above.
 
-Left open, and written down in the records: hold at ff after the ECO is thin (+0.021 ns on a `clk_cfg` to `clk_core` path inside the configuration unit), the timing models have not been compared with flat timing at a chip top, figures through the SRAMs rest on their typical-only views, the static IR drop is fed at every met5 pin rather than at the chip's bumps, the clock tree is the tree builder's (our own trunk was tried and dropped, *Clock tree*), and the bench runs only at four lanes.
+Left open, and written down in the records: hold at ff after the ECO is thin (+0.021 ns on a `clk_cfg` to `clk_core` path inside the configuration unit), the timing models have been compared with flat timing of the block alone (`make model_check`) but not at a chip top, figures through the SRAMs rest on their typical-only views, the static IR drop is fed at every met5 pin rather than at the chip's bumps, the clock tree is the tree builder's (our own trunk was tried and dropped, *Clock tree*), and the bench runs only at four lanes.
 
 The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt).
 
@@ -57,6 +57,7 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make place_detail       # synthesis through detailed placement, a database per stage
     make gds                # clock tree, routing, repair rounds, finishing and the GDS
     make views              # hand-off views of the ECO layout in build/views (VIEW_DB=... for another)
+    make model_check        # each timing model against flat timing of the block, port by port
     make eco                # kit-update ECO on the signed-off layout, in build/eco
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
