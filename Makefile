@@ -237,5 +237,6 @@ FORCE:
 
 include scripts/checks.mk
 include eco/eco.mk
+include eco/power/power.mk
 include flow/views.mk
 include signoff/signoff.mk
