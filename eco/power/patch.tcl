@@ -1,4 +1,5 @@
 source eco/load.tcl
+source flow/scripts/scan_common.tcl
 
 set report [open $::env(REPORTS)/power_patch.txt w]
 set block [ord::get_db_block]
@@ -111,6 +112,82 @@ foreach inst [$block getInsts] {
 }
 puts $report "address driver nets held $held"
 
+# SCAN CHAINS
+# Each chain is walked from its scan_in port through buffers, inverters, scan flops and lockup
+# latches to its scan_out port, and must come out as long as the flow's chain list says.
+proc scan_successors {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$term getMTerm] getName]
+            if {$pin eq "SCD" || ([string match *__dlxtn* $master] && $pin eq "D")} {
+                lappend found [list pin $term]
+            } elseif {[regexp {__(clk)?(buf|inv|bufinv)_\d+$} $master -> clock kind]} {
+                set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+        }
+    }
+    return $found
+}
+
+set chain_list {}
+set channel [open $::env(SCAN_CHAINS_IN)]
+foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^chain (\d+) flops (\d+) lockups (\d+) clocks (\S+)$} $line -> index flops lockups clocks]} {
+        error "unreadable line in $::env(SCAN_CHAINS_IN): $line"
+    }
+    dict set chain_list $index [list $flops $lockups $clocks]
+}
+close $channel
+
+# Links that a new register may join: both ends clk_core flops on the rising edge, with no lockup
+# latch between them.
+set links {}
+foreach index [dict keys $chain_list] {
+    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    set flops 0
+    set previous ""
+    while 1 {
+        set next [scan_successors $net]
+        if {[llength $next] != 1} {
+            set loads [lmap term [$net getITerms] { expr {"[[$term getInst] getName]/[[$term getMTerm] getName]"} }]
+            error "chain $index splits or ends after $flops flops ([llength $next] successors) at net [$net getName]: $loads"
+        }
+        lassign [lindex $next 0] kind term
+        if {$kind eq "port"} break
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] eq "SCD"} {
+            incr flops
+            if {$previous ne "" && [clock_root [$previous findITerm CLK]] eq "clk_core:rise"
+                && [clock_root [$inst findITerm CLK]] eq "clk_core:rise"} {
+                lappend links [list $index $term $net]
+            }
+            set previous $inst
+        } else {
+            set previous ""
+        }
+        set output [$inst findITerm Q]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            error "chain $index: [$inst getName] ([[$inst getMaster] getName]) has no output net"
+        }
+        set net [$output getNet]
+    }
+    if {$flops != [lindex [dict get $chain_list $index] 0]} {
+        error "chain $index has $flops flops, the chain list says [lindex [dict get $chain_list $index] 0]"
+    }
+}
+puts $report "scan chains [dict size $chain_list], links open to a new register [llength $links]"
+
 # EDITS
 remove_fillers
 set snapshot [placement_snapshot]
@@ -154,6 +231,7 @@ proc pin_location {inst pin} {
 
 set added 0
 set gates 0
+set closing_registers {}
 foreach macro [$block getInsts] {
     if {[[$macro getMaster] getName] ne $SRAM_MASTER} continue
     set prefix [regsub {\.u_macro$} [$macro getName] ""]
@@ -170,13 +248,15 @@ foreach macro [$block getInsts] {
         # ENABLE
         if {$in_use} {
             set closing_name $prefix.g_close.port${port}_closing\$_DFF_PP0_
-            set closing [add_cell [cell [patched_cell $closing_name]] $closing_name $location]
+            set closing [add_cell [cell s[patched_cell $closing_name]] $closing_name $location]
             set closing_q [add_net $prefix.g_close.port${port}_closing]
             set closing_d [add_net $prefix.port${port}_closing_next]
             connect $closing CLK $clock
             connect $closing RESET_B $reset
             connect $closing D $closing_d
             connect $closing Q $closing_q
+            connect $closing SCE $scan_en
+            lappend closing_registers $closing
 
             # The port closes after a write on port 0 and after a read on port 1.
             if {$port == 0} {
@@ -221,6 +301,39 @@ foreach macro [$block getInsts] {
             [$reset getName] [$sync getName] [$scan_en getName]]
     }
 }
+# Each closing register joins a chain of its own, at the open link whose next flop lies nearest,
+# so that every chain grows by one flop at most.
+set used {}
+foreach closing $closing_registers {
+    lassign [$closing getLocation] x y
+    set best ""
+    foreach link $links {
+        lassign $link index term net
+        if {$index in $used} continue
+        lassign [[$term getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $link
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no chain left for [$closing getName]" }
+    lassign $best index term net
+    lappend used $index
+    [$closing findITerm SCD] connect $net
+    $term disconnect
+    $term connect [[$closing findITerm Q] getNet]
+    dict set chain_list $index [lreplace [dict get $chain_list $index] 0 0 [expr {[lindex [dict get $chain_list $index] 0] + 1}]]
+    puts $report [format "%-48s chain %d, before %s, %.1f um from it" [$closing getName] $index \
+        [[$term getInst] getName] [expr {$best_distance / 1000.0}]]
+}
+set channel [open $::env(REPORTS)/scan_chains.txt w]
+dict for {index entry} $chain_list {
+    lassign $entry flops lockups clocks
+    puts $channel "chain $index flops $flops lockups $lockups clocks $clocks"
+}
+close $channel
+
 set expected [llength [dict keys $patched *.u_gate]]
 if {$gates != $expected || $gates != 16} { error "$gates port gates added, the patched netlist has $expected" }
 puts $report "port gates added $gates"
@@ -242,6 +355,21 @@ puts $report "router violations $violations"
 puts $report "antenna violations $antennas"
 
 read_parasitics power_patch
+
+# SCAN LINKS
+# The functional mode holds scan_en low, so the kit-update ECO's repair that follows does not time
+# the new scan links. Hold is repaired here with the test inputs free, as the flow repaired it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set snapshot [placement_snapshot]
+set before [net_pins]
+global_route -start_incremental
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}[tool_options repair_hold]
+legalize_changes $snapshot
+lassign [reroute $before power_patch_hold] touched violations antennas
+puts $report "scan hold repair: nets rerouted $touched, router violations $violations, antenna violations $antennas"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+read_parasitics power_patch
+
 write_slacks $report "after patch"
 write_long_routes $report "after patch"
 close $report

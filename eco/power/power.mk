@@ -12,10 +12,12 @@ POWER_STAMPS := $(POWER)/stamps
 POWER_PATCH := eco/power/rtl.patch
 POWER_DESIGN := $(POWER)/design.json
 POWER_RTL_FILES := $(addprefix $(POWER_RTL)/,$(notdir $(RTL_FILES)))
+POWER_CHAINS_IN := $(REPORTS)/scan_chains.txt
+POWER_CHAINS := $(POWER_REPORTS)/scan_chains.txt
 POWER_NETLIST ?= $(POWER_RESULTS)/power.v
 POWER_DEF ?= $(POWER_RESULTS)/power.def
 
-.PHONY: power_rtl power_synth power_test power_eco power_banned_cells power_hold_share power_picture \
+.PHONY: power_rtl power_synth power_test power_eco power_banned_cells power_hold_share power_scan_flush power_picture \
     power_times power_reset_check test_power_gating
 
 # PATCHED RTL
@@ -79,14 +81,15 @@ $(POWER_RESULTS)/synth.v: $(POWER_STAMPS)/synth
 power_synth: $(POWER_RESULTS)/synth.v
 
 # LAYOUT STEPS
-# The patch step adds the gates, closing registers and enable cells, the repair and finish steps
-# are the kit-update ECO's own, run in this folder.
+# The patch step adds the gates, closing registers and enable cells, stitches each closing register
+# into a chain and writes the new chain list. The repair and finish steps are the kit-update ECO's
+# own, run in this folder.
 POWER_ENV = RESULTS=$(POWER_RESULTS) REPORTS=$(POWER_REPORTS) ECO_KIT=$(ECO_KIT) RC_RULES=$(ECO_RULES) KIT_RULES=$(RC_RULES) \
-    POWER_SYNTH=$(POWER_RESULTS)/synth.v
+    POWER_SYNTH=$(POWER_RESULTS)/synth.v SCAN_CHAINS_IN=$(POWER_CHAINS_IN)
 
 # $(call power_step,STEP,SCRIPT,DATABASE IN,DATABASE OUT,EXTRA INPUTS)
 define power_step
-$(POWER_STAMPS)/$(1): $(3) $(ECO_KIT)/kit.txt FORCE
+$(POWER_STAMPS)/$(1): $(3) $(5) $(ECO_KIT)/kit.txt FORCE
 	@mkdir -p $(POWER_STAMPS)
 	$$(call write_stamp,$(3) $(ECO_STEP_INPUTS) $(2) $(5),$(THREADS))
 
@@ -101,7 +104,7 @@ $(4): $(POWER_STAMPS)/$(1)
 	@mv $$@.new $$@
 endef
 
-$(eval $(call power_step,patch,eco/power/patch.tcl,$(POWER_START),$(POWER_RESULTS)/power_patch.odb,$(POWER_RESULTS)/synth.v))
+$(eval $(call power_step,patch,eco/power/patch.tcl,$(POWER_START),$(POWER_RESULTS)/power_patch.odb,$(POWER_RESULTS)/synth.v $(POWER_CHAINS_IN) flow/scripts/scan_common.tcl))
 $(eval $(call power_step,repair,eco/repair.tcl,$(POWER_RESULTS)/power_patch.odb,$(POWER_RESULTS)/power_repair.odb,flow/scripts/clock_arrival.tcl))
 $(eval $(call power_step,finish,eco/finish.tcl,$(POWER_RESULTS)/power_repair.odb,$(POWER_RESULTS)/power.odb,flow/settings/finish.tcl flow/scripts/report_timing.tcl))
 
@@ -136,6 +139,9 @@ power_picture: $(POWER_RESULTS)/power.gds flow/scripts/gds_picture.py
 power_banned_cells: $(ECO_KIT)/kit.txt
 	@test -f "$(POWER_NETLIST)" || { echo "FAIL  power_banned_cells: no netlist $(POWER_NETLIST)"; exit 1; }
 	$(PYTHON) scripts/banned_cells.py check $(ECO_KIT)/banned_cells.txt $(POWER_NETLIST)
+
+power_scan_flush:
+	@$(MAKE) --no-print-directory scan_flush CHECK_NETLIST=$(POWER_NETLIST) SCAN_CHAINS=$(POWER_CHAINS) CHECKS=$(POWER)/checks
 
 power_hold_share:
 	@test -f "$(POWER_DEF)" || { echo "FAIL  power_hold_share: no layout $(POWER_DEF)"; exit 1; }
