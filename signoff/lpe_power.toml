@@ -1,13 +1,17 @@
 include = "signoff/lpe.limits.toml"
-design = "build/power_eco/design.json"
+design = "$power/design.json"
 patience = 3
+
+# The power ECO's build folder, which -D power=FOLDER points at another.
+[vars]
+power = "build/power_eco"
 
 # The power ECO on the kit-update ECO's layout. The bench, equivalence and mutants run on the
 # patched RTL, and the layout is compared with the synthesized netlist of that RTL.
 [files]
-synth = "build/power_eco/results/synth.v"
-def = "build/power_eco/results/power.def"
-gds = "build/power_eco/results/power.gds"
+synth = "$power/results/synth.v"
+def = "$power/results/power.def"
+gds = "$power/results/power.gds"
 
 # CORNERS
 # Extraction takes the kit update's wire capacitance from the rules that make eco writes.
