@@ -1,12 +1,13 @@
 # HAND-OFF VIEWS
-# The views come from the post-ECO layout unless VIEW_DB names another database. The GDS is taken
-# from beside it, and the flow streams finish.odb as final.gds.
-VIEW_DB ?= build/eco/results/eco.odb
+# The views come from the power ECO's layout unless VIEW_DB names another database (release 1.0's
+# came from build/eco/results/eco.odb). The GDS is taken from beside it, and the flow streams
+# finish.odb as final.gds.
+VIEW_DB ?= build/power_eco/results/power.odb
 VIEW_GDS ?= $(patsubst %/finish.gds,%/final.gds,$(basename $(VIEW_DB)).gds)
 
 # The kit update scales the wire capacitance, so an ECO database is extracted on the ECO's scaled
 # rules and any other on the kit's own.
-VIEW_RC_RULES ?= $(if $(filter build/eco/%,$(VIEW_DB)),build/eco/kit/rules.openrcx.sky130A,$(RC_RULES))
+VIEW_RC_RULES ?= $(if $(filter build/eco/% build/power_eco/%,$(VIEW_DB)),build/eco/kit/rules.openrcx.sky130A,$(RC_RULES))
 
 VIEWS := build/views
 VIEW_WORK := build/view_runs

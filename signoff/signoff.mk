@@ -7,34 +7,46 @@ RELEASE := build/release
 SIGNOFF_RUNS := build/signoff
 ECO_OUT := build/eco/results
 ECO_CLOCKS := build/eco/reports
+POWER_OUT := build/power_eco/results
+POWER_CLOCKS := build/power_eco/reports
 
 step = $(PYTHON) scripts/release.py run $(RELEASE)
 signoff_step = $(PYTHON) scripts/release.py signoff $(RELEASE)
 
-.PHONY: signoff eco_results clock_report_eco test_release_checks
+.PHONY: signoff eco_results power_results clock_report_eco clock_report_power test_release_checks
 
 signoff:
 	@rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	@$(step) gds -- $(RELEASE_MAKE) gds
 	@$(step) eco -- $(RELEASE_MAKE) eco eco_results
+	@$(step) power_eco -- $(RELEASE_MAKE) power_eco power_results
 	@$(step) views -- $(RELEASE_MAKE) views
+	@$(step) model_check -- $(RELEASE_MAKE) model_check
 
 	@$(signoff_step) signoff_frozen -- $(SIGNOFF_TOOL) run signoff/lpe.toml --out $(SIGNOFF_RUNS)/lpe
 	@$(signoff_step) signoff_eco -- $(SIGNOFF_TOOL) run signoff/lpe_eco.toml --out $(SIGNOFF_RUNS)/lpe_eco
+	@$(signoff_step) signoff_power -- $(SIGNOFF_TOOL) run signoff/lpe_power.toml --out $(SIGNOFF_RUNS)/lpe_power
 
 # The ECO keeps the frozen layout's chains, so both flushes read the flow's chain list. The ECO's
 # hold share reads its DEF directly, since make hold_share takes the layout from the flow.
 	@$(step) scan_flush_frozen -- $(RELEASE_MAKE) scan_flush CHECK_NETLIST=$(RESULTS)/finish.v CHECKS=$(RELEASE)/frozen
 	@$(step) scan_flush_eco -- $(RELEASE_MAKE) scan_flush CHECK_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
+	@$(step) scan_flush_power -- $(RELEASE_MAKE) power_scan_flush
 	@$(step) reset_check -- $(RELEASE_MAKE) reset_check CHECKS=$(RELEASE)/rtl
+	@$(step) reset_check_power -- $(RELEASE_MAKE) power_reset_check
 	@$(step) reset_check_netlist_frozen -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(RESULTS)/finish.v CHECKS=$(RELEASE)/frozen
 	@$(step) reset_check_netlist_eco -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
+	@$(step) reset_check_netlist_power -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(POWER_OUT)/power.v CHECKS=$(RELEASE)/power
 	@$(step) check_floorplan -- $(RELEASE_MAKE) check_floorplan
 	@$(step) hold_share_frozen -- $(RELEASE_MAKE) hold_share HOLD_STAGE=finish
 	@$(step) hold_share_eco -- $(PYTHON) scripts/hold_share.py --lef $(SC_LEF) --lef $(SRAM_LEF) $(ECO_OUT)/eco.def
+	@$(step) hold_share_power -- $(RELEASE_MAKE) power_hold_share
 	@$(step) banned_cells_eco -- $(RELEASE_MAKE) banned_cells CHECK_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
+	@$(step) banned_cells_power -- $(RELEASE_MAKE) banned_cells CHECK_NETLIST=$(POWER_OUT)/power.v CHECKS=$(RELEASE)/power
+	@$(step) power_gating_probe -- $(RELEASE_MAKE) test_power_gating
 	@$(step) clock_report_frozen -- $(RELEASE_MAKE) clock_report CLOCK_STAGE=finish
 	@$(step) clock_report_eco -- $(RELEASE_MAKE) clock_report_eco
+	@$(step) clock_report_power -- $(RELEASE_MAKE) clock_report_power
 
 	@$(PYTHON) scripts/release.py summary $(RELEASE)
 
@@ -46,6 +58,12 @@ eco_results:
 	done
 	@echo "ECO outputs present in $(ECO_OUT)"
 
+power_results:
+	@for file in power.odb power.def power.v power.gds synth.v; do \
+	    test -s $(POWER_OUT)/$$file || { echo "FAIL  no power ECO output $(POWER_OUT)/$$file"; exit 1; }; \
+	done
+	@echo "power ECO outputs present in $(POWER_OUT)"
+
 # The ECO's clock report reads the parasitics that its last step extracted beside the database.
 clock_report_eco: $(ECO_OUT)/eco.odb scripts/clock_report.tcl scripts/clock_report.py flow/scripts/clock_arrival.tcl
 	@mkdir -p $(ECO_CLOCKS) $(LOGS)
@@ -53,6 +71,13 @@ clock_report_eco: $(ECO_OUT)/eco.odb scripts/clock_report.tcl scripts/clock_repo
 	STAGE=eco DB_IN=$< RESULTS=$(ECO_OUT) REPORTS=$(ECO_CLOCKS) $(LAYOUT) scripts/clock_report.tcl > $(LOGS)/clocks_eco.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/clocks_eco.log; exit 1; }
 	$(PYTHON) scripts/clock_report.py $(ECO_CLOCKS)/eco_clocks.txt
+
+clock_report_power: $(POWER_OUT)/power.odb scripts/clock_report.tcl scripts/clock_report.py flow/scripts/clock_arrival.tcl
+	@mkdir -p $(POWER_CLOCKS) $(LOGS)
+	@rm -f $(POWER_CLOCKS)/eco_clocks.txt
+	STAGE=eco DB_IN=$< RESULTS=$(POWER_OUT) REPORTS=$(POWER_CLOCKS) $(LAYOUT) scripts/clock_report.tcl > $(LOGS)/clocks_power.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/clocks_power.log; exit 1; }
+	$(PYTHON) scripts/clock_report.py $(POWER_CLOCKS)/eco_clocks.txt
 
 # CHECKS ON THEIR BAD INPUTS
 # The view check must fail on a helper-bound SDC, a model without insertion delays and an empty
