@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it, and the changed floorplan of the outline at 2:1 was reviewed a third time.
+The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it, the changed floorplan of the outline at 2:1 was reviewed a third time, and the gated SRAM port clocks of release 1.1 a fourth.
 Each row gives the failing case, its severity, the fix taken into the specification, and the testbench run or flow check that covers it.
 Runs are named by their plusargs (``+test=NAME``) and flow checks by their make target.
 
@@ -154,6 +154,70 @@ It worked pin counts per edge, channel capacity, the longest macro-to-pin routes
      - none needed
 
 The cases that held: pins per edge (4.98 um and 9.05 um steps on the south edge, 3.68 um on the west), channel demand under 45% of the free tracks in every channel, the upper calibration memories' ``dout1`` reaching the band with 4.5 ns to spare, a register stage needed and present before the profile pins, taps in every row segment, static drop of 0.95 to 1.73% against 3% by its own mesh solution, and both macro rows on the 6.9 um grid.
+
+Port clock review
+-----------------
+
+The power change of release 1.1 gates each SRAM port clock.
+This review had only the requirements and the changed clock plan, and took its figures from the kit's Liberty of ``sdlclkp_4``, the macro and the flops.
+It worked the clock-gating check at ``ss``, hold at the macro inputs with the gate's delay, the macro's read data across stopped clocks, scan through the gates, a configuration write against a lane read of the same word, reset and the power estimate.
+Before the review, a probe had run the workload on gates that opened exactly in the cycles of an access, and it failed (``make test_power_gating``): the calibration macros' port 0 kept the last write as its sampled access, and the lanes' later reads of that word came back undefined.
+The plan then gave port 0 the edge after each write, and the review found the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A lane reads word W on port 1 and the configuration write of W waits one cycle. At the next edge port 0 writes W while port 1, whose clock has stopped, still holds the read as its sampled access.
+     - serious
+     - Port 1 of each calibration macro also gets the edge after each read, as port 0 gets the edge after each write.
+     - ``make test_power_gating`` shows the same fault on port 0. The macro model acts only at clock edges, so no run shows it on port 1.
+   * - P2
+     - After power-up, scan or a core reset a port that is not accessed keeps whatever it sampled last. Prediction port 1 never gets an edge at all.
+     - moderate
+     - Every gate is open while the core is in reset, when every chip select is high.
+     - ``core_reset``, ``make power_reset_check``
+   * - P3
+     - The gate's enable needs 0.39 to 0.44 ns of setup at ``ss`` against 0.10 ns for the chip select at the macro, at about the same clock arrival, so a chip select path with less than 0.5 ns of slack would fail.
+     - moderate
+     - None needed in the RTL. The ECO repairs setup on the gates' enables like any other path.
+     - ``make power_eco`` timing, sign-off ``slack`` of ``lpe_power``
+   * - P4
+     - The macro clock pins arrive 0.10 to 0.14 ns later at ``ff``, which takes hold from every macro input. A hold buffer between an address driver pair and its pin breaks the 0.04 ns slew limit, which only the pair meets.
+     - moderate
+     - The ECO holds the nets from each predriver to its macro pin, so that hold repair pads upstream of the pair.
+     - sign-off ``slack`` and ``electrical`` of ``lpe_power``, ``make power_hold_share``
+   * - P5
+     - The eight closing registers are not on a scan chain, against full scan in eight chains.
+     - minor
+     - The ECO builds them as scan flops and stitches each into a chain of its own, at the link whose next flop lies nearest, so every chain grows from 712 to 713 flops. It repairs hold on the new links with the test inputs free.
+     - ``make power_scan_flush``
+   * - P6
+     - The plan said read data holds until the next read. The kit's model drives it unknown after every rising edge of the port clock.
+     - minor
+     - The specification now says read data is valid from the read's falling edge until the port's next rising edge, where both readers register it.
+     - ``axi``, ``coef``
+   * - P7
+     - The plan counted 13.8 pJ on the rising edge only. The Liberty charges both edges, 2.12 mW a port. By its count the change comes to about 100 mW against the 109.0 mW target.
+     - minor
+     - Corrected in the specification.
+     - sign-off ``power`` of ``lpe_power``
+   * - P8
+     - The core reset is asserted asynchronously into the gates' enables, and an assertion just before a clock edge can give a short pulse on a macro clock.
+     - minor
+     - None. The chip selects of release 1.0 are reset asynchronously in the same way, and the reset lasts at least two ``clk_cfg`` cycles, whose full edges sample the chip selects high.
+     - none
+   * - P9
+     - Read data now leaves the macro later by the gate's delay, which comes off the half cycle from ``dout`` to its register at ``ss``.
+     - minor
+     - None needed. The figures rest on the macro's typical-only view, as in release 1.0.
+     - sign-off ``slack`` of ``lpe_power``
 
 Notes
 -----

@@ -106,6 +106,8 @@ Where requests meet
      - the read takes the rows of the newest such column (forwarded), never the memory's older word
    * - prediction write and read on one pair
      - the read goes first, the write waits in its one-entry buffer
+   * - SRAM port clocks (from release 1.1)
+     - a macro port sees a clock edge only in a cycle in which it reads or writes, with three additions: on a calibration macro port 0 also in the cycle after a write and port 1 in the cycle after a read, and every port in each cycle of a core reset; prediction port 1 is clocked only in reset
    * - AXI read and write offered together
      - they take turns, write first after a reset
    * - AXI access while ``rst_cfg_n`` is asserted

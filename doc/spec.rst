@@ -304,6 +304,36 @@ In shift ``scan_en`` and ``test_mode`` are 1 and both clock ports carry the 20 M
 Clock gates ``lpe_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit on each fit lane, each calibration lane and the input stage, and open only for cycles with work.
 Scan ports ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL, with the outputs tied low, and the flow stitches eight chains.
 
+SRAM port clocks
+----------------
+
+From release 1.1 each of the sixteen SRAM port clocks passes through its own ``lpe_clock_gate`` in the SRAM wrapper (``u_port0_clock`` and ``u_port1_clock``).
+The change is the power ECO of the kit-updated layout, and its RTL is ``eco/power/rtl.patch`` on the frozen RTL.
+Release 1.0 clocked both ports of every macro in every cycle, and the macro's Liberty charges 13.8 pJ on each edge of a port clock whatever the chip select, which is 2.12 mW a port at 76.8 MHz.
+
+A port samples chip select, write enable, address and data at the rising edge of its clock and reads or writes at the falling edge.
+While its clock is stopped, the macro keeps the last access that it sampled.
+The gates therefore open as follows, each for one ``clk_core`` cycle at a time:
+
+=========================== ====== ==================================================================
+macro                       port   the port's clock runs in a cycle in which
+=========================== ====== ==================================================================
+``u_pmem0`` to ``u_pmem3``  0      the port reads or writes, or the core is in reset
+``u_pmem0`` to ``u_pmem3``  1      the core is in reset (the port is never used)
+``u_cmem0`` to ``u_cmem3``  0      the port reads or writes, the cycle before was a write, or the core is in reset
+``u_cmem0`` to ``u_cmem3``  1      the port reads, the cycle before was a read, or the core is in reset
+=========================== ====== ==================================================================
+
+On a calibration macro both ports are in use, so each port also gets the edge after its access and samples its chip select high there.
+Without that edge a write left open on port 0 meets every later lane read of the word, and a read left open on port 1 meets a configuration write that waited for it.
+The registers ``g_close.port0_closing`` and ``g_close.port1_closing`` of each calibration wrapper hold this, on ``clk_core`` with the core reset.
+The reset edges end whatever access a port held from power-up or scan, since every chip select is high while the core is in reset.
+Read data on a port is valid from the falling edge of its read until the next rising edge of that port's clock, which is when the configuration unit and the lanes register it.
+
+The gates take ``scan_en`` on their test enable like the other gates, so in shift every macro port is clocked in every cycle as before.
+The ECO builds the eight closing registers as scan flops and stitches one into each chain, which grows from 712 to 713 flops.
+The gate adds its delay (0.30 to 0.40 ns at ``ss``, 0.09 to 0.14 ns at ``ff``) to each macro clock pin, and no timing exception was added for it.
+
 Floorplan
 ---------
 
