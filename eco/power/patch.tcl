@@ -2,6 +2,9 @@ source eco/load.tcl
 source flow/scripts/scan_common.tcl
 
 set report [open $::env(REPORTS)/power_patch.txt w]
+
+# The constraints' hold uncertainty between the two clocks.
+set CROSSING_HOLD_UNCERTAINTY 0.20
 set block [ord::get_db_block]
 
 # PATCHED NETLIST
@@ -356,10 +359,14 @@ puts $report "antenna violations $antennas"
 
 read_parasitics power_patch
 
-# SCAN LINKS
+# SCAN LINKS AND CROSSINGS
 # The functional mode holds scan_en low, so the kit-update ECO's repair that follows does not time
 # the new scan links. Hold is repaired here with the test inputs free, as the flow repaired it.
+# Sign-off's extraction puts the capture trunk of clk_core up to 0.094 ns later than this one does,
+# which left the clk_cfg to clk_core transfers of the kit-update ECO at +0.021 ns at ff. Their hold
+# uncertainty is raised by 0.10 ns for this repair alone, so that they reach the margin there too.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_clock_uncertainty -hold [expr {$CROSSING_HOLD_UNCERTAINTY + 0.10}] -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set snapshot [placement_snapshot]
 set before [net_pins]
 global_route -start_incremental
@@ -368,6 +375,7 @@ legalize_changes $snapshot
 lassign [reroute $before power_patch_hold] touched violations antennas
 puts $report "scan hold repair: nets rerouted $touched, router violations $violations, antenna violations $antennas"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_clock_uncertainty -hold $CROSSING_HOLD_UNCERTAINTY -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 read_parasitics power_patch
 
 write_slacks $report "after patch"
