@@ -6,8 +6,9 @@ The macros take the north of the block, the logic a band along the south edge, a
 Signals route on met1 to met4 inside the block, and the supply pins ``VDD`` and ``VSS`` are horizontal met5 straps, 1.6 um wide at a 27.2 um pitch.
 The LEF abstract blocks met1 to met5 over the whole outline, so the chip top routes nothing across the block and joins its supply only at the met5 straps.
 
-The hand-off views are written from the layout after the kit-update ECO.
-Figures below name the run that made them: the signed-off layout is that of the flow of commit 6818cdb, 3,492.32 x 1,746.24 um, and the ECO layout is the kit-update ECO of it (``make eco`` at commit 61ec4a6), timed on the kit update's scaled wire capacitance.
+The hand-off views of release 1.1 are written from the layout after the power ECO, which gates the SRAM port clocks.
+Figures below name the run that made them: the signed-off layout is that of the flow of commit 6818cdb, 3,492.32 x 1,746.24 um, the ECO layout is the kit-update ECO of it (``make eco`` at commit 61ec4a6), and the power ECO layout is the power ECO of the ECO layout (``make power_eco`` at commit 062d00c).
+Both ECO layouts are timed on the kit update's scaled wire capacitance.
 
 Clocks
 ------
@@ -26,37 +27,52 @@ The chip top must check the limit itself, because the timing models do not show 
 
 In scan shift both clock pins carry the 20 MHz scan clock in phase.
 Clock gates inside the block (``sdlclkp`` with the test enable on ``scan_en``) are open throughout shift.
+From release 1.1 each SRAM port clock has a gate of its own beside the macro, so a macro port sees an edge only in a cycle in which it reads or writes, in the cycle after an access on the calibration macros, and through a core reset.
+The gate adds its delay to the macro clock pins and to nothing else in the tree.
 
 Insertion delay and skew
 ------------------------
 
 Each timing model carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core`` and ``clk_cfg``, tabled against the transition at the pin, so a top that reads the models sees the block's insertion delay at every corner and can balance its own tree to it.
 No separate file of insertion delays is written.
-At a pin transition of 0.08 ns the models of the ECO layout give (rising edge):
+At a pin transition of 0.08 ns the models give (rising edge):
 
-============ ============================ ============================
-corner       ``clk_core`` min to max (ns)  ``clk_cfg`` min to max (ns)
-============ ============================ ============================
-ss_100C_1v60 4.986 to 5.387               5.133 to 5.239
-tt_025C_1v80 2.720 to 2.939               2.790 to 2.849
-ff_n40C_1v95 1.792 to 1.948               1.849 to 1.891
-============ ============================ ============================
+============ ============================ ============================ ============================
+corner       ``clk_core`` power ECO (ns)  ``clk_core`` ECO (ns)        ``clk_cfg`` power ECO (ns)
+============ ============================ ============================ ============================
+ss_100C_1v60 4.989 to 5.731               4.986 to 5.387               5.134 to 5.240
+tt_025C_1v80 2.722 to 3.100               2.720 to 2.939               2.791 to 2.850
+ff_n40C_1v95 1.793 to 2.035               1.792 to 1.948               1.849 to 1.891
+============ ============================ ============================ ============================
+
+The latest ``clk_core`` sinks of the power ECO layout are the macro clock pins behind their gates.
 
 ``make clock_report`` gives the arrival at every register clock pin, with the constraints' ``clkbuf_8`` driving each clock pin.
 The port registers are those that launch to or capture from a data port.
-On the ECO layout (``make clock_report_eco``, on the ECO's extraction with the scaled rules) it reads:
+On the power ECO layout (``make clock_report_power``, on the ECO's extraction with the scaled rules) it reads:
 
 ============ ============ =========== ============== ========== ==================================
 clock        corner       mean (ns)   range (ns)     skew (ns)  port registers, furthest from mean
 ============ ============ =========== ============== ========== ==================================
-``clk_core`` ss_100C_1v60 5.295       5.137 to 5.519 0.381      345, 0.155 ns
-``clk_cfg``  ss_100C_1v60 5.210       5.142 to 5.247 0.106      85, 0.069 ns
-``clk_core`` ff_n40C_1v95 1.909       1.835 to 1.991 0.155      345, 0.075 ns
+``clk_core`` ss_100C_1v60 5.297       5.141 to 5.535 0.394      345, 0.154 ns
+``clk_cfg``  ss_100C_1v60 5.211       5.143 to 5.248 0.105      85, 0.069 ns
+``clk_core`` ff_n40C_1v95 1.910       1.836 to 1.991 0.155      345, 0.075 ns
 ``clk_cfg``  ff_n40C_1v95 1.866       1.840 to 1.882 0.042      85, 0.026 ns
 ============ ============ =========== ============== ========== ==================================
 
-Inside the block ``clk_cfg`` arrives 0.085 ns before ``clk_core`` at ss and 0.044 ns before it at ff.
-The SRAM clock pins arrive within 0.243 ns of the register mean at ss and 0.070 ns at ff.
+Inside the block ``clk_cfg`` arrives 0.086 ns before ``clk_core`` at ss and 0.044 ns before it at ff.
+The registers' figures are within 5 ps of the ECO layout's (``make clock_report_eco``).
+The SRAM clock pins arrive after their gates:
+
+============ ============================== ==============================
+corner       SRAM clock pins, power ECO     SRAM clock pins, ECO layout
+============ ============================== ==============================
+ss_100C_1v60 5.506 to 5.883 ns              5.212 to 5.538 ns
+ff_n40C_1v95 1.973 to 2.078 ns              1.883 to 1.980 ns
+============ ============================== ==============================
+
+So the gates put the macro clock pins 0.29 to 0.35 ns later at ss and about 0.1 ns later at ff, up to 0.586 ns after the register mean at ss.
+The macros' input hold and read-data setup inside the block were signed off with that delay.
 The signed-off layout before the ECO gave a ``clk_core`` mean of 5.033 ns at ss and 1.822 ns at ff on the kit's own rules (``make clock_report CLOCK_STAGE=finish``, 6818cdb).
 The neighbours on the two streams should have their registers clocked near the mean arrival of ``clk_core``, since the port budgets below count from it.
 ``make signoff`` writes the same report for the ECO layout into ``build/eco/reports/eco_clocks.txt``.
@@ -152,7 +168,7 @@ Power and IR drop
 The static IR drop limit is 3% of 1.80 V (54 mV) per rail for the block and the chip grid together.
 The whole sign-off runs of the signed-off layout (6818cdb) and of its ECO measured 0.05% (0.89 mV) inside the block, with the grid fed at every met5 pin shape.
 The block thus takes 0.05 of the 3 percentage points and leaves 2.95% (53.1 mV) to the chip's grid and bumps.
-The ECO layout takes 121.1 mW on the workload at tt, 82.1 mW of it in the SRAMs.
+The ECO layout takes 121.1 mW on the workload at tt, 82.1 mW of it in the SRAMs, and the power ECO layout 94.9 mW, 55.7 mW of it in the SRAMs (sign-off ``power`` of ``signoff/lpe_power.toml``).
 
 The SRAM's typical view
 -----------------------
@@ -172,8 +188,8 @@ This was checked on the kit-update ECO of the d67278d layout, an earlier layout 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the ECO database ``build/eco/results/eco.odb``, with the GDS beside it.
-``make views VIEW_DB=build/flow/results/finish.odb`` writes them from the flow's finished layout instead, with ``final.gds``.
+``make views`` writes the views into ``build/views`` from the power ECO database ``build/power_eco/results/power.odb``, with the GDS beside it.
+``make views VIEW_DB=build/eco/results/eco.odb`` writes release 1.0's views from the kit-update ECO instead, and ``VIEW_DB=build/flow/results/finish.odb`` from the flow's finished layout, with ``final.gds``.
 A change to the database, the GDS, the constraints or the script writes every view again, and the rule fails when a view is missing or empty.
 
 ======================== ================================ ============================================================
@@ -214,7 +230,7 @@ The figures are the setup and hold slack of every data port and the least and gr
 A port slack is taken from the worst path that ends at a timing check or an output port, as only those have arcs in a model.
 26 of them have no path in either run (``scan_en`` and ``test_mode`` under case analysis, the reset ports on hold, and ports that reach nothing or are tied off).
 The check fails when a figure differs by more than 20 ps or is missing or untimed on one side only, and writes ``build/views/model_check.txt``.
-On the ECO layout it read (model less flat, worst of each run):
+On the ECO layout it read (model less flat, worst of each run), and on the power ECO layout the same to 0.1 ps, at ``prof_data[149]`` for tt func:
 
 ============ ====== ========== ============================= ============================
 corner       mode   worst (ns) where                         input checks, clock latency
