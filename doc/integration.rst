@@ -7,7 +7,7 @@ Signals route on met1 to met4 inside the block, and the supply pins ``VDD`` and 
 The LEF abstract blocks met1 to met5 over the whole outline, so the chip top routes nothing across the block and joins its supply only at the met5 straps.
 
 The hand-off views of release 1.1 are written from the layout after the power ECO, which gates the SRAM port clocks.
-Figures below name the run that made them: the signed-off layout is that of the flow of commit 6818cdb, 3,492.32 x 1,746.24 um, the ECO layout is the kit-update ECO of it (``make eco`` at commit 61ec4a6), and the power ECO layout is the power ECO of the ECO layout (``make power_eco`` at commit 062d00c).
+Figures below name the run that made them: the signed-off layout is that of the flow of commit 6818cdb, 3,492.32 x 1,746.24 um, the ECO layout is the kit-update ECO of it (``make eco`` at commit 61ec4a6), and the power ECO layout is the power ECO of the ECO layout (``make power_eco`` at commit 7633392).
 Both ECO layouts are timed on the kit update's scaled wire capacitance.
 
 Clocks
@@ -54,9 +54,9 @@ On the power ECO layout (``make clock_report_power``, on the ECO's extraction wi
 ============ ============ =========== ============== ========== ==================================
 clock        corner       mean (ns)   range (ns)     skew (ns)  port registers, furthest from mean
 ============ ============ =========== ============== ========== ==================================
-``clk_core`` ss_100C_1v60 5.297       5.141 to 5.535 0.394      345, 0.154 ns
+``clk_core`` ss_100C_1v60 5.297       5.141 to 5.535 0.394      345, 0.156 ns
 ``clk_cfg``  ss_100C_1v60 5.211       5.143 to 5.248 0.105      85, 0.069 ns
-``clk_core`` ff_n40C_1v95 1.910       1.836 to 1.991 0.155      345, 0.075 ns
+``clk_core`` ff_n40C_1v95 1.910       1.836 to 1.991 0.155      345, 0.076 ns
 ``clk_cfg``  ff_n40C_1v95 1.866       1.840 to 1.882 0.042      85, 0.026 ns
 ============ ============ =========== ============== ========== ==================================
 
@@ -230,7 +230,7 @@ The figures are the setup and hold slack of every data port and the least and gr
 A port slack is taken from the worst path that ends at a timing check or an output port, as only those have arcs in a model.
 26 of them have no path in either run (``scan_en`` and ``test_mode`` under case analysis, the reset ports on hold, and ports that reach nothing or are tied off).
 The check fails when a figure differs by more than 20 ps or is missing or untimed on one side only, and writes ``build/views/model_check.txt``.
-On the ECO layout it read (model less flat, worst of each run), and on the power ECO layout the same to 0.1 ps, at ``prof_data[149]`` for tt func:
+On the ECO layout it read (model less flat, worst of each run), and on the power ECO layout the worst of each run came within 0.1 ps of these:
 
 ============ ====== ========== ============================= ============================
 corner       mode   worst (ns) where                         input checks, clock latency

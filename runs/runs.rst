@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow at the commit named, and a plus marks changes on top of it that were not yet committed.
-WNS and TNS are setup figures at ``ss_100C_1v60``; before the clock tree they use ideal clocks.
+WNS and TNS are setup figures at ``ss_100C_1v60``, in shift where that mode was the worse; before the clock tree they use ideal clocks.
 Rows that reached finishing give sign-off's setup and hold slack over both modes and all three corners.
 Area is the standard-cell area in um2, taps included.
 
@@ -29,6 +29,8 @@ address buffers, freeze     d67278d   finish         +0.351    0         +0.107 
 2:1 outline, clk_cfg chain  6818cdb   finish         +0.678    0         +0.090    none       0     568,589
 kit-update ECO of d67278d   c8b90b9   ECO            +0.192    0         +0.041    n/a        0     546,015
 kit-update ECO, 2:1         61ec4a6   ECO            +0.388    0         +0.021    none       0     576,027
+power ECO, reset behind mux 0a54881+  ECO            -1.078    -1.751    +0.021    none       n/a   not kept
+power ECO, closing in scan  7633392   ECO            +0.388    0         +0.072    none       0     578,027
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Records of the runs that decided something:
@@ -45,4 +47,5 @@ Records of the runs that decided something:
 - *Whole sign-off at 2:1*, on the run of the closed layout at the new outline;
 - *Kit-update ECO on the d67278d layout*, on the ECO that closes the kit update;
 - *Kit-update ECO on the signed-off layout*, on the ECO of the final database and its whole sign-off;
-- *Release 1.0*, on the clean run of ``make signoff`` that released the block.
+- *Release 1.0*, on the clean run of ``make signoff`` that released the block;
+- *Power ECO on the kit-update layout*, on the gated SRAM port clocks and their whole sign-off.

@@ -29,3 +29,18 @@ lpe_eco,setup_slack_ns,0.388212
 lpe_eco,synth_cells,39950
 lpe_eco,timed_endpoints,25719
 lpe_eco,wire_length_um,2.89091e+06
+lpe_power,bench_frame_cycles,2048
+lpe_power,bench_latency_cycles,20
+lpe_power,cell_area_um2,515612
+lpe_power,core_area_um2,6.06342e+06
+lpe_power,die_area_um2,6.09843e+06
+lpe_power,excepted_endpoints,1848
+lpe_power,exceptions,6
+lpe_power,hold_slack_ns,0.072313
+lpe_power,max_delays_ns,16.5
+lpe_power,period_ns,13.02
+lpe_power,power_mw,94.9228
+lpe_power,setup_slack_ns,0.388084
+lpe_power,synth_cells,42785
+lpe_power,timed_endpoints,25799
+lpe_power,wire_length_um,2.93031e+06
