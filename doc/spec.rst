@@ -328,11 +328,12 @@ On a calibration macro both ports are in use, so each port also gets the edge af
 Without that edge a write left open on port 0 meets every later lane read of the word, and a read left open on port 1 meets a configuration write that waited for it.
 The registers ``g_close.port0_closing`` and ``g_close.port1_closing`` of each calibration wrapper hold this, on ``clk_core`` with the core reset.
 The reset edges end whatever access a port held from power-up or scan, since every chip select is high while the core is in reset.
+The gates take the reset term from the core reset synchronizer itself (``u_core_reset``, new output ``sync_out_n``), ahead of its test-mode bypass, so that in test mode no path runs from the ``rst_core_n`` pin to a gate.
 Read data on a port is valid from the falling edge of its read until the next rising edge of that port's clock, which is when the configuration unit and the lanes register it.
 
 The gates take ``scan_en`` on their test enable like the other gates, so in shift every macro port is clocked in every cycle as before.
 The ECO builds the eight closing registers as scan flops and stitches one into each chain, which grows from 712 to 713 flops.
-The gate adds its delay (0.30 to 0.40 ns at ``ss``, 0.09 to 0.14 ns at ``ff``) to each macro clock pin, and no timing exception was added for it.
+The gate adds its delay to each macro clock pin, 0.29 to 0.35 ns at ``ss`` and about 0.1 ns at ``ff`` on the power ECO layout, and no timing exception was added for it.
 
 Floorplan
 ---------

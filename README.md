@@ -12,7 +12,7 @@ The routed layout is drawn in `runs/images/routed.png`.
 ## Targets
 
 Figures come from the runs named, at the commit given; `runs/` holds the records.
-"Sign-off" is the whole run of the sign-off command on the finished layout of the flow of commit 6818cdb at the locked outline (*Whole sign-off at 2:1*), and "ECO sign-off" the whole run of `signoff/lpe_eco.toml` on the kit-update ECO of that layout (*Kit-update ECO on the signed-off layout*); both gave SIGNOFF PASS.
+"Sign-off" is the whole run of the sign-off command on the finished layout of the flow of commit 6818cdb at the locked outline (*Whole sign-off at 2:1*), "ECO sign-off" the whole run of `signoff/lpe_eco.toml` on the kit-update ECO of that layout (*Kit-update ECO on the signed-off layout*), and "power ECO sign-off" the whole run of `signoff/lpe_power.toml` on the power ECO of the ECO layout (*Power ECO on the kit-update layout*); all three gave SIGNOFF PASS.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -39,6 +39,14 @@ Figures come from the runs named, at the commit given; `runs/` holds the records
 | hold buffers after the ECO | under 8% of cell area | 1.42% | `make eco_hold_share`, 61ec4a6 |
 | banned cells after the kit-update ECO | none | 0 of 59,389 instances (3,917 before) | `make eco_banned_cells`, 61ec4a6 |
 | what the ECO keeps | ports, pins, pin order, outline, clock trees, met5 and via4 | no change | ECO sign-off `frozen`, 61ec4a6 |
+| workload power at tt after the power ECO | at most 109.0 mW | 94.9 mW (121.1 mW before), 55.7 mW of it in the SRAMs | power ECO sign-off, 7633392 |
+| setup after the power ECO, scaled wires | slack at least 0 | +0.388 ns (ss_100C_1v60) | power ECO sign-off, 7633392 |
+| hold after the power ECO, scaled wires | slack at least 0, the ECO's own paths at 0.10 ns | +0.072 ns (ff_n40C_1v95); own paths +0.16 ns at worst | power ECO sign-off, 7633392 |
+| hold buffers after the power ECO | under 8% of cell area | 1.48% | `make power_hold_share`, 7633392 |
+| banned cells after the power ECO | none | 0 of 59,584 instances | `make power_banned_cells`, 7633392 |
+| what the power ECO keeps | ports, pins, pin order, outline, met5 and via4, clock trees but for the 32 listed changes at the macros | no other change | power ECO sign-off `frozen`, 7633392 |
+| scan chains after the power ECO | full scan in eight chains | 8 chains of 713 flops, flushed | `make power_scan_flush`, 7633392 |
+| timing models against flat timing | within 20 ps, every port, corner and mode | 9.7 ps at worst (ss) | `make model_check`, 7633392 |
 
 ## Status
 
@@ -56,22 +64,24 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make test               # every bench run in the simulator and in Verilator
     make place_detail       # synthesis through detailed placement, a database per stage
     make gds                # clock tree, routing, repair rounds, finishing and the GDS
-    make views              # hand-off views of the ECO layout in build/views (VIEW_DB=... for another)
+    make views              # hand-off views of the power ECO layout in build/views (VIEW_DB=... for another)
     make model_check        # each timing model against flat timing of the block, port by port
     make eco                # kit-update ECO on the signed-off layout, in build/eco
+    make power_test         # the bench on the patched RTL of the power ECO, in both simulators
+    make power_eco          # power ECO on the kit-update layout, in build/power_eco
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
     make scan_flush reset_check reset_check_netlist hold_share clock_report banned_cells
     signoff run signoff/lpe.toml    # the whole sign-off, after make gds
-    make signoff            # release: flow, ECO, views, both sign-offs and the project's checks
+    make signoff            # release: flow, both ECOs, views, model check, three sign-offs and the checks
 
-`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO and the views, runs `signoff run` on `signoff/lpe.toml` and `signoff/lpe_eco.toml`, and then the scan flush, reset checks, floorplan check, hold share, banned cells and clock reports.
+`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO, the power ECO and the views, compares the timing models with flat timing, runs `signoff run` on `signoff/lpe.toml`, `signoff/lpe_eco.toml` and `signoff/lpe_power.toml`, and then the scan flushes, reset checks, floorplan check, hold shares, banned cells, the gating probe and clock reports.
 Every step runs whatever the others gave, and `build/release` holds a log of each and a summary line per step.
 The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
 The summary shows such a run as OPEN, never as PASS.
-Most of the time goes to the two sign-off runs, about 30 minutes each on this machine; the release run took 67 minutes in all.
+Most of the time goes to the three sign-off runs, about 30 minutes each on this machine.
 
-`make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the flow through placement with its checks, equivalence and an early sign-off of the placed layout.
+`make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the flow through placement with its checks, equivalence and an early sign-off of the placed layout.
 
 ## Tools
 
@@ -86,4 +96,5 @@ The open tools (OpenROAD for pictures, KLayout for the GDS, Verilator, Yosys) co
 - `doc/design_review.rst`, the review findings and what covers each;
 - `doc/integration.rst`, notes for the chip top;
 - `doc/kit_update.rst`, the banned cells of the kit update and the ECO that replaces them;
+- `eco/power/rtl.patch`, the RTL change of the power ECO, described in the specification under *SRAM port clocks*;
 - `flow/README.rst`, the stages of the flow.
