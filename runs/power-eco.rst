@@ -14,7 +14,7 @@ It builds their enables from the nets at the macros' chip select and write enabl
 The closing registers are built as scan flops and stitched into the chains, one each, so each chain grows from 712 to 713 flops (``make power_scan_flush``).
 Before any edit the step walks the eight chains from ``scan_in`` to ``scan_out`` and stops unless each is as long as the flow's chain list says.
 
-Sign-off's equivalence check proved the layout's netlist against the synthesized netlist of the patched RTL, and its rtl check against the patched RTL.
+Sign-off's equivalence check proved the layout's netlist against the synthesized netlist of the patched RTL. Its rtl check compared it with the patched RTL, where 253 of 17,836 compare points (products in the calibration lanes) rest on 20,000 random cycles rather than a proof.
 The frozen check compared the DEF with the kit-update ECO's and found no change to ports, pins, pin order, outline, met5 and via4.
 In the clock tree it found exactly the 32 changes that the configuration lists: the 16 gates, the 8 macros moved onto them and the 8 closing registers.
 
