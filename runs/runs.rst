@@ -48,4 +48,5 @@ Records of the runs that decided something:
 - *Kit-update ECO on the d67278d layout*, on the ECO that closes the kit update;
 - *Kit-update ECO on the signed-off layout*, on the ECO of the final database and its whole sign-off;
 - *Release 1.0*, on the clean run of ``make signoff`` that released the block;
-- *Power ECO on the kit-update layout*, on the gated SRAM port clocks and their whole sign-off.
+- *Power ECO on the kit-update layout*, on the gated SRAM port clocks and their whole sign-off;
+- *Release 1.1*, on the clean run of ``make signoff`` that released the power ECO.

@@ -50,14 +50,19 @@ Figures come from the runs named, at the commit given; `runs/` holds the records
 
 ## Status
 
-The frozen design at the locked outline and its kit-update ECO are both signed off: the whole sign-off runs gave SIGNOFF PASS for `signoff/lpe.toml` on the layout of 6818cdb and for `signoff/lpe_eco.toml` on its ECO, and the ECO netlist holds no banned cell.
+The frozen design at the locked outline, its kit-update ECO and the power ECO of that are all signed off: the whole sign-off runs gave SIGNOFF PASS for `signoff/lpe.toml` on the layout of 6818cdb, for `signoff/lpe_eco.toml` on its kit-update ECO and for `signoff/lpe_power.toml` on the power ECO, and neither ECO netlist holds a banned cell.
+The power ECO meets its target: 94.9 mW on the workload at tt, against 121.1 mW before and the 109.0 mW bound.
 The pending list is empty.
-Release 1.0 is commit 85c7c0f. `make signoff` from a clean clone of it with an empty build folder passed all 16 steps in 67 minutes: SIGNOFF PASS for `lpe` (29 checks passed) and for `lpe_eco` (30 checks passed), and the scan flushes, reset checks, floorplan check, hold shares, banned cells and clock reports on both layouts (*Release 1.0*).
+
+Release 1.1 is commit fdf0b00. `make signoff` from a clean clone of it with an empty build folder passed all 26 steps in 106 minutes: SIGNOFF PASS for `lpe` (29 checks passed), `lpe_eco` (30) and `lpe_power` (30), the model check, and the scan flushes, reset checks, floorplan check, hold shares, banned cells, gating probe and clock reports on all three layouts (*Release 1.1*).
 Every figure of that run equals the one in the table above.
+Release 1.0 is commit 85c7c0f (*Release 1.0*), and the same target rebuilds it as its first steps.
 
-Left open, and written down in the records: hold at ff after the ECO is thin (+0.021 ns on a `clk_cfg` to `clk_core` path inside the configuration unit), the timing models have been compared with flat timing of the block alone (`make model_check`) but not at a chip top, figures through the SRAMs rest on their typical-only views, the static IR drop is fed at every met5 pin rather than at the chip's bumps, the clock tree is the tree builder's (our own trunk was tried and dropped, *Clock tree*), and the bench runs only at four lanes.
+Closed in release 1.1: the SRAM port clocks are gated, the timing models are compared with flat timing of the block at every corner and mode (`make model_check`), and the thin hold of the kit-update ECO (+0.021 ns on the `clk_cfg` to `clk_core` transfers, left by the ECO's lighter extraction of the capture trunk) is padded in the power ECO, whose worst hold is +0.072 ns on an untouched scan link of the input stage.
 
-The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt).
+Left open, and written down in the records: the kit-update ECO's own layout keeps its +0.021 ns at ff, the models have not been compared at a chip top, figures through the SRAMs (and the power saving, which is mostly the macros' clock pins) rest on their typical-only views, whether a real macro keeps its sampled access while its clock is stopped is the plan's assumption and no run can show the port-1 case, the static IR drop is fed at every met5 pin rather than at the chip's bumps, the clock tree is the tree builder's (*Clock tree*), and the bench runs only at four lanes.
+
+The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt). The power ECO's RTL change stands apart in `eco/power/rtl.patch`.
 
 ## Use
 
@@ -79,7 +84,7 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
 Every step runs whatever the others gave, and `build/release` holds a log of each and a summary line per step.
 The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
 The summary shows such a run as OPEN, never as PASS.
-Most of the time goes to the three sign-off runs, about 30 minutes each on this machine.
+Most of the time goes to the three sign-off runs, about 30 minutes each on this machine; the release run took 106 minutes in all.
 
 `make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the flow through placement with its checks, equivalence and an early sign-off of the placed layout.
 
