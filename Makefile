@@ -32,7 +32,15 @@ KIT := $(BUILD)/kit
 SRAM_LEF := $(KIT)/$(SRAM).lef
 SRAM_LIB := $(KIT)/$(SRAM).lib
 
+# A second speed grade builds in its own folder with these set (fast/fast.mk): CORE_SIZE fixes the
+# core, WIRE_RC_DIR names the folder of the wire model's setRC.tcl, and GRADE_INPUTS lists the
+# files beyond the flow's own that its stages read.
+CORE_SIZE ?=
+WIRE_RC_DIR ?=
+GRADE_INPUTS ?=
+
 export TOP RTL_FILES SDC LIB_SLOW LIB_FAST RC_RULES SRAM_LIB TECH_LEF SC_LEF SRAM_LEF PLATFORM_DIR DONT_USE THREADS RESULTS REPORTS
+export CORE_SIZE WIRE_RC_DIR
 export PYTHONDONTWRITEBYTECODE := 1
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route repair finish
@@ -83,7 +91,7 @@ synth: $(RESULTS)/synth.v
 
 # LAYOUT STAGES
 STAGE_INPUTS := flow/settings/design.tcl flow/scripts/load.tcl flow/scripts/save.tcl $(SDC_FILES) \
-    $(SRAM_LEF) $(SRAM_LIB) $(LAYOUT_OPTIONS)
+    $(SRAM_LEF) $(SRAM_LIB) $(LAYOUT_OPTIONS) $(GRADE_INPUTS)
 STAGE_FILES_floorplan := flow/settings/floorplan.tcl flow/pin_order.tcl
 STAGE_FILES_pdn := flow/settings/power.tcl
 STAGE_FILES_scan_stitch := flow/settings/scan.tcl flow/scripts/scan_common.tcl
@@ -97,7 +105,7 @@ STAGE_FILES_finish := flow/settings/finish.tcl flow/scripts/report_timing.tcl
 
 define layout_stage
 $(STAMPS)/$(1): $(2) FORCE
-	$$(call write_stamp,$(2) $(STAGE_INPUTS) flow/scripts/$(1).tcl $(STAGE_FILES_$(1)),$(THREADS))
+	$$(call write_stamp,$(2) $(STAGE_INPUTS) flow/scripts/$(1).tcl $(STAGE_FILES_$(1)),$(THREADS)$(if $(CORE_SIZE), core $(CORE_SIZE)))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -238,5 +246,6 @@ FORCE:
 include scripts/checks.mk
 include eco/eco.mk
 include eco/power/power.mk
+include fast/fast.mk
 include flow/views.mk
 include signoff/signoff.mk

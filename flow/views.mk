@@ -11,6 +11,10 @@ VIEW_RC_RULES ?= $(if $(filter build/eco/% build/power_eco/%,$(VIEW_DB)),build/e
 
 VIEWS := build/views
 VIEW_WORK := build/view_runs
+
+# Each mode's constraints as the flow reads them, which the speed grade replaces for func.
+VIEW_SDC_func := constraints/lpe_func.sdc
+VIEW_SDC_shift := constraints/lpe_shift.sdc
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_LIB_ss_100C_1v60 := $(LIB_SLOW)
@@ -28,7 +32,7 @@ VIEW_FILES := lpe.gds lpe.lef lpe.v lpe_pin_order.txt $(foreach mode,$(VIEW_MODE
 # Every view is written again when the database, its GDS, the rules or a script changes.
 $(VIEW_WORK)/stamp: $(VIEW_DB) $(VIEW_GDS) $(SRAM_LEF) $(SRAM_LIB) FORCE
 	@mkdir -p $(VIEW_WORK)
-	$(call write_stamp,$(VIEW_DB) $(VIEW_GDS) flow/scripts/views.tcl flow/settings/design.tcl $(SDC_FILES) \
+	$(call write_stamp,$(VIEW_DB) $(VIEW_GDS) flow/scripts/views.tcl flow/settings/design.tcl $(SDC_FILES) $(VIEW_SDC_func) $(VIEW_SDC_shift) \
 	    $(SRAM_LEF) $(SRAM_LIB) $(foreach corner,$(VIEW_CORNERS),$(VIEW_RC_RULES).$(VIEW_RULES_$(corner)).calibre),$(VIEW_DB) $(VIEW_RC_RULES))
 
 # $(call view_session,STEP,LOG,OUTPUTS,CORNER,SETTINGS)
@@ -52,7 +56,7 @@ $(VIEWS)/lpe_%.spef: $(VIEW_WORK)/stamp
 # CONSTRAINTS
 # The timer writes each mode's constraints at the slow corner, with its routed wires.
 $(VIEWS)/lpe_%.sdc: $(VIEWS)/lpe_ss_100C_1v60.spef
-	$(call view_session,constraints,constraints_$*,$@,ss_100C_1v60,VIEW_MODE=$*)
+	$(call view_session,constraints,constraints_$*,$@,ss_100C_1v60,VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*))
 
 # TIMING MODELS
 # Each corner and mode has a session of its own. With several corners loaded, a model takes the
@@ -85,7 +89,7 @@ MODEL_CHECK_TOLERANCE := 0.020
 MODEL_CHECK := $(VIEWS)/model_check
 MODEL_CHECK_CORNERS ?= $(VIEW_CORNERS)
 MODEL_CHECK_MODES ?= $(VIEW_MODES)
-MODEL_CASES := build/checks/model_cases
+MODEL_CASES := $(VIEWS)/model_cases
 
 # $(call model_file,CORNER,MODE)
 model_file = $(if $(filter func,$(2)),lpe_$(1).lib,lpe_$(2)_$(1).lib)

@@ -88,10 +88,14 @@ proc band_for {core_height} {
 set target [expr {$CORE_UTILIZATION / 100.0}]
 lassign $CORE_INSET inset_x inset_y
 set taps 0.0
+# CORE_SIZE in the environment ("WIDTH HEIGHT" in um) fixes the core, so that a second grade keeps
+# the outline of the first whatever its cell area; the utilization then follows from the netlist.
+set fixed_core [expr {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""}]
 for {set pass 0} {$pass < 6} {incr pass} {
     set area [expr {($cell_area + $scan_growth + $macro_area + $taps) / $target}]
     set core_width [expr {round(sqrt($area * $CORE_ASPECT) / $site_width) * $site_width}]
     set core_height [expr {round($area / $core_width / $row_height) * $row_height}]
+    if {$fixed_core} { lassign $::env(CORE_SIZE) core_width core_height }
     build_floorplan $core_width $core_height
     set band [band_for $core_height]
 
@@ -142,7 +146,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set taps $measured
 }
 if {abs($measured - $taps) >= 0.002 * $taps} { error "the tap area did not settle" }
-if {abs($utilization - $target) > 0.005} { error "utilization [format %.2f [expr {100 * $utilization}]]% misses the target" }
+if {!$fixed_core && abs($utilization - $target) > 0.005} { error "utilization [format %.2f [expr {100 * $utilization}]]% misses the target" }
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 

@@ -34,7 +34,11 @@ if {[info exists ::env(DB_IN)] && $::env(DB_IN) ne ""} {
 # CONSTRAINTS
 set ::scan_inputs_free 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The wire model's capacitance comes from WIRE_RC_DIR's setRC.tcl when the environment names that
+# folder (the kit update's scaled copy for the speed grade), else from the platform's.
+set wire_rc_dir [expr {[info exists ::env(WIRE_RC_DIR)] && $::env(WIRE_RC_DIR) ne "" ? $::env(WIRE_RC_DIR) : $::env(PLATFORM_DIR)}]
+source $wire_rc_dir/setRC.tcl
 
 # WIRES
 # The platform's wire resistance lies near the kit's minimum rules, so each corner takes the
@@ -60,7 +64,7 @@ proc rule_resistance {rules} {
 proc corner_wires {corner rules capacitance} {
     set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
     set resistance [rule_resistance $::env(RC_RULES).$rules.calibre]
-    set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set channel [open $::wire_rc_dir/setRC.tcl]
     set layers 0
     foreach line [split [read $channel] \n] {
         if {[regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) } $line -> layer value]} {

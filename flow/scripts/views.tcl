@@ -68,7 +68,7 @@ if {$step eq "parasitics"} {
 if {$step eq "constraints"} {
     read_spef $out/lpe_$::env(VIEW_CORNER).spef
     set ::clock_tree_built 1
-    read_sdc constraints/lpe_$::env(VIEW_MODE).sdc
+    read_sdc $::env(VIEW_SDC)
     write_sdc $out/lpe_$::env(VIEW_MODE).sdc
     exit
 }
