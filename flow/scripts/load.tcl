@@ -37,8 +37,11 @@ read_sdc $::env(SDC)
 
 # The wire model's capacitance comes from WIRE_RC_DIR's setRC.tcl when the environment names that
 # folder (the kit update's scaled copy for the speed grade), else from the platform's.
-set wire_rc_dir [expr {[info exists ::env(WIRE_RC_DIR)] && $::env(WIRE_RC_DIR) ne "" ? $::env(WIRE_RC_DIR) : $::env(PLATFORM_DIR)}]
-source $wire_rc_dir/setRC.tcl
+proc wire_rc_file {} {
+    if {[info exists ::env(WIRE_RC_DIR)] && $::env(WIRE_RC_DIR) ne ""} { return $::env(WIRE_RC_DIR)/setRC.tcl }
+    return $::env(PLATFORM_DIR)/setRC.tcl
+}
+source [wire_rc_file]
 
 # WIRES
 # The platform's wire resistance lies near the kit's minimum rules, so each corner takes the
@@ -64,7 +67,7 @@ proc rule_resistance {rules} {
 proc corner_wires {corner rules capacitance} {
     set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
     set resistance [rule_resistance $::env(RC_RULES).$rules.calibre]
-    set channel [open $::wire_rc_dir/setRC.tcl]
+    set channel [open [wire_rc_file]]
     set layers 0
     foreach line [split [read $channel] \n] {
         if {[regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) } $line -> layer value]} {
