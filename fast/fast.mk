@@ -65,29 +65,86 @@ FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST) RTL_FILES="$(FAST_RTL_FIL
 $(addprefix fast_,$(FAST_STAGES)): fast_%: $(FAST_DESIGN) $(ECO_KIT)/kit.txt
 	@$(FAST_FLOW) $*
 
-fast_times fast_check_floorplan fast_clock_report fast_congestion fast_pictures fast_utilization fast_hold_share: fast_%:
+fast_times fast_check_floorplan fast_congestion fast_pictures fast_utilization: fast_%:
 	@$(FAST_FLOW) $*
 
+# ECO
+# The last violations of the routed layout are mended on its database by fast/eco.tcl, and
+# eco/finish.tcl fills it and writes the finished views, both on the kit update's scaled wires.
+FAST_ECO_ENV = RESULTS=$(FAST_RESULTS) REPORTS=$(FAST_REPORTS) ECO_KIT=$(ECO_KIT) RC_RULES=$(ECO_RULES) KIT_RULES=$(RC_RULES) \
+    SDC=$(FAST_SDC) WIRE_RC_DIR=$(abspath $(ECO_KIT)) DONT_USE="$(DONT_USE)"
+FAST_ECO_INPUTS := $(ECO_STEP_INPUTS) $(FAST_SDC_FILES) flow/scripts/clock_arrival.tcl
+
+# $(call fast_eco_step,STEP,SCRIPT,DATABASE IN,DATABASE OUT,EXTRA INPUTS)
+define fast_eco_step
+$(FAST)/stamps/$(1): $(3) $(ECO_KIT)/kit.txt FORCE
+	@mkdir -p $(FAST)/stamps
+	$$(call write_stamp,$(3) $(FAST_ECO_INPUTS) $(2) $(5),$(THREADS))
+
+$(4): $(FAST)/stamps/$(1)
+	@mkdir -p $(FAST_RESULTS) $(FAST_REPORTS) $(FAST_LOGS)
+	@echo "== fast $(1)"
+	@start=$$$$(date +%s); \
+	$(FAST_ECO_ENV) STAGE=fast_$(1) DB_IN=$(3) DB_OUT=$$@.new DEF_OUT=$$(basename $$@).def NETLIST_OUT=$$(basename $$@).v \
+	$(LAYOUT) $(2) > $(FAST_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FAST_LOGS)/$(1).log; exit 1; }; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(FAST_LOGS)/$(1).seconds
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(FAST_LOGS)/$(1).log; then echo "a constraint matches nothing"; exit 1; fi
+	@mv $$@.new $$@
+endef
+
+$(eval $(call fast_eco_step,eco,fast/eco.tcl,$(FAST_RESULTS)/finish.odb,$(FAST_RESULTS)/fast_eco.odb,))
+$(eval $(call fast_eco_step,eco_finish,eco/finish.tcl,$(FAST_RESULTS)/fast_eco.odb,$(FAST_RESULTS)/fast.odb,flow/settings/finish.tcl flow/scripts/report_timing.tcl))
+
+$(FAST_RESULTS)/fast.gds: $(FAST_RESULTS)/fast.odb flow/scripts/gds.py
+	@echo "== fast gds"
+	@start=$$(date +%s); \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(FAST_RESULTS)/fast.def -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd top=$(TOP) \
+	    -rd out_file=$@.new -r flow/scripts/gds.py > $(FAST_LOGS)/fast_gds.log 2>&1 || { tail -n 20 $(FAST_LOGS)/fast_gds.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(FAST_LOGS)/fast_gds.seconds
+	@mv $@.new $@
+
+$(FAST_REPORTS)/fast.png: $(FAST_RESULTS)/fast.gds flow/scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds_file=$< -rd image_file=$@ -rd top=$(TOP) \
+	    -r flow/scripts/gds_picture.py > $(FAST_LOGS)/picture_fast.log 2>&1 || { tail -n 10 $(FAST_LOGS)/picture_fast.log; exit 1; }
+
+.PHONY: fast fast_eco_times
+fast: $(FAST_DESIGN) $(ECO_KIT)/kit.txt
+	@$(FAST_FLOW) finish
+	@$(MAKE) --no-print-directory $(FAST_RESULTS)/fast.gds $(FAST_REPORTS)/fast.png
+	@cat $(FAST_REPORTS)/fast_eco.txt $(FAST_REPORTS)/eco_finish.txt
+
 # CHECKS
+# The clock report and the hold share read the finished layout, after the ECO.
+fast_clock_report: $(FAST_RESULTS)/fast.odb scripts/clock_report.tcl scripts/clock_report.py flow/scripts/clock_arrival.tcl
+	@rm -f $(FAST_REPORTS)/eco_clocks.txt
+	$(FAST_ECO_ENV) STAGE=eco DB_IN=$< $(LAYOUT) scripts/clock_report.tcl > $(FAST_LOGS)/clocks_fast.log 2>&1 \
+	    || { tail -n 20 $(FAST_LOGS)/clocks_fast.log; exit 1; }
+	$(PYTHON) scripts/clock_report.py $(FAST_REPORTS)/eco_clocks.txt
+
+fast_hold_share:
+	@test -f $(FAST_RESULTS)/fast.def || { echo "FAIL  fast_hold_share: no layout $(FAST_RESULTS)/fast.def"; exit 1; }
+	$(PYTHON) scripts/hold_share.py --lef $(SC_LEF) --lef $(SRAM_LEF) $(FAST_RESULTS)/fast.def
+
 # Every netlist that the flow wrote, from synthesis to finishing, must be free of banned cells.
-FAST_NETLISTS = $(wildcard $(FAST_RESULTS)/synth.v $(foreach stage,$(STAGES),$(FAST_RESULTS)/$(stage).v))
+FAST_NETLISTS = $(wildcard $(FAST_RESULTS)/synth.v $(foreach stage,$(STAGES) fast_eco fast,$(FAST_RESULTS)/$(stage).v))
 
 fast_banned_cells: $(ECO_KIT)/kit.txt
-	@test -f $(FAST_RESULTS)/synth.v -a -f $(FAST_RESULTS)/finish.v || { echo "FAIL  fast_banned_cells: no synthesized or finished netlist in $(FAST_RESULTS)"; exit 1; }
+	@test -f $(FAST_RESULTS)/synth.v -a -f $(FAST_RESULTS)/fast.v || { echo "FAIL  fast_banned_cells: no synthesized or finished netlist in $(FAST_RESULTS)"; exit 1; }
 	@for netlist in $(FAST_NETLISTS); do \
 	    $(PYTHON) scripts/banned_cells.py check $(ECO_KIT)/banned_cells.txt $$netlist || exit 1; \
 	done
 
 fast_scan_flush:
-	@$(MAKE) --no-print-directory scan_flush CHECK_NETLIST=$(FAST_RESULTS)/finish.v SCAN_CHAINS=$(FAST_REPORTS)/scan_chains.txt \
+	@$(MAKE) --no-print-directory scan_flush CHECK_NETLIST=$(FAST_RESULTS)/fast.v SCAN_CHAINS=$(FAST_REPORTS)/scan_chains.txt \
 	    CHECKS=$(FAST)/checks
 
 fast_reset_check_netlist:
-	@$(MAKE) --no-print-directory reset_check_netlist RESET_NETLIST=$(FAST_RESULTS)/finish.v CHECKS=$(FAST)/checks
+	@$(MAKE) --no-print-directory reset_check_netlist RESET_NETLIST=$(FAST_RESULTS)/fast.v CHECKS=$(FAST)/checks
 
 # HAND-OFF VIEWS
 # The speed grade's views, their model check and its probe, in a folder of their own.
-FAST_VIEW_DB ?= $(FAST_RESULTS)/finish.odb
+FAST_VIEW_DB ?= $(FAST_RESULTS)/fast.odb
 FAST_VIEW_ARGS = VIEW_DB=$(FAST_VIEW_DB) VIEWS=$(FAST)/views VIEW_WORK=$(FAST)/view_runs \
     VIEW_RC_RULES=$(ECO_RULES) VIEW_SDC_func=$(FAST_SDC) SDC_FILES="$(FAST_SDC_FILES)"
 

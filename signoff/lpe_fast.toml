@@ -6,12 +6,12 @@ patience = 3
 [vars]
 fast = "build/fast"
 
-# The 84.48 MHz speed grade, built by the whole flow on the updated kit. The bench, equivalence
-# and mutants run on its RTL, which make fast_rtl writes into the build folder.
+# The 84.48 MHz speed grade, built by the whole flow on the updated kit and finished by its ECO
+# (make fast). The bench, equivalence and mutants run on its RTL, which make fast_rtl writes.
 [files]
 synth = "$fast/results/synth.v"
-def = "$fast/results/final.def"
-gds = "$fast/results/final.gds"
+def = "$fast/results/fast.def"
+gds = "$fast/results/fast.gds"
 
 # CORNERS
 # Extraction takes the kit update's wire capacitance from the rules that make eco_kit writes.
