@@ -10,8 +10,8 @@ Ports
 ============================ ===== ====== ========== ==========================================================
 port                         dir   width  clock      meaning
 ============================ ===== ====== ========== ==========================================================
-``clk_core``                 in    1                 core clock, 13.02 ns
-``clk_cfg``                  in    1                 configuration clock, 26.04 ns, rising edges aligned with
+``clk_core``                 in    1                 core clock, 13.02 ns (11.837 ns in the speed grade)
+``clk_cfg``                  in    1                 configuration clock, twice the core period, rising edges aligned with
                                                      ``clk_core`` within 0.15 ns
 ``rst_core_n``               in    1      async      core reset, active low
 ``rst_cfg_n``                in    1      async      configuration reset, active low

@@ -8,6 +8,8 @@ It is one flat hardened level, ``lpe``, whose top module is ``lpe_top``, on sky1
 
 The engine runs on ``clk_core`` at 76.8 MHz (13.02 ns) and takes one column every two cycles, which is 2,048 cycles and 37.5 kHz for a full frame.
 The configuration port is AXI4-Lite on ``clk_cfg`` at 38.4 MHz.
+The 84.48 MHz speed grade of release 1.2 runs the same RTL at 11.837 ns, which is 41.25 kHz for a full frame, with ``clk_cfg`` at 42.24 MHz.
+It keeps the cycle counts, the outline and the pins of release 1.1.
 Ports and registers are listed in the interface document, *Yaroslavl-LPE interface*.
 
 Normal operation
