@@ -2,9 +2,11 @@ include = "signoff/lpe_fast.limits.toml"
 design = "$fast/design.json"
 patience = 3
 
-# The speed grade's build folder, which -D fast=FOLDER points at another.
+# The speed grade's build folder and the power ECO's, which -D fast=FOLDER and -D power=FOLDER
+# point at others.
 [vars]
 fast = "build/fast"
+power = "build/power_eco"
 
 # The 84.48 MHz speed grade, built by the whole flow on the updated kit and finished by its ECO
 # (make fast). The bench, equivalence and mutants run on its RTL, which make fast_rtl writes.
@@ -31,7 +33,7 @@ rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
 # The speed grade drops into the chip top of release 1.1, so it keeps the power ECO layout's ports,
 # pins, pin order, outline and met5 grid exactly.
 [frozen]
-start = "build/power_eco/results/power.def"
+start = "$power/results/power.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
 
