@@ -13,40 +13,70 @@ POWER_CLOCKS := build/power_eco/reports
 step = $(PYTHON) scripts/release.py run $(RELEASE)
 signoff_step = $(PYTHON) scripts/release.py signoff $(RELEASE)
 
-.PHONY: signoff eco_results power_results clock_report_eco clock_report_power test_release_checks
+.PHONY: eco_results power_results fast_results clock_report_eco clock_report_power test_release_checks
+
+# SIGN-OFF RUNS
+# The four sign-off runs go side by side, each on SIGNOFF_JOBS cores, as many at once as the cores
+# and the memory allow. A whole run peaked at about 13 GB.
+SIGNOFF_JOBS := 4
+SIGNOFF_RUN_GB := 13
+SIGNOFF_SLOTS := $(shell cores=$$(nproc); memory=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
+    slots=$$((cores / $(SIGNOFF_JOBS))); by_memory=$$((memory / $(SIGNOFF_RUN_GB))); \
+    [ $$by_memory -lt $$slots ] && slots=$$by_memory; [ $$slots -gt 4 ] && slots=4; [ $$slots -lt 1 ] && slots=1; echo $$slots)
+SIGNOFF_CONFIGS := frozen:lpe eco:lpe_eco power:lpe_power fast:lpe_fast
+
+.PHONY: signoff signoff_runs $(foreach config,$(SIGNOFF_CONFIGS),signoff_$(firstword $(subst :, ,$(config))))
+
+$(foreach config,$(SIGNOFF_CONFIGS),signoff_$(firstword $(subst :, ,$(config)))): signoff_%:
+	@$(signoff_step) signoff_$* -- $(SIGNOFF_TOOL) run signoff/$(lastword $(subst :, ,$(filter $*:%,$(SIGNOFF_CONFIGS)))).toml \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(lastword $(subst :, ,$(filter $*:%,$(SIGNOFF_CONFIGS))))
+
+signoff_runs:
+	@echo "== sign-off runs, $(SIGNOFF_SLOTS) at a time on $(SIGNOFF_JOBS) cores each"
+	@$(RELEASE_MAKE) -j $(SIGNOFF_SLOTS) $(foreach config,$(SIGNOFF_CONFIGS),signoff_$(firstword $(subst :, ,$(config))))
 
 signoff:
 	@rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	@$(step) gds -- $(RELEASE_MAKE) gds
 	@$(step) eco -- $(RELEASE_MAKE) eco eco_results
 	@$(step) power_eco -- $(RELEASE_MAKE) power_eco power_results
+	@$(step) fast -- $(RELEASE_MAKE) fast fast_results
 	@$(step) views -- $(RELEASE_MAKE) views
 	@$(step) model_check -- $(RELEASE_MAKE) model_check
+	@$(step) test_model_check -- $(RELEASE_MAKE) test_model_check
+	@$(step) fast_views -- $(RELEASE_MAKE) fast_views
+	@$(step) fast_model_check -- $(RELEASE_MAKE) fast_model_check
+	@$(step) fast_test_model_check -- $(RELEASE_MAKE) fast_test_model_check
 
-	@$(signoff_step) signoff_frozen -- $(SIGNOFF_TOOL) run signoff/lpe.toml --out $(SIGNOFF_RUNS)/lpe
-	@$(signoff_step) signoff_eco -- $(SIGNOFF_TOOL) run signoff/lpe_eco.toml --out $(SIGNOFF_RUNS)/lpe_eco
-	@$(signoff_step) signoff_power -- $(SIGNOFF_TOOL) run signoff/lpe_power.toml --out $(SIGNOFF_RUNS)/lpe_power
+	@$(RELEASE_MAKE) signoff_runs
 
 # The ECO keeps the frozen layout's chains, so both flushes read the flow's chain list. The ECO's
 # hold share reads its DEF directly, since make hold_share takes the layout from the flow.
 	@$(step) scan_flush_frozen -- $(RELEASE_MAKE) scan_flush CHECK_NETLIST=$(RESULTS)/finish.v CHECKS=$(RELEASE)/frozen
 	@$(step) scan_flush_eco -- $(RELEASE_MAKE) scan_flush CHECK_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
 	@$(step) scan_flush_power -- $(RELEASE_MAKE) power_scan_flush
+	@$(step) scan_flush_fast -- $(RELEASE_MAKE) fast_scan_flush
 	@$(step) reset_check -- $(RELEASE_MAKE) reset_check CHECKS=$(RELEASE)/rtl
 	@$(step) reset_check_power -- $(RELEASE_MAKE) power_reset_check
+	@$(step) reset_check_fast -- $(RELEASE_MAKE) fast_reset_check
 	@$(step) reset_check_netlist_frozen -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(RESULTS)/finish.v CHECKS=$(RELEASE)/frozen
 	@$(step) reset_check_netlist_eco -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
 	@$(step) reset_check_netlist_power -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(POWER_OUT)/power.v CHECKS=$(RELEASE)/power
+	@$(step) reset_check_netlist_fast -- $(RELEASE_MAKE) fast_reset_check_netlist
 	@$(step) check_floorplan -- $(RELEASE_MAKE) check_floorplan
+	@$(step) check_floorplan_fast -- $(RELEASE_MAKE) fast_check_floorplan
 	@$(step) hold_share_frozen -- $(RELEASE_MAKE) hold_share HOLD_STAGE=finish
 	@$(step) hold_share_eco -- $(PYTHON) scripts/hold_share.py --lef $(SC_LEF) --lef $(SRAM_LEF) $(ECO_OUT)/eco.def
 	@$(step) hold_share_power -- $(RELEASE_MAKE) power_hold_share
+	@$(step) hold_share_fast -- $(RELEASE_MAKE) fast_hold_share
 	@$(step) banned_cells_eco -- $(RELEASE_MAKE) banned_cells CHECK_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
 	@$(step) banned_cells_power -- $(RELEASE_MAKE) banned_cells CHECK_NETLIST=$(POWER_OUT)/power.v CHECKS=$(RELEASE)/power
+	@$(step) banned_cells_fast -- $(RELEASE_MAKE) fast_banned_cells
 	@$(step) power_gating_probe -- $(RELEASE_MAKE) test_power_gating
 	@$(step) clock_report_frozen -- $(RELEASE_MAKE) clock_report CLOCK_STAGE=finish
 	@$(step) clock_report_eco -- $(RELEASE_MAKE) clock_report_eco
 	@$(step) clock_report_power -- $(RELEASE_MAKE) clock_report_power
+	@$(step) clock_report_fast -- $(RELEASE_MAKE) fast_clock_report
 
 	@$(PYTHON) scripts/release.py summary $(RELEASE)
 
@@ -57,6 +87,12 @@ eco_results:
 	    test -s $(ECO_OUT)/$$file || { echo "FAIL  no ECO output $(ECO_OUT)/$$file"; exit 1; }; \
 	done
 	@echo "ECO outputs present in $(ECO_OUT)"
+
+fast_results:
+	@for file in fast.gds fast.def fast.odb fast.v synth.v; do \
+	    test -s $(FAST_RESULTS)/$$file || { echo "FAIL  no speed grade output $(FAST_RESULTS)/$$file"; exit 1; }; \
+	done
+	@echo "speed grade outputs present in $(FAST_RESULTS)"
 
 power_results:
 	@for file in power.odb power.def power.v power.gds synth.v; do \
