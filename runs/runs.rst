@@ -31,6 +31,9 @@ kit-update ECO of d67278d   c8b90b9   ECO            +0.192    0         +0.041 
 kit-update ECO, 2:1         61ec4a6   ECO            +0.388    0         +0.021    none       0     576,027
 power ECO, reset behind mux 0a54881+  ECO            -1.078    -1.751    +0.021    none       n/a   not kept
 power ECO, closing in scan  7633392   ECO            +0.388    0         +0.072    none       0     578,027
+84.48 MHz, placement        83363c8+  detailed place +0.730    0         n/a       none       n/a   535,606
+84.48 MHz, flow finished    83363c8+  finish         +0.220    0         +0.097    none       0     598,773
+84.48 MHz, port buffer ECO  39d902e   ECO            +0.220    0         +0.097    none       0     598,793
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Records of the runs that decided something:
@@ -49,4 +52,5 @@ Records of the runs that decided something:
 - *Kit-update ECO on the signed-off layout*, on the ECO of the final database and its whole sign-off;
 - *Release 1.0*, on the clean run of ``make signoff`` that released the block;
 - *Power ECO on the kit-update layout*, on the gated SRAM port clocks and their whole sign-off;
-- *Release 1.1*, on the clean run of ``make signoff`` that released the power ECO.
+- *Release 1.1*, on the clean run of ``make signoff`` that released the power ECO;
+- *Speed grade*, on the 84.48 MHz grade built by the whole flow, its ECO and its whole sign-off.

@@ -29,6 +29,21 @@ lpe_eco,setup_slack_ns,0.388212
 lpe_eco,synth_cells,39950
 lpe_eco,timed_endpoints,25719
 lpe_eco,wire_length_um,2.89091e+06
+lpe_fast,bench_frame_cycles,2048
+lpe_fast,bench_latency_cycles,20
+lpe_fast,cell_area_um2,536378
+lpe_fast,core_area_um2,6.06342e+06
+lpe_fast,die_area_um2,6.09843e+06
+lpe_fast,excepted_endpoints,1848
+lpe_fast,exceptions,6
+lpe_fast,hold_slack_ns,0.096978
+lpe_fast,max_delays_ns,15.9
+lpe_fast,period_ns,11.837
+lpe_fast,power_mw,101.536
+lpe_fast,setup_slack_ns,0.220091
+lpe_fast,synth_cells,41872
+lpe_fast,timed_endpoints,25799
+lpe_fast,wire_length_um,2.95777e+06
 lpe_power,bench_frame_cycles,2048
 lpe_power,bench_latency_cycles,20
 lpe_power,cell_area_um2,515612
