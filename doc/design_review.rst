@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it, the changed floorplan of the outline at 2:1 was reviewed a third time, and the gated SRAM port clocks of release 1.1 a fourth.
+The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it, the changed floorplan of the outline at 2:1 was reviewed a third time, the gated SRAM port clocks of release 1.1 a fourth, and the 84.48 MHz speed grade of release 1.2 a fifth.
 Each row gives the failing case, its severity, the fix taken into the specification, and the testbench run or flow check that covers it.
 Runs are named by their plusargs (``+test=NAME``) and flow checks by their make target.
 
@@ -218,6 +218,72 @@ The plan then gave port 0 the edge after each write, and the review found the re
      - minor
      - None needed. The figures rest on the macro's typical-only view, as in release 1.0.
      - sign-off ``slack`` of ``lpe_power``
+
+Speed grade review
+------------------
+
+The 84.48 MHz speed grade of release 1.2 is the release 1.1 RTL built again by the whole flow at 11.837 ns on the updated kit, inside the fixed outline and pins.
+This review had only the requirements and the speed grade's plan (RTL changes, clock plan, floorplan and flow changes) and took its figures from the kit's Liberty and the SRAM's.
+It worked the port budgets at the new period, the balance of ``clk_cfg`` with the delay cells banned, hold at ``ff`` with buffers only, OCV on a 5 ns tree, the clock gates, scan shift, the SRAM read paths, power and IR drop, and stopped at three serious faults.
+The first three rows below (G1 to G3) are the findings of the review of the speed grade's limits, which were fixed in those limits before the plan.
+The figures in the last column come from the whole sign-off of the speed grade (*Speed grade*, ``signoff/lpe_fast.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Port budgets scaled with the period (``col_`` 5.36 ns, ``prof_`` 4.73 ns) would let the block and its neighbours both pass while the abutted path fails at the chip top.
+     - serious
+     - The budgets stay at 5.9 and 5.2 ns, as the limits say.
+     - sign-off ``slack`` of ``lpe_fast``: worst ``col_`` input path +2.442 ns and ``prof_`` output path +3.322 ns at ``ss``
+   * - G2
+     - An AXI budget scaled to 11.82 ns each way gives 1.18 ns of the chip's AXI path away.
+     - serious
+     - 13.0 ns each way, as the limits say.
+     - sign-off ``slack`` of ``lpe_fast``: worst ``s_axil_`` input path +5.538 ns and output path +6.643 ns at ``ss``
+   * - G3
+     - A placement gate of -0.59 ns predicts about -0.97 ns after routing on the scaled wires, more than a routed ECO recovers.
+     - moderate
+     - Placed WNS at ``ss`` must be at least 0 on the kit update's wire model before the clock tree.
+     - placement record in *Speed grade*: +0.730 ns at ``ss`` with ideal clocks
+   * - F1
+     - ``clk_cfg`` is balanced to ``clk_core`` by a delay cell at its port, and every delay cell is banned. A script that places a named cell passes the don't-use list, and without the cell ``clk_cfg`` arrives about 0.39 ns early at ``ff``, which leaves each direct ``clk_cfg`` to ``clk_core`` bit about 0.52 ns short of hold.
+     - serious
+     - The plan's delay cell is the flow's ``clkbuf_4`` (``BALANCE_BUFFER``), which is not banned. The tree step adds as many as the measured difference of mean insertion asks for, 15 in the speed grade.
+     - ``make fast_banned_cells`` on every netlist of the flow, ``make fast_clock_report`` (``clk_cfg`` against ``clk_core``), sign-off ``slack`` hold at ``ff``
+   * - F2
+     - If the flow took the port budgets from the clock pins while sign-off takes them from the port registers' mean insertion, hold repair at ``ff`` would pad every ``col_`` bit by about 2.3 ns and sign-off setup would then fail by about 2 ns.
+     - serious
+     - None needed. The flow's constraints take the port budgets from the same mean-arrival reference as sign-off from the clock tree on, as at 76.8 MHz.
+     - sign-off ``slack`` and ``sdc`` of ``lpe_fast``, with the port figures of G1 and G2
+   * - F3
+     - The 109.0 mW bound is the 76.8 MHz grade's. Release 1.1 took 94.9 mW, and 10% more edges a second with 10% more cells come close to the bound. The met5 grid is frozen, so IR drop grows with the current.
+     - serious
+     - None in the plan. Power and IR drop are measured at sign-off on the workload at tt.
+     - sign-off ``power`` goal of ``lpe_fast``: 101.5 mW, and ``ir``: 0.036% at worst
+   * - F4
+     - An ``inv_16`` at the address pin drives 40 um of met3 at 0.044 ns at ``ss``, over the 0.04 ns limit, and any repair buffer between the driver pair and the pin breaks it at once.
+     - moderate
+     - The ``clkinv_16`` of each driver pair drives the pin from within 40 um, and repair holds the nets from the predriver to the pin, as in release 1.0.
+     - ``make fast_check_floorplan`` (driver reach), sign-off ``electrical`` of ``lpe_fast`` at every corner
+   * - F5
+     - The SRAM read data leaves on the falling edge, so the read path has half of the shorter period, and its figures rest on a typical-only view whose late derate of 1.10 covers process only.
+     - moderate
+     - None. The figures through the macros are estimates, as sign-off says, and no run varies the macro's derate.
+     - sign-off ``slack`` of ``lpe_fast`` (marked as estimates); the derate sweep is not run
+   * - F6
+     - The ``scan_out`` budget of 5.9 ns in functional mode leaves about 4.5 ns inside the block, which a chain ending in the east of the band could miss.
+     - moderate
+     - None needed if the chains end within reach of the pins.
+     - sign-off ``slack`` of ``lpe_fast``: worst ``scan_out`` path +2.015 ns at ``ss``
+
+The cases that held: the outline at 6.098 mm2 with 44.97% utilization at the floorplan, room for hold buffers, the port setup budgets with the sign-off reference, the crossings between the two balanced trees, scan shift at 50 ns, the clock gates' enables, SRAM read hold and the cycle counts, since the RTL is unchanged.
 
 Notes
 -----
