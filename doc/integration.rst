@@ -216,6 +216,43 @@ To rebuild one view, delete it and run ``make views`` again.
 ``make views`` ran on the ECO layout of the signed-off design (twelve views in 38 s, commit 61ec4a6), and every SDC read back in the model sessions with no unmatched object.
 With the shift models added, ``make views`` wrote its fifteen views on the same layout in 26 s.
 
+84.48 MHz speed grade
+---------------------
+
+The speed grade of release 1.2 drops into the same place at the chip top: its outline, pins, pin order and met5 straps are those of the power ECO layout, and sign-off's frozen check found no difference in them.
+Its clocks are ``clk_core`` at 11.837 ns and ``clk_cfg`` at 23.674 ns, with the same alignment of 0.15 ns between the pins.
+The port budgets are those of the 76.8 MHz grade, so the inside of the block has 1.183 ns less on each port path.
+``make fast_views`` writes its views into ``build/fast/views`` from ``build/fast/results/fast.odb``, with the same files and methods as above, and ``make fast_model_check`` compares them with flat timing.
+The figures below come from ``make fast`` at commit 39d902e and its whole sign-off (*Speed grade*).
+
+============================= ============================== ==============================
+figure                        76.8 MHz, power ECO layout     84.48 MHz speed grade
+============================= ============================== ==============================
+``clk_core`` model, ss        4.989 to 5.731 ns              4.545 to 4.863 ns
+``clk_core`` model, tt        2.722 to 3.100 ns              2.510 to 2.669 ns
+``clk_core`` model, ff        1.793 to 2.035 ns              1.660 to 1.777 ns
+``clk_cfg`` model, ss         5.134 to 5.240 ns              4.790 to 4.965 ns
+``clk_cfg`` model, ff         1.849 to 1.891 ns              1.718 to 1.778 ns
+``clk_core`` registers, ss    mean 5.297 ns, skew 0.394 ns   mean 4.833 ns, skew 0.318 ns
+``clk_core`` registers, ff    mean 1.910 ns, skew 0.155 ns   mean 1.760 ns, skew 0.113 ns
+``clk_cfg`` registers, ss     mean 5.211 ns, skew 0.105 ns   mean 4.931 ns, skew 0.175 ns
+``clk_cfg`` registers, ff     mean 1.866 ns, skew 0.042 ns   mean 1.758 ns, skew 0.060 ns
+``clk_cfg`` less ``clk_core`` -0.086 ns ss, -0.044 ns ff     +0.099 ns ss, -0.003 ns ff
+SRAM clock pins, ss           5.506 to 5.883 ns              4.696 to 4.897 ns
+SRAM clock pins, ff           1.973 to 2.078 ns              1.695 to 1.785 ns
+``col_*`` left at ss          6.72 ns                        5.54 ns
+``prof_*`` left at ss         7.42 ns                        6.24 ns
+``s_axil_*`` left at ss       12.64 ns                       10.27 ns
+scan ports left at ss         6.12 ns (6.5 ns budget)        5.54 ns (5.9 ns budget)
+worst port setup slack, ss    see sign-off of release 1.1    ``col_`` +2.442, ``prof_`` +3.322, ``s_axil_`` +5.538 in, +6.643 out
+workload power at tt          94.9 mW                        101.5 mW
+static IR drop                0.035%                         0.036%
+============================= ============================== ==============================
+
+The model rows are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at a pin transition of 0.08 ns, and the register rows come from ``make clock_report_power`` and ``make fast_clock_report``.
+The speed grade's tree was built with the SRAM port gates in place, so the macro clock pins lie inside the register spread, where the power ECO added its gates after the tree and put them up to 0.59 ns after the register mean.
+The scan ports have 5.9 ns each way in functional mode, half the shorter period, and the resets are bounded at 5.9 ns.
+
 Timing models against flat timing
 ---------------------------------
 
