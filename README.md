@@ -2,14 +2,14 @@
 
 Yaroslavl-LPE is the multi-line laser profile engine of a triangulation sensor ASIC.
 It takes the peak candidates of a 1,024-column imager, labels each with one of eight laser lines, refines its row to 1/256 of a pixel, and converts it into range and lateral position, one profile of eight points a column.
-The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A with the hd cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 76.8 MHz.
+The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A with the hd cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, in two speed grades: 76.8 MHz (releases 1.0 and 1.1) and 84.48 MHz (release 1.2), with one outline and one set of pins.
 
 ![Placed block](doc/images/lpe_placed.png)
 
 The picture shows the placed block (`make readme_picture`): prediction memories in the west, calibration tables in the east, and the logic band along the south edge, where both streams are pinned.
 The routed layout is drawn in `runs/images/routed.png`.
 
-## Targets
+## Targets at 76.8 MHz
 
 Figures come from the runs named, at the commit given; `runs/` holds the records.
 "Sign-off" is the whole run of the sign-off command on the finished layout of the flow of commit 6818cdb at the locked outline (*Whole sign-off at 2:1*), "ECO sign-off" the whole run of `signoff/lpe_eco.toml` on the kit-update ECO of that layout (*Kit-update ECO on the signed-off layout*), and "power ECO sign-off" the whole run of `signoff/lpe_power.toml` on the power ECO of the ECO layout (*Power ECO on the kit-update layout*); all three gave SIGNOFF PASS.
@@ -48,6 +48,33 @@ Figures come from the runs named, at the commit given; `runs/` holds the records
 | scan chains after the power ECO | full scan in eight chains | 8 chains of 713 flops, flushed | `make power_scan_flush`, 7633392 |
 | timing models against flat timing | within 20 ps, every port, corner and mode | 9.7 ps at worst (ss) | `make model_check`, 7633392 |
 
+## Targets at 84.48 MHz
+
+The speed grade is release 1.1's RTL built again by the whole flow at 11.837 ns on the updated kit and finished by its ECO (`make fast`), and "speed grade sign-off" is the whole run of `signoff/lpe_fast.toml` on it (*Speed grade*), which gave SIGNOFF PASS.
+Its limits are the locked ones of the speed grade, and the project's own checks follow them.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| placed timing at ss, ideal clocks, scaled wires | WNS at least 0 | +0.730 ns | `make fast_place_detail`, 39d902e |
+| setup at ss_100C_1v60, both modes | slack at least 0 | +0.220 ns | speed grade sign-off, 39d902e |
+| hold at every corner, both modes | slack at least 0 | +0.097 ns (ff_n40C_1v95) | speed grade sign-off, 39d902e |
+| port paths at the 76.8 MHz budgets, ss | slack at least 0 | `col_` +2.442, `prof_` +3.322, `s_axil_` +5.538 in and +6.643 out (ns) | speed grade sign-off, 39d902e |
+| frame cycles at full input rate, 11.837 ns | at most 2,048 | 2,048 | bench `workload`, speed grade sign-off, 39d902e |
+| latency | at most 24 cycles | 20 | bench `workload`, speed grade sign-off, 39d902e |
+| workload power at tt | at most 109.0 mW | 101.5 mW, 56.5 mW of it in the SRAMs | speed grade sign-off, 39d902e |
+| outline, pins, pin order, met5 and via4 | those of the power ECO layout | no change, nothing excepted | speed grade sign-off `frozen`, 39d902e |
+| die area | 5.98 to 6.29 mm2 | 6,098,429 um2 | speed grade sign-off, 39d902e |
+| static IR drop per rail | at most 3% | 0.036%, fed at the met5 pins | speed grade sign-off, 39d902e |
+| SRAM address pin slew | 0.04 ns at every corner | 0.0374 ns at ss, 0.0248 ns at tt, 0.0193 ns at ff | speed grade sign-off, 39d902e |
+| clock slew at register pins, tt | at most 150 ps | 146.7 ps | speed grade sign-off, 39d902e |
+| banned cells | none in any netlist of the flow | 0, synthesis to the ECO | `make fast_banned_cells`, 39d902e |
+| hold buffers | under 8% of cell area | 1.55% | `make fast_hold_share`, 39d902e |
+| scan | full scan in eight chains | 8 chains of 713 flops, flushed | `make fast_scan_flush`, 39d902e |
+| lanes and macros | four lanes, all eight macros | 4 lanes, the RTL's default; 8 macros placed | `make fast_check_floorplan`, 39d902e |
+| mutants caught | 85% / 70% | 96.7% / 95% | speed grade sign-off, 39d902e |
+| lines and branches covered | 90% | 100% / 100% | speed grade sign-off, 39d902e |
+| timing models against flat timing | within 20 ps | 9.7 ps at worst (ss) | `make fast_model_check`, 39d902e |
+
 ## Status
 
 The frozen design at the locked outline, its kit-update ECO and the power ECO of that are all signed off: the whole sign-off runs gave SIGNOFF PASS for `signoff/lpe.toml` on the layout of 6818cdb, for `signoff/lpe_eco.toml` on its kit-update ECO and for `signoff/lpe_power.toml` on the power ECO, and neither ECO netlist holds a banned cell.
@@ -74,19 +101,23 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make eco                # kit-update ECO on the signed-off layout, in build/eco
     make power_test         # the bench on the patched RTL of the power ECO, in both simulators
     make power_eco          # power ECO on the kit-update layout, in build/power_eco
+    make fast_test          # the bench on the speed grade's RTL at 11.837 ns, in both simulators
+    make fast_place_detail  # the speed grade through detailed placement, in build/fast (fast_STAGE for any stage)
+    make fast               # the speed grade to GDS, with its ECO
+    make fast_views fast_model_check   # its hand-off views in build/fast/views and their model check
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
     make scan_flush reset_check reset_check_netlist hold_share clock_report banned_cells
-    signoff run signoff/lpe.toml    # the whole sign-off, after make gds
-    make signoff            # release: flow, both ECOs, views, model check, three sign-offs and the checks
+    signoff run signoff/lpe.toml    # the whole sign-off, after make gds (lpe_fast.toml after make fast)
+    make signoff            # release: both grades, both ECOs, views, model checks, four sign-offs and the checks
 
-`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO, the power ECO and the views, compares the timing models with flat timing, runs `signoff run` on `signoff/lpe.toml`, `signoff/lpe_eco.toml` and `signoff/lpe_power.toml`, and then the scan flushes, reset checks, floorplan check, hold shares, banned cells, the gating probe and clock reports.
+`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO, the power ECO, the speed grade with its ECO and the views of the power ECO and speed grade layouts, compares each grade's timing models with flat timing and runs the model check on its bad model, runs `signoff run` on `signoff/lpe.toml`, `signoff/lpe_eco.toml`, `signoff/lpe_power.toml` and `signoff/lpe_fast.toml` side by side (as many at once as the cores and memory allow, four cores each), and then the scan flushes, reset checks, floorplan checks, hold shares, banned cells, the gating probe and clock reports of every layout.
 Every step runs whatever the others gave, and `build/release` holds a log of each and a summary line per step.
 The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
 The summary shows such a run as OPEN, never as PASS.
 Most of the time goes to the three sign-off runs, about 30 minutes each on this machine; the release run took 106 minutes in all.
 
-`make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the flow through placement with its checks, equivalence and an early sign-off of the placed layout.
+`make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades through placement with their checks, equivalence and an early sign-off of the placed layout.
 
 ## Tools
 
@@ -102,4 +133,5 @@ The open tools (OpenROAD for pictures, KLayout for the GDS, Verilator, Yosys) co
 - `doc/integration.rst`, notes for the chip top;
 - `doc/kit_update.rst`, the banned cells of the kit update and the ECO that replaces them;
 - `eco/power/rtl.patch`, the RTL change of the power ECO, described in the specification under *SRAM port clocks*;
+- `fast/rtl.patch`, the speed grade's change to release 1.1's RTL, which is empty;
 - `flow/README.rst`, the stages of the flow.
