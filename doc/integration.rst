@@ -244,11 +244,14 @@ SRAM clock pins, ff           1.973 to 2.078 ns              1.695 to 1.785 ns
 ``prof_*`` left at ss         7.42 ns                        6.24 ns
 ``s_axil_*`` left at ss       12.64 ns                       10.27 ns
 scan ports left at ss         6.12 ns (6.5 ns budget)        5.54 ns (5.9 ns budget)
-worst port setup slack, ss    see sign-off of release 1.1    ``col_`` +2.442, ``prof_`` +3.322, ``s_axil_`` +5.538 in, +6.643 out
+worst port setup slack, ss    ``col_`` +2.869,               ``col_`` +2.442,
+                              ``prof_`` +4.105, ``s_axil_``  ``prof_`` +3.322, ``s_axil_``
+                              +7.863 in, +8.581 out (ns)     +5.538 in, +6.643 out (ns)
 workload power at tt          94.9 mW                        101.5 mW
 static IR drop                0.035%                         0.036%
 ============================= ============================== ==============================
 
+The 76.8 MHz port slacks come from sign-off's ``slack`` check alone on the power ECO layout rebuilt from the scripts of commit 86b8177, and the speed grade's from its whole sign-off.
 The model rows are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at a pin transition of 0.08 ns, and the register rows come from ``make clock_report_power`` and ``make fast_clock_report``.
 The speed grade's tree was built with the SRAM port gates in place, so the macro clock pins lie inside the register spread, where the power ECO added its gates after the tree and put them up to 0.59 ns after the register mean.
 The scan ports have 5.9 ns each way in functional mode, half the shorter period, and the resets are bounded at 5.9 ns.
