@@ -17,9 +17,10 @@ signoff_step = $(PYTHON) scripts/release.py signoff $(RELEASE)
 
 # SIGN-OFF RUNS
 # The four sign-off runs go side by side, each on SIGNOFF_JOBS cores, as many at once as the cores
-# and the memory allow. A whole run peaked at about 14 GB, in its DRC.
+# and the memory allow. A run at four cores holds about 9 GB itself and up to four timing sessions
+# of 2 to 2.6 GB each, and three such runs on 47 GB ran out of memory in their timing checks.
 SIGNOFF_JOBS := 4
-SIGNOFF_RUN_GB := 14
+SIGNOFF_RUN_GB := 21
 SIGNOFF_SLOTS := $(shell cores=$$(nproc); memory=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
     slots=$$((cores / $(SIGNOFF_JOBS))); by_memory=$$((memory / $(SIGNOFF_RUN_GB))); \
     [ $$by_memory -lt $$slots ] && slots=$$by_memory; [ $$slots -gt 4 ] && slots=4; [ $$slots -lt 1 ] && slots=1; echo $$slots)
