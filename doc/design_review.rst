@@ -275,8 +275,8 @@ The figures in the last column come from the whole sign-off of the speed grade (
    * - F5
      - The SRAM read data leaves on the falling edge, so the read path has half of the shorter period, and its figures rest on a typical-only view whose late derate of 1.10 covers process only.
      - moderate
-     - None. The figures through the macros are estimates, as sign-off says, and no run varies the macro's derate.
-     - sign-off ``slack`` of ``lpe_fast`` (marked as estimates); the derate sweep is not run
+     - None. The figures through the macros are estimates, as sign-off says.
+     - sign-off ``slack`` of ``lpe_fast`` (marked as estimates); a probe in *Speed grade* raised the macro's late derate to 1.60 and kept +1.17 ns on the read paths at ``ss``
    * - F6
      - The ``scan_out`` budget of 5.9 ns in functional mode leaves about 4.5 ns inside the block, which a chain ending in the east of the band could miss.
      - moderate

@@ -110,5 +110,5 @@ Open and not run
 
 - The clock slew at the register pins is 146.7 ps at tt against the 150 ps limit, 3.3 ps to spare.
 - The model check on views written from the flow's ``finish.odb`` before the ECO failed on one figure: ``s_axil_araddr[8]`` setup at tt, where the model read 20.8 ps less slack than flat timing (17 ps at ss and 18 ps at ff). The model's setup table itself holds the difference at that port's transitions, so it is not interpolation. On the ECO's layout, whose views are the hand-off, the same port agrees within the tolerance and the worst figure is 9.7 ps. The cause inside the model writer was not traced.
-- Figures through the SRAMs rest on their typical-only view, and no run varies the macro's derate (review finding F5).
+- Figures through the SRAMs rest on their typical-only view (review finding F5). A probe timed the hand-off netlist and SPEF at ss with the flow's constraints and raised the macro's late cell derate from 1.10 to 1.60 in steps of 0.10: the worst path from a macro output went from +1.37 to +1.17 ns (``u_pmem`` read data to ``u_assign.stored_rows``), and the worst path into a macro stayed at +1.73 ns. So the read paths hold for a clock-to-data time up to about three times the typical view's, but not for the 100 C figure of a sibling macro that the review quoted. The probe is not a committed check.
 - The tree was not tuned; the ECO changed no clock net.
