@@ -53,4 +53,5 @@ Records of the runs that decided something:
 - *Release 1.0*, on the clean run of ``make signoff`` that released the block;
 - *Power ECO on the kit-update layout*, on the gated SRAM port clocks and their whole sign-off;
 - *Release 1.1*, on the clean run of ``make signoff`` that released the power ECO;
-- *Speed grade*, on the 84.48 MHz grade built by the whole flow, its ECO and its whole sign-off.
+- *Speed grade*, on the 84.48 MHz grade built by the whole flow, its ECO and its whole sign-off;
+- *Release 1.2*, on the clean run of ``make signoff`` that released the speed grade.

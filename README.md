@@ -7,7 +7,7 @@ The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A w
 ![Placed block](doc/images/lpe_placed.png)
 
 The picture shows the placed block (`make readme_picture`): prediction memories in the west, calibration tables in the east, and the logic band along the south edge, where both streams are pinned.
-The routed layout is drawn in `runs/images/routed.png`.
+The routed layout is drawn in `runs/images/routed.png`, and the speed grade's in `runs/images/fast_routed.png`.
 
 ## Targets at 76.8 MHz
 
@@ -77,19 +77,26 @@ Its limits are the locked ones of the speed grade, and the project's own checks 
 
 ## Status
 
-The frozen design at the locked outline, its kit-update ECO and the power ECO of that are all signed off: the whole sign-off runs gave SIGNOFF PASS for `signoff/lpe.toml` on the layout of 6818cdb, for `signoff/lpe_eco.toml` on its kit-update ECO and for `signoff/lpe_power.toml` on the power ECO, and neither ECO netlist holds a banned cell.
-The power ECO meets its target: 94.9 mW on the workload at tt, against 121.1 mW before and the 109.0 mW bound.
+Both grades are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS:
+
+| configuration | layout | verdict | commit of the layout |
+|---|---|---|---|
+| `signoff/lpe.toml` | frozen design at 76.8 MHz, flow to GDS | PASS (29 checks) | 6818cdb |
+| `signoff/lpe_eco.toml` | its kit-update ECO | PASS (30) | 61ec4a6 |
+| `signoff/lpe_power.toml` | the power ECO of that, release 1.1 | PASS (30) | 7633392 |
+| `signoff/lpe_fast.toml` | the 84.48 MHz speed grade, release 1.2 | PASS (30) | 39d902e |
+
 The pending list is empty.
 
-Release 1.1 is commit fdf0b00. `make signoff` from a clean clone of it with an empty build folder passed all 26 steps in 106 minutes: SIGNOFF PASS for `lpe` (29 checks passed), `lpe_eco` (30) and `lpe_power` (30), the model check, and the scan flushes, reset checks, floorplan check, hold shares, banned cells, gating probe and clock reports on all three layouts (*Release 1.1*).
-Every figure of that run equals the one in the table above.
-Release 1.0 is commit 85c7c0f (*Release 1.0*), and the same target rebuilds it as its first steps.
+Release 1.2 is commit 06a2655. `make signoff` from a clean clone of it with an empty build folder passed all 39 steps in 90 minutes: both grades built to GDS with both ECOs, the views of the power ECO and speed grade layouts with their model checks and probes, SIGNOFF PASS for all four configurations, and the project's own checks on every layout (*Release 1.2*).
+The record check of each configuration found its figures within tolerance of `runs/signoff.csv`, so releases 1.0 and 1.1 rebuild from this commit with their recorded figures.
+Release 1.1 is commit fdf0b00 (*Release 1.1*) and release 1.0 is commit 85c7c0f (*Release 1.0*).
 
-Closed in release 1.1: the SRAM port clocks are gated, the timing models are compared with flat timing of the block at every corner and mode (`make model_check`), and the thin hold of the kit-update ECO (+0.021 ns on the `clk_cfg` to `clk_core` transfers, left by the ECO's lighter extraction of the capture trunk) is padded in the power ECO, whose worst hold is +0.072 ns on an untouched scan link of the input stage.
+Closed in release 1.2: the 84.48 MHz speed grade, built by the whole flow on the updated kit with no RTL change, meets every locked limit of its grade (setup +0.220 ns, hold +0.097 ns, 101.5 mW against 109.0 mW, port paths +2.442 ns at worst at the unscaled budgets) inside release 1.1's outline and pins; its views pass the model check; the model check's probe is a step of the release target for both grades; and the four sign-off runs go side by side.
 
-Left open, and written down in the records: the kit-update ECO's own layout keeps its +0.021 ns at ff, the models have not been compared at a chip top, figures through the SRAMs (and the power saving, which is mostly the macros' clock pins) rest on their typical-only views, whether a real macro keeps its sampled access while its clock is stopped is the plan's assumption and no run can show the port-1 case, the static IR drop is fed at every met5 pin rather than at the chip's bumps, the clock tree is the tree builder's (*Clock tree*), and the bench runs only at four lanes.
+Left open, and written down in the records: the speed grade's clock slew at the register pins is 146.7 ps at tt against 150 ps; the model check on views of the speed grade's unfinished layout once read 20.8 ps on one port, over its 20 ps tolerance, for a cause not traced (the hand-off views read 9.7 ps); the kit-update ECO's own layout keeps its +0.021 ns at ff; the models have not been compared at a chip top; figures through the SRAMs (and most of the power) rest on their typical-only views, and no run varies the macro's derate; whether a real macro keeps its sampled access while its clock is stopped is the plan's assumption and no run can show the port-1 case; the static IR drop is fed at every met5 pin rather than at the chip's bumps; the clock trees are the tree builder's (*Clock tree*); and the bench runs only at four lanes.
 
-The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt). The power ECO's RTL change stands apart in `eco/power/rtl.patch`.
+The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt). The power ECO's RTL change stands apart in `eco/power/rtl.patch`, and the speed grade's `fast/rtl.patch` on top of it is empty.
 
 ## Use
 
@@ -115,7 +122,7 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
 Every step runs whatever the others gave, and `build/release` holds a log of each and a summary line per step.
 The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
 The summary shows such a run as OPEN, never as PASS.
-Most of the time goes to the three sign-off runs, about 30 minutes each on this machine; the release run took 106 minutes in all.
+Most of the time goes to the four sign-off runs, about 35 to 40 minutes each at four cores, two at a time on this machine's 47 GB; the release run took 90 minutes in all.
 
 `make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades through placement with their checks, equivalence and an early sign-off of the placed layout.
 
