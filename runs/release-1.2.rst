@@ -55,4 +55,4 @@ Both model checks read 9.7 ps at worst, at ss, and both probes failed on their l
 Not run
 -------
 
-CI's ``.ci/run`` is separate from this target; it passed on a clean clone of commit 2e3afa1 in 19 minutes with the speed grade's steps in it.
+CI's ``.ci/run`` is separate from this target; with the speed grade's steps in it, it passed on clean clones of commits 2e3afa1 and fe481c7 in 19 minutes each, with an empty ``HOME``.
