@@ -22,7 +22,13 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
     lappend parameters -parameter LANES=$::env(LANES)
 }
 read_rtl -top $::env(TOP) {*}$parameters {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $::env(SDC)
+# SDC_READ_DIRS names the folders of files that the constraints source, which are read only from
+# folders that read_sdc is given.
+set read_dirs [list -read_dir /opt/signoff]
+if {[info exists ::env(SDC_READ_DIRS)]} {
+    foreach folder $::env(SDC_READ_DIRS) { lappend read_dirs -read_dir $folder }
+}
+read_sdc {*}$read_dirs $::env(SDC)
 
 # The instantiated clock gates and SRAM address drivers stay as written.
 set_dont_touch [get_cells -hierarchical *u_gate]
