@@ -39,11 +39,19 @@ CORE_SIZE ?=
 WIRE_RC_DIR ?=
 GRADE_INPUTS ?=
 
+# The compact derivative also names GRADE_SETTINGS, a settings file read after each stage's own,
+# sets SPARES to 1 for the spare-cell stage after global placement, and gives TREE_DERATE_ALLOWANCE,
+# the setup uncertainty added ahead of the clock tree.
+GRADE_SETTINGS ?=
+SDC_READ_DIRS ?=
+SPARES ?=
+TREE_DERATE_ALLOWANCE ?=
+
 export TOP RTL_FILES SDC LIB_SLOW LIB_FAST RC_RULES SRAM_LIB TECH_LEF SC_LEF SRAM_LEF PLATFORM_DIR DONT_USE THREADS RESULTS REPORTS
-export CORE_SIZE WIRE_RC_DIR
+export CORE_SIZE WIRE_RC_DIR GRADE_SETTINGS TREE_DERATE_ALLOWANCE SDC_READ_DIRS
 export PYTHONDONTWRITEBYTECODE := 1
 
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route repair finish
+STAGES := floorplan pdn scan_swap place_global $(if $(filter 1,$(SPARES)),spares )scan_stitch place_detail cts route repair finish
 
 .PHONY: all synth $(STAGES) gds check_floorplan utilization test_checks clock_report hold_share congestion equiv pictures readme_picture times clean_flow FORCE
 all: place_detail
@@ -78,7 +86,7 @@ endef
 # SYNTHESIS
 $(STAMPS)/synth: $(SRAM_LEF) $(SRAM_LIB) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
-	$(call write_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SRAM_LEF) $(SRAM_LIB),$(DONT_USE) $(TOP))
+	$(call write_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SRAM_LEF) $(SRAM_LIB),$(DONT_USE) $(TOP)$(if $(SDC_READ_DIRS), read $(SDC_READ_DIRS)))
 
 $(RESULTS)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -95,6 +103,7 @@ STAGE_INPUTS := flow/settings/design.tcl flow/scripts/load.tcl flow/scripts/save
 STAGE_FILES_floorplan := flow/settings/floorplan.tcl flow/pin_order.tcl
 STAGE_FILES_pdn := flow/settings/power.tcl
 STAGE_FILES_scan_stitch := flow/settings/scan.tcl flow/scripts/scan_common.tcl
+STAGE_FILES_spares := flow/settings/spares.tcl
 STAGE_FILES_place_global := flow/settings/place.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_place_detail := flow/settings/place.tcl flow/scripts/report_timing.tcl
 STAGE_FILES_cts := flow/settings/cts.tcl flow/scripts/address_inputs.tcl flow/scripts/clock_arrival.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl
@@ -105,7 +114,7 @@ STAGE_FILES_finish := flow/settings/finish.tcl flow/scripts/report_timing.tcl
 
 define layout_stage
 $(STAMPS)/$(1): $(2) FORCE
-	$$(call write_stamp,$(2) $(STAGE_INPUTS) flow/scripts/$(1).tcl $(STAGE_FILES_$(1)),$(THREADS)$(if $(CORE_SIZE), core $(CORE_SIZE)))
+	$$(call write_stamp,$(2) $(STAGE_INPUTS) flow/scripts/$(1).tcl $(STAGE_FILES_$(1)),$(THREADS)$(if $(CORE_SIZE), core $(CORE_SIZE))$(if $(TREE_DERATE_ALLOWANCE), allowance $(TREE_DERATE_ALLOWANCE)))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -124,7 +133,12 @@ $(eval $(call layout_stage,floorplan,$(RESULTS)/synth.v))
 $(eval $(call layout_stage,pdn,$(RESULTS)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,$(RESULTS)/pdn.odb))
 $(eval $(call layout_stage,place_global,$(RESULTS)/scan_swap.odb))
+ifeq ($(SPARES),1)
+$(eval $(call layout_stage,spares,$(RESULTS)/place_global.odb))
+$(eval $(call layout_stage,scan_stitch,$(RESULTS)/spares.odb))
+else
 $(eval $(call layout_stage,scan_stitch,$(RESULTS)/place_global.odb))
+endif
 $(eval $(call layout_stage,place_detail,$(RESULTS)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(RESULTS)/place_detail.odb))
 $(eval $(call layout_stage,route,$(RESULTS)/cts.odb))
@@ -158,7 +172,7 @@ gds: $(RESULTS)/final.gds $(REPORTS)/final.png
 CHECK_STAGE ?= place_detail
 FACTS := $(REPORTS)/$(CHECK_STAGE).facts
 
-$(FACTS): $(RESULTS)/$(CHECK_STAGE).odb scripts/layout_facts.tcl flow/scripts/scan_common.tcl $(wildcard flow/settings/*.tcl) flow/pin_order.tcl
+$(FACTS): $(RESULTS)/$(CHECK_STAGE).odb scripts/layout_facts.tcl flow/scripts/scan_common.tcl $(wildcard flow/settings/*.tcl) flow/pin_order.tcl $(GRADE_SETTINGS)
 	STAGE=$(CHECK_STAGE) DB_IN=$< FACTS_OUT=$@.new $(LAYOUT) scripts/layout_facts.tcl > $(LOGS)/facts_$(CHECK_STAGE).log 2>&1 \
 	    || { tail -n 20 $(LOGS)/facts_$(CHECK_STAGE).log; exit 1; }
 	@mv $@.new $@
@@ -247,5 +261,6 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/power/power.mk
 include fast/fast.mk
+include compact/compact.mk
 include flow/views.mk
 include signoff/signoff.mk

@@ -1,4 +1,5 @@
 foreach file [glob flow/settings/*.tcl] { source $file }
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }
 source flow/pin_order.tcl
 source flow/scripts/scan_common.tcl
 
@@ -26,7 +27,7 @@ foreach row [$block getRows] {
 
 # SETTINGS
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT MACRO_MARGIN
-              MACRO_ROW_CHANNEL CHANNEL_DENSITY DRIVER_REACH SCAN_CHAINS SCAN_BALANCE} {
+              MACRO_ROW_CHANNEL CHANNEL_DENSITY DRIVER_REACH SCAN_CHAINS SCAN_BALANCE OUTLINE MACRO_CHANNEL_SHARES SPARE_SHARE} {
     fact setting $name [set $name]
 }
 
@@ -37,6 +38,7 @@ set area(fill) 0.0
 set area(decap) 0.0
 set area(macros) 0.0
 set area(pending_scan) 0.0
+set area(spares) 0.0
 set scan_flops {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -58,6 +60,7 @@ foreach inst [$block getInsts] {
         set kind std
     }
     set area($kind) [expr {$area($kind) + $size}]
+    if {[string match spare_* [$inst getName]]} { set area(spares) [expr {$area(spares) + $size}] }
     if {[$inst getPlacementStatus] ne "NONE" && $kind ni {fill decap}} { lappend cells [list $inst $size] }
     if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $name -> flop]} {
         set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$flop]
@@ -66,7 +69,8 @@ foreach inst [$block getInsts] {
     if {[string match sky130_fd_sc_hd__sdf* $name]} { lappend scan_flops $inst }
 }
 fact area std [format %.1f $area(std)] taps [format %.1f $area(taps)] fill [format %.1f $area(fill)] \
-    decap [format %.1f $area(decap)] macros [format %.1f $area(macros)] pending_scan [format %.1f $area(pending_scan)]
+    decap [format %.1f $area(decap)] macros [format %.1f $area(macros)] pending_scan [format %.1f $area(pending_scan)] \
+    spares [format %.1f $area(spares)]
 
 # KEEP-OUTS
 foreach blockage [$block getBlockages] {

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/settings/place.tcl
+grade_settings
 
 # The trial route is not saved.
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTE_ADJUSTMENT

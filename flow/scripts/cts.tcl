@@ -1,6 +1,7 @@
 set timing_corners 1
 source flow/scripts/load.tcl
 source flow/settings/cts.tcl
+grade_settings
 source flow/scripts/clock_arrival.tcl
 source flow/scripts/legalize.tcl
 source flow/scripts/address_inputs.tcl
@@ -27,7 +28,12 @@ foreach inst [$block getInsts] {
 puts "address nets kept as they are: $driven"
 
 # TREES
+# Spare flops are kept from repair, but the tree builder stops on a kept register, so they are
+# freed while the tree is built.
+set spare_flops [lmap inst [$block getInsts] { expr {[string match spare_*_flop [$inst getName]] ? $inst : [continue]} }]
+foreach inst $spare_flops { $inst setDoNotTouch 0 }
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER {*}[tool_options clock_tree]
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
 
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1

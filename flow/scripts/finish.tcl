@@ -2,6 +2,7 @@ set timing_corners 1
 set clock_tree_built 1
 source flow/scripts/load.tcl
 source flow/settings/finish.tcl
+grade_settings
 
 # FILL
 filler_placement $FILL_CELLS

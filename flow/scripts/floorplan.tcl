@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/settings/floorplan.tcl
+grade_settings
 source flow/pin_order.tcl
 
 proc microns {value} { return [expr {$value / double($::dbu)}] }

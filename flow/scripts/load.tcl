@@ -1,5 +1,11 @@
 source flow/settings/design.tcl
 
+# A derivative's settings file, named by GRADE_SETTINGS, is read after each stage's own settings.
+proc grade_settings {} {
+    if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { uplevel #0 [list source $::env(GRADE_SETTINGS)] }
+}
+grade_settings
+
 # Options that the layout tool adds to OpenROAD's commands, none unless its file names them.
 proc tool_options {step} { return {} }
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} { source $::env(LAYOUT_OPTIONS) }
@@ -32,7 +38,13 @@ if {[info exists ::env(DB_IN)] && $::env(DB_IN) ne ""} {
 }
 
 # CONSTRAINTS
+# Stages ahead of the clock tree time one corner with ideal clocks. Where TREE_DERATE_ALLOWANCE is
+# given, their setup uncertainty takes the spread that the derate will put between the tree's early
+# and late edges, which the constraints add while the tree is not built.
 set ::scan_inputs_free 1
+if {!$both_corners && [info exists ::env(TREE_DERATE_ALLOWANCE)] && $::env(TREE_DERATE_ALLOWANCE) ne ""} {
+    set ::tree_derate_allowance $::env(TREE_DERATE_ALLOWANCE)
+}
 read_sdc $::env(SDC)
 
 # The wire model's capacitance comes from WIRE_RC_DIR's setRC.tcl when the environment names that

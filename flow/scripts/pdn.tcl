@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/settings/power.tcl
+grade_settings
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VPWR$} -power

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/settings/place.tcl
+grade_settings
 set_dont_use $::env(DONT_USE)
 
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY

@@ -4,6 +4,7 @@ source flow/scripts/load.tcl
 source flow/settings/repair.tcl
 source flow/settings/route.tcl
 source flow/settings/cts.tcl
+grade_settings
 source flow/scripts/legalize.tcl
 source flow/scripts/clock_arrival.tcl
 source flow/scripts/address_inputs.tcl

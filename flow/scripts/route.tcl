@@ -2,6 +2,7 @@ set timing_corners 1
 set clock_tree_built 1
 source flow/scripts/load.tcl
 source flow/settings/route.tcl
+grade_settings
 source flow/scripts/legalize.tcl
 set_dont_use $::env(DONT_USE)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

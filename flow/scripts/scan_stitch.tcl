@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/settings/scan.tcl
+grade_settings
 source flow/scripts/scan_common.tcl
 
 proc center {inst} {
@@ -53,11 +54,14 @@ lappend chains $chain
 if {[llength $chains] != $SCAN_CHAINS} { error "made [llength $chains] chains, not $SCAN_CHAINS" }
 
 # Every chain ends on a flop with a reset. A chain that has none takes the one nearest to it from
-# the closest chain that has two or more.
+# the closest chain that has two or more. Spare flops have their reset tied off, so they never end
+# a chain.
+proc ends_chain {unit} {
+    set inst [lindex $unit 0]
+    expr {[llength $unit] == 1 && [regexp {__sdf[rs]tp} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
 proc reset_units {chain} {
-    lmap unit $chain {
-        expr {[llength $unit] == 1 && [regexp {__sdf[rs]tp} [[[lindex $unit 0] getMaster] getName]] ? $unit : [continue]}
-    }
+    lmap unit $chain { expr {[ends_chain $unit] ? $unit : [continue]} }
 }
 for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
@@ -106,9 +110,7 @@ foreach chain $chains {
     # the last stretch has none, a stretch that has one goes last, which keeps one change of clock.
     set has_reset {}
     foreach stretch $stretches {
-        lappend has_reset [expr {[llength [lsearch -all -inline -regexp [lmap unit $stretch {
-            expr {[llength $unit] == 1 ? [[[lindex $unit 0] getMaster] getName] : ""}
-        }] {__sdf[rs]tp}]] > 0}]
+        lappend has_reset [expr {[llength [reset_units $stretch]] > 0}]
     }
     if {![lindex $has_reset end]} {
         set index [lsearch -exact $has_reset 1]
@@ -120,7 +122,7 @@ foreach chain $chains {
     set end_unit -1
     for {set position [expr {[llength $last] - 1}]} {$position >= 0} {incr position -1} {
         set unit [lindex $last $position]
-        if {[llength $unit] == 1 && [regexp {__sdf[rs]tp} [[[lindex $unit 0] getMaster] getName]]} {
+        if {[ends_chain $unit]} {
             set end_unit $position
             break
         }
@@ -223,5 +225,11 @@ foreach stretches $ordered_chains {
 }
 close $report
 global_connect
+
+# Spare flops are kept from repair from here on, as their gates are. The tree builder stops on a
+# kept register, so the clock tree stage frees them while it builds the tree.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 source flow/scripts/save.tcl

@@ -1,4 +1,5 @@
 # OUTLINE
+set OUTLINE release              ;# the checks' targets, release or compact
 set CORE_UTILIZATION 45          ;# percent: cells with scan growth, taps and macros over the core
 set CORE_ASPECT 2.0              ;# width over height
 set CORE_INSET {4.6 2.72}        ;# um from the die edge, so that rails and well stay inside the die
