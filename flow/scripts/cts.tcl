@@ -68,7 +68,7 @@ estimate_parasitics -placement
 
 # REPAIR
 set snapshot [placement_snapshot]
-repair_timing -setup
+repair_timing -setup -setup_margin $TREE_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 puts "address predrivers sharpened: [sharpen_address_inputs $PREDRIVER_INPUT_SLEW $SHARPEN_BUFFER]"
 legalize_changes $snapshot

@@ -2,6 +2,17 @@ set stage $::env(STAGE)
 set report [open $::env(REPORTS)/${stage}_timing.txt w]
 puts $report "worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
 puts $report "total negative slack [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+
+# Functional mode holds the test inputs at 0, as sign-off times it. Where the flow's own timing leaves
+# them free, the figure is read with them held for a moment.
+if {[info exists ::scan_inputs_free] && $::scan_inputs_free} {
+    set test_inputs [get_ports {scan_en test_mode}]
+    set_case_analysis 0 $test_inputs
+    puts $report "functional worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+    unset_case_analysis $test_inputs
+} else {
+    puts $report "functional worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+}
 if {$both_corners} {
     foreach scene [sta::scenes] {
         set figures {}

@@ -6,6 +6,23 @@ grade_settings
 proc microns {value} { return [expr {$value / double($::dbu)}] }
 
 # LOGIC
+# Global placement leaves some cells on top of the macros, where legalization will later move them
+# off. Those count for the area but not for the islands' places.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
+    }
+}
+proc on_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+
 set cells {}
 set bins {}
 set cell_area 0.0
@@ -14,9 +31,12 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
     if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] is not placed" }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    set box [$inst getBBox]
-    lappend cells [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set cell_area [expr {$cell_area + $area}]
+    set box [$inst getBBox]
+    set centre_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set centre_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[on_macro $centre_x $centre_y]} continue
+    lappend cells [list $centre_x $centre_y]
     set x [expr {int([lindex $cells end 0] / $SPARE_BIN)}]
     set y [expr {int([lindex $cells end 1] / $SPARE_BIN)}]
     dict update bins "$x $y" bin {
@@ -98,29 +118,6 @@ set centres [lmap centre $centres {
     lrange [lindex $cells [lindex [nearest $x $y $cells] 0]] 0 1
 }]
 
-# DISTANCE
-# Where a cell still lies beyond SPARE_DISTANCE less SPARE_MARGIN, an island is added on the farthest
-# such cell. The margin is left for the islands' own width and for buffers that repair adds later.
-set reach [lmap cell $cells { lindex [nearest {*}$cell $centres] 1 }]
-set added 0
-while 1 {
-    set far 0
-    set index 0
-    foreach distance $reach {
-        if {$distance > [lindex $reach $far]} { set far $index }
-        incr index
-    }
-    if {[lindex $reach $far] <= $SPARE_DISTANCE - $SPARE_MARGIN} break
-    if {$added >= 50} { error "50 added islands leave a cell [format %.0f [lindex $reach $far]] um from the nearest" }
-    set point [lindex $cells $far]
-    lappend centres $point
-    set reach [lmap distance $reach cell $cells {
-        expr {min($distance, hypot([lindex $cell 0] - [lindex $point 0], [lindex $cell 1] - [lindex $point 1]))}
-    }]
-    incr added
-}
-set worst [tcl::mathfunc::max {*}$reach]
-
 # FREE SITES
 # Islands go to legal sites at once and stay FIRM, so that legalization of the logic around them
 # cannot carry them off. Taps, address drivers, macros with their halo and earlier islands hold
@@ -129,9 +126,10 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set halo [expr {round($MACRO_HALO * $dbu)}]
+# Rows at macro heights come in several pieces, one between each pair of macros.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
     dict set taken [$box yMin] {}
 }
 set first_row [tcl::mathfunc::min {*}[dict keys $rows]]
@@ -147,36 +145,40 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The free site for a cell of the given width nearest to a point, in the rows within 40 um of it.
+# The free site for a cell of the given width nearest to a point, in the rows within SPARE_REACH of it.
 proc free_site {x y width} {
     global rows taken site_width row_height dbu
     set best {}
-    set reach [expr {40 * $dbu}]
+    set reach [expr {$::SPARE_REACH * $dbu}]
     for {set row_y [row_of [expr {max($::first_row, $y - $reach)}]]} {$row_y <= $y + $reach} {incr row_y $row_height} {
         if {![dict exists $rows $row_y]} continue
         set rise [expr {abs($row_y + $row_height / 2 - $y)}]
         if {$rise > $reach} continue
-        lassign [dict get $rows $row_y] row_x0 row_x1 orient
         set spans [lsort -integer -index 0 [dict get $taken $row_y]]
-        set start $row_x0
-        foreach span [concat $spans [list [list $row_x1 $row_x1]]] {
-            lassign $span used_x0 used_x1
-            set gap_x0 [expr {$row_x0 + (($start - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
-            set gap_x1 $used_x0
-            if {$gap_x1 - $gap_x0 >= $width} {
-                set want [expr {$x - $width / 2}]
-                set want [expr {$row_x0 + round(($want - $row_x0) / double($site_width)) * $site_width}]
-                set place [expr {min(max($want, $gap_x0), $gap_x1 - $width)}]
-                set place [expr {$row_x0 + (($place - $row_x0) / $site_width) * $site_width}]
-                if {$place >= $gap_x0 && $place + $width <= $gap_x1} {
-                    set cost [expr {abs($place + $width / 2 - $x) + $rise}]
-                    if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $place $row_y $orient] }
+        foreach piece [dict get $rows $row_y] {
+            lassign $piece row_x0 row_x1 orient
+            set start $row_x0
+            foreach span [concat $spans [list [list $row_x1 $row_x1]]] {
+                lassign $span used_x0 used_x1
+                if {$used_x1 <= $row_x0} continue
+                set gap_x0 [expr {$row_x0 + (($start - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+                set gap_x1 [expr {min($used_x0, $row_x1)}]
+                if {$gap_x1 - $gap_x0 >= $width} {
+                    set want [expr {$x - $width / 2}]
+                    set want [expr {$row_x0 + round(($want - $row_x0) / double($site_width)) * $site_width}]
+                    set place [expr {min(max($want, $gap_x0), $gap_x1 - $width)}]
+                    set place [expr {$row_x0 + (($place - $row_x0) / $site_width) * $site_width}]
+                    if {$place >= $gap_x0 && $place + $width <= $gap_x1} {
+                        set cost [expr {hypot($place + $width / 2 - $x, $rise)}]
+                        if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $place $row_y $orient] }
+                    }
                 }
+                set start [expr {max($start, $used_x1)}]
+                if {$start >= $row_x1} break
             }
-            set start [expr {max($start, $used_x1)}]
         }
     }
-    if {![llength $best]} { error "no free site within 40 um of ([expr {$x / $dbu}], [expr {$y / $dbu}])" }
+    if {![llength $best]} { error "no free site within $::SPARE_REACH um of ([expr {$x / $dbu}], [expr {$y / $dbu}])" }
     lassign $best cost place row_y orient
     dict lappend taken $row_y [list $place [expr {$place + $width}]]
     return [list $place $row_y $orient]
@@ -184,18 +186,21 @@ proc free_site {x y width} {
 
 # ISLANDS
 # Gates and tie cells are kept from repair, and their inputs tied low. The flop is kept from repair
-# once the scan chains are stitched.
+# once the scan chains are stitched. An island goes to the free sites nearest its centre and
+# returns the centre of its cells.
 set scan_enable [$block findNet scan_en]
 set clock [[$block findBTerm clk_core] getNet]
 if {$scan_enable eq "NULL" || $clock eq "NULL"} { error "no scan_en or clk_core net" }
-set index 0
-foreach centre $centres {
-    lassign $centre x y
+
+proc make_island {index x y} {
+    global block masters scan_enable clock site_width dbu
     set tie [odb::dbInst_create $block [dict get $masters tie] spare_${index}_tie]
     set low [odb::dbNet_create $block spare_${index}_lo]
     set high [odb::dbNet_create $block spare_${index}_hi]
     [$tie findITerm LO] connect $low
     [$tie findITerm HI] connect $high
+    set sum_x 0.0
+    set sum_y 0.0
     foreach {kind master} $masters {
         if {$kind eq "tie"} {
             set inst $tie
@@ -216,19 +221,57 @@ foreach centre $centres {
             set q [odb::dbNet_create $block spare_${index}_flop_scan_q]
             [$inst findITerm Q] connect $q
             [$inst findITerm SCD] connect $q
+        } else {
+            $inst setDoNotTouch 1
         }
-        if {$kind ne "flop"} { $inst setDoNotTouch 1 }
+
         # conb_1 keeps a free site either side, which the placement padding of every stage asks.
         set pad [expr {$kind eq "tie" ? $site_width : 0}]
         lassign [free_site [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [expr {[$master getWidth] + 2 * $pad}]] place row_y orient
         $inst setOrient $orient
         $inst setLocation [expr {$place + $pad}] $row_y
         $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
     $low setDoNotTouch 1
     $high setDoNotTouch 1
+    set count [expr {[llength $masters] / 2}]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set placed {}
+set index 0
+foreach centre $centres {
+    lappend placed [make_island $index {*}$centre]
     incr index
 }
+
+# DISTANCE
+# Where a cell still lies beyond SPARE_DISTANCE less SPARE_MARGIN from every placed island, an island
+# is added on the farthest such cell. The margin is left for buffers that repair adds later.
+set reach [lmap cell $cells { lindex [nearest {*}$cell $placed] 1 }]
+set added 0
+while 1 {
+    set far 0
+    set position 0
+    foreach distance $reach {
+        if {$distance > [lindex $reach $far]} { set far $position }
+        incr position
+    }
+    if {[lindex $reach $far] <= $SPARE_DISTANCE - $SPARE_MARGIN} break
+    if {$added >= 60} { error "60 added islands leave a cell [format %.0f [lindex $reach $far]] um from the nearest" }
+    set point [make_island $index {*}[lindex $cells $far]]
+    lappend placed $point
+    set reach [lmap distance $reach cell $cells {
+        expr {min($distance, hypot([lindex $cell 0] - [lindex $point 0], [lindex $cell 1] - [lindex $point 1]))}
+    }]
+    incr index
+    incr added
+}
+set worst [tcl::mathfunc::max {*}$reach]
+set centres $placed
 global_connect
 
 # REPORT

@@ -10,4 +10,5 @@ set PREDRIVER_INPUT_SLEW 0.25     ;# ns at ss, for the driver pair to meet 0.04 
 set SHARPEN_BUFFER sky130_fd_sc_hd__buf_8
 
 # REPAIR
+set TREE_SETUP_MARGIN 0.0        ;# ns kept in hand by setup repair
 set HOLD_MARGIN 0.10             ;# ns at both corners, for the step from estimated to extracted wires

@@ -2,6 +2,7 @@
 set SPARE_SHARE 0.02             ;# spare area over the standard-cell area
 set SPARE_DISTANCE 150           ;# um, from any logic cell to the nearest island
 set SPARE_MARGIN 20              ;# um, kept below that distance when the islands are placed
+set SPARE_REACH 120              ;# um, rows searched above and below an island's centre for free sites
 set SPARE_BIN 20                 ;# um, grid on which the logic's density is read
 set SPARE_ROUNDS 8               ;# rounds that move the islands to the logic's centres of area
 
