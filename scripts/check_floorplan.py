@@ -6,6 +6,8 @@ from facts import Verdicts, run, stage_at_least
 MARGIN = 40.0
 ROW_CHANNEL = 100.0
 COLUMN_CHANNEL = 60.0   # at least
+COMPACT_CHANNELS = (76.0, 68.0, 72.0)
+COMPACT_ROW_CHANNEL = 80.0
 GRID_STEP = 6.9
 TOP_EDGE_SPAN = (0.8, 1.5)
 MACROS = {
@@ -37,7 +39,10 @@ def bus_bit(name):
 
 def check_settings(facts, verdicts):
     settings = facts["settings"]
-    for name, wanted in SETTINGS.items():
+    targets = dict(SETTINGS)
+    if settings.get("OUTLINE") == "compact":
+        targets["MACRO_ROW_CHANNEL"] = f"{COMPACT_ROW_CHANNEL:.0f}"
+    for name, wanted in targets.items():
         verdicts.rule(settings.get(name) == wanted, f"setting {name} is {wanted} (flow has {settings.get(name)})")
     verdicts.rule(settings.get("MIN_CLK_ROUTING_LAYER") in SIGNAL_LAYERS,
                   f"clock routing starts on a signal layer ({settings.get('MIN_CLK_ROUTING_LAYER')})")
@@ -70,6 +75,13 @@ def check_macros(facts, verdicts):
     if len(placed) != len(MACROS):
         return
 
+    # The compact outline has column channels of planned widths, which its settings give as shares.
+    compact = None
+    if facts["settings"].get("OUTLINE") == "compact":
+        compact = [float(width) for width in facts["settings"].get("MACRO_CHANNEL_SHARES", "").split()]
+        verdicts.rule(compact == list(COMPACT_CHANNELS), f"column channels are planned at {COMPACT_CHANNELS} um ({compact})")
+        if compact != list(COMPACT_CHANNELS):
+            return
     columns = max(column for column, _, _ in MACROS.values()) + 1
     rows = max(row for _, row, _ in MACROS.values()) + 1
     grid = {(column, row): dict(placed[name], name=name) for name, (column, row, _) in MACROS.items()}
@@ -78,12 +90,18 @@ def check_macros(facts, verdicts):
             macro = grid[column, row]
             if column + 1 < columns:
                 gap = grid[column + 1, row]["x0"] - macro["x1"]
-                verdicts.rule(gap >= COLUMN_CHANNEL - EPSILON,
-                              f"channel of {gap:.2f} um east of {macro['name']} is at least {COLUMN_CHANNEL} um")
+                if compact:
+                    planned = compact[column]
+                    verdicts.rule(planned - EPSILON <= gap <= planned + 0.5,
+                                  f"channel of {gap:.2f} um east of {macro['name']} is the planned {planned:.0f} um")
+                else:
+                    verdicts.rule(gap >= COLUMN_CHANNEL - EPSILON,
+                                  f"channel of {gap:.2f} um east of {macro['name']} is at least {COLUMN_CHANNEL} um")
             if row + 1 < rows:
                 gap = grid[column, row + 1]["y0"] - macro["y1"]
-                verdicts.rule(ROW_CHANNEL - EPSILON <= gap <= ROW_CHANNEL + GRID_STEP + EPSILON,
-                              f"channel of {gap:.2f} um north of {macro['name']} is {ROW_CHANNEL} um to a grid step more")
+                row_channel = COMPACT_ROW_CHANNEL if compact else ROW_CHANNEL
+                verdicts.rule(row_channel - EPSILON <= gap <= row_channel + GRID_STEP + EPSILON,
+                              f"channel of {gap:.2f} um north of {macro['name']} is {row_channel} um to a grid step more")
             if row > 0:
                 verdicts.rule(abs(macro["x0"] - grid[column, 0]["x0"]) <= EPSILON, f"{macro['name']} stands in its column")
             if column > 0:
