@@ -13,10 +13,11 @@ POWER_CLOCKS := build/power_eco/reports
 step = $(PYTHON) scripts/release.py run $(RELEASE)
 signoff_step = $(PYTHON) scripts/release.py signoff $(RELEASE)
 
-.PHONY: eco_results power_results fast_results clock_report_eco clock_report_power test_release_checks
+# The compact derivative's layout, its views and its checks are steps of their own.
+.PHONY: eco_results power_results fast_results compact_results clock_report_eco clock_report_power test_release_checks
 
 # SIGN-OFF RUNS
-# The four sign-off runs go side by side, each on SIGNOFF_JOBS cores, as many at once as the cores
+# The five sign-off runs go side by side, each on SIGNOFF_JOBS cores, as many at once as the cores
 # and the memory allow. A run at four cores holds about 9 GB itself and up to four timing sessions
 # of 2 to 2.6 GB each, and three such runs on 47 GB ran out of memory in their timing checks.
 SIGNOFF_JOBS := 4
@@ -24,7 +25,7 @@ SIGNOFF_RUN_GB := 21
 SIGNOFF_SLOTS := $(shell cores=$$(nproc); memory=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
     slots=$$((cores / $(SIGNOFF_JOBS))); by_memory=$$((memory / $(SIGNOFF_RUN_GB))); \
     [ $$by_memory -lt $$slots ] && slots=$$by_memory; [ $$slots -gt 4 ] && slots=4; [ $$slots -lt 1 ] && slots=1; echo $$slots)
-SIGNOFF_CONFIGS := frozen:lpe eco:lpe_eco power:lpe_power fast:lpe_fast
+SIGNOFF_CONFIGS := frozen:lpe eco:lpe_eco power:lpe_power fast:lpe_fast compact:lpe_compact
 
 .PHONY: signoff signoff_runs $(foreach config,$(SIGNOFF_CONFIGS),signoff_$(firstword $(subst :, ,$(config))))
 
@@ -42,12 +43,16 @@ signoff:
 	@$(step) eco -- $(RELEASE_MAKE) eco eco_results
 	@$(step) power_eco -- $(RELEASE_MAKE) power_eco power_results
 	@$(step) fast -- $(RELEASE_MAKE) fast fast_results
+	@$(step) compact -- $(RELEASE_MAKE) compact compact_results
 	@$(step) views -- $(RELEASE_MAKE) views
 	@$(step) model_check -- $(RELEASE_MAKE) model_check
 	@$(step) test_model_check -- $(RELEASE_MAKE) test_model_check
 	@$(step) fast_views -- $(RELEASE_MAKE) fast_views
 	@$(step) fast_model_check -- $(RELEASE_MAKE) fast_model_check
 	@$(step) fast_test_model_check -- $(RELEASE_MAKE) fast_test_model_check
+	@$(step) compact_views -- $(RELEASE_MAKE) compact_views
+	@$(step) compact_model_check -- $(RELEASE_MAKE) compact_model_check
+	@$(step) compact_test_model_check -- $(RELEASE_MAKE) compact_test_model_check
 
 	@$(RELEASE_MAKE) signoff_runs
 
@@ -57,6 +62,7 @@ signoff:
 	@$(step) scan_flush_eco -- $(RELEASE_MAKE) scan_flush CHECK_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
 	@$(step) scan_flush_power -- $(RELEASE_MAKE) power_scan_flush
 	@$(step) scan_flush_fast -- $(RELEASE_MAKE) fast_scan_flush
+	@$(step) scan_flush_compact -- $(RELEASE_MAKE) compact_scan_flush
 	@$(step) reset_check -- $(RELEASE_MAKE) reset_check CHECKS=$(RELEASE)/rtl
 	@$(step) reset_check_power -- $(RELEASE_MAKE) power_reset_check
 	@$(step) reset_check_fast -- $(RELEASE_MAKE) fast_reset_check
@@ -64,20 +70,26 @@ signoff:
 	@$(step) reset_check_netlist_eco -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
 	@$(step) reset_check_netlist_power -- $(RELEASE_MAKE) reset_check_netlist RESET_NETLIST=$(POWER_OUT)/power.v CHECKS=$(RELEASE)/power
 	@$(step) reset_check_netlist_fast -- $(RELEASE_MAKE) fast_reset_check_netlist
+	@$(step) reset_check_netlist_compact -- $(RELEASE_MAKE) compact_reset_check_netlist
 	@$(step) check_floorplan -- $(RELEASE_MAKE) check_floorplan
 	@$(step) check_floorplan_fast -- $(RELEASE_MAKE) fast_check_floorplan
+	@$(step) check_floorplan_compact -- $(RELEASE_MAKE) compact_check_floorplan
+	@$(step) spare_check_compact -- $(RELEASE_MAKE) compact_spare_check
 	@$(step) hold_share_frozen -- $(RELEASE_MAKE) hold_share HOLD_STAGE=finish
 	@$(step) hold_share_eco -- $(PYTHON) scripts/hold_share.py --lef $(SC_LEF) --lef $(SRAM_LEF) $(ECO_OUT)/eco.def
 	@$(step) hold_share_power -- $(RELEASE_MAKE) power_hold_share
 	@$(step) hold_share_fast -- $(RELEASE_MAKE) fast_hold_share
+	@$(step) hold_share_compact -- $(RELEASE_MAKE) compact_hold_share
 	@$(step) banned_cells_eco -- $(RELEASE_MAKE) banned_cells CHECK_NETLIST=$(ECO_OUT)/eco.v CHECKS=$(RELEASE)/eco
 	@$(step) banned_cells_power -- $(RELEASE_MAKE) banned_cells CHECK_NETLIST=$(POWER_OUT)/power.v CHECKS=$(RELEASE)/power
 	@$(step) banned_cells_fast -- $(RELEASE_MAKE) fast_banned_cells
+	@$(step) banned_cells_compact -- $(RELEASE_MAKE) compact_banned_cells
 	@$(step) power_gating_probe -- $(RELEASE_MAKE) test_power_gating
 	@$(step) clock_report_frozen -- $(RELEASE_MAKE) clock_report CLOCK_STAGE=finish
 	@$(step) clock_report_eco -- $(RELEASE_MAKE) clock_report_eco
 	@$(step) clock_report_power -- $(RELEASE_MAKE) clock_report_power
 	@$(step) clock_report_fast -- $(RELEASE_MAKE) fast_clock_report
+	@$(step) clock_report_compact -- $(RELEASE_MAKE) compact_clock_report
 
 	@$(PYTHON) scripts/release.py summary $(RELEASE)
 
@@ -94,6 +106,12 @@ fast_results:
 	    test -s $(FAST_RESULTS)/$$file || { echo "FAIL  no speed grade output $(FAST_RESULTS)/$$file"; exit 1; }; \
 	done
 	@echo "speed grade outputs present in $(FAST_RESULTS)"
+
+compact_results:
+	@for file in compact.gds compact.def compact.odb compact.v synth.v; do \
+	    test -s $(COMPACT_RESULTS)/$$file || { echo "FAIL  no compact derivative output $(COMPACT_RESULTS)/$$file"; exit 1; }; \
+	done
+	@echo "compact derivative outputs present in $(COMPACT_RESULTS)"
 
 power_results:
 	@for file in power.odb power.def power.v power.gds synth.v; do \
