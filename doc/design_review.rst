@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it, the changed floorplan of the outline at 2:1 was reviewed a third time, the gated SRAM port clocks of release 1.1 a fourth, and the 84.48 MHz speed grade of release 1.2 a fifth.
+The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it, the changed floorplan of the outline at 2:1 was reviewed a third time, the gated SRAM port clocks of release 1.1 a fourth, the 84.48 MHz speed grade of release 1.2 a fifth, and the compact derivative of release 1.3 a sixth.
 Each row gives the failing case, its severity, the fix taken into the specification, and the testbench run or flow check that covers it.
 Runs are named by their plusargs (``+test=NAME``) and flow checks by their make target.
 
@@ -252,38 +252,138 @@ The figures in the last column come from the whole sign-off of the speed grade (
      - moderate
      - Placed WNS at ``ss`` must be at least 0 on the kit update's wire model before the clock tree.
      - placement record in *Speed grade*: +0.730 ns at ``ss`` with ideal clocks
-   * - F1
+   * - V1
      - ``clk_cfg`` is balanced to ``clk_core`` by a delay cell at its port, and every delay cell is banned. A script that places a named cell passes the don't-use list, and without the cell ``clk_cfg`` arrives about 0.39 ns early at ``ff``, which leaves each direct ``clk_cfg`` to ``clk_core`` bit about 0.52 ns short of hold.
      - serious
      - The plan's delay cell is the flow's ``clkbuf_4`` (``BALANCE_BUFFER``), which is not banned. The tree step adds as many as the measured difference of mean insertion asks for, 15 in the speed grade.
      - ``make fast_banned_cells`` on every netlist of the flow, ``make fast_clock_report`` (``clk_cfg`` against ``clk_core``), sign-off ``slack`` hold at ``ff``
-   * - F2
+   * - V2
      - If the flow took the port budgets from the clock pins while sign-off takes them from the port registers' mean insertion, hold repair at ``ff`` would pad every ``col_`` bit by about 2.3 ns and sign-off setup would then fail by about 2 ns.
      - serious
      - None needed. The flow's constraints take the port budgets from the same mean-arrival reference as sign-off from the clock tree on, as at 76.8 MHz.
      - sign-off ``slack`` and ``sdc`` of ``lpe_fast``, with the port figures of G1 and G2
-   * - F3
+   * - V3
      - The 109.0 mW bound is the 76.8 MHz grade's. Release 1.1 took 94.9 mW, and 10% more edges a second with 10% more cells come close to the bound. The met5 grid is frozen, so IR drop grows with the current.
      - serious
      - None in the plan. Power and IR drop are measured at sign-off on the workload at tt.
      - sign-off ``power`` goal of ``lpe_fast``: 101.5 mW, and ``ir``: 0.036% at worst
-   * - F4
+   * - V4
      - An ``inv_16`` at the address pin drives 40 um of met3 at 0.044 ns at ``ss``, over the 0.04 ns limit, and any repair buffer between the driver pair and the pin breaks it at once.
      - moderate
      - The ``clkinv_16`` of each driver pair drives the pin from within 40 um, and repair holds the nets from the predriver to the pin, as in release 1.0.
      - ``make fast_check_floorplan`` (driver reach), sign-off ``electrical`` of ``lpe_fast`` at every corner
-   * - F5
+   * - V5
      - The SRAM read data leaves on the falling edge, so the read path has half of the shorter period, and its figures rest on a typical-only view whose late derate of 1.10 covers process only.
      - moderate
      - None. The figures through the macros are estimates, as sign-off says.
      - sign-off ``slack`` of ``lpe_fast`` (marked as estimates); a probe in *Speed grade* raised the macro's late derate to 1.60 and kept +1.17 ns on the read paths at ``ss``
-   * - F6
+   * - V6
      - The ``scan_out`` budget of 5.9 ns in functional mode leaves about 4.5 ns inside the block, which a chain ending in the east of the band could miss.
      - moderate
      - None needed if the chains end within reach of the pins.
      - sign-off ``slack`` of ``lpe_fast``: worst ``scan_out`` path +2.015 ns at ``ss``
 
 The cases that held: the outline at 6.098 mm2 with 44.97% utilization at the floorplan, room for hold buffers, the port setup budgets with the sign-off reference, the crossings between the two balanced trees, scan shift at 50 ns, the clock gates' enables, SRAM read hold and the cycle counts, since the RTL is unchanged.
+
+Compact derivative review
+-------------------------
+
+The compact derivative of release 1.3 is the speed grade in an outline of at most 4.10 mm2, with spare cells for metal-only fixes.
+The first four rows (C1 to C4) are the findings of the review of the compact's limits and work order, which were fixed in those limits and that order before the plan.
+A second review then had only the requirements, the limits and the compact plan (floorplan with its channel figures, spare cells, clock plan and flow changes, as first written), took its figures from the kit's Liberty, LEF and GDS, and stopped after two serious faults and ten lesser ones (D1 to D12).
+The figures in the last column come from the compact's record (*Compact derivative*) and its sign-off run (``signoff/lpe_compact.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A placement that just meets 0 with ideal clocks comes out of the tree near -0.5 ns, since the speed grade lost 0.66 ns there to the derate on a 4.8 ns insertion.
+     - serious
+     - Stages before the tree add 0.48 ns of setup uncertainty and a 0.20 ns clock transition, placed WNS must be at least 0, and a second gate asks for WNS at least 0 with propagated clocks after the tree.
+     - ``make compact_place_gate`` and ``make compact_tree_gate`` in ``make compact``, which fail on ``tests/cases/slack_gate_*.timing``; figures in *Compact derivative*, Gates
+   * - C2
+     - A spare flop with its clock, scan enable and scan input tied fails sign-off's ``constrained`` check and the project's scan checks, and one at a chain end leaves ``scan_out`` unknown after reset.
+     - serious
+     - Spare flops hang on the ungated ``clk_core`` net before the tree, their select on ``scan_en``, and are stitched into the chains but never at an end. Only D and RESET_B are tied.
+     - sign-off ``constrained`` and ``clocks`` of ``lpe_compact``, ``make compact_check_floorplan`` (every scan flop on a chain), ``make compact_scan_flush``, ``make compact_spare_check`` (chain ends), ``make compact_reset_check_netlist``
+   * - C3
+     - The first die-area bar of 4.40 mm2 would have left the channels 145 um together at 2:1, and was kind by about 0.3 mm2.
+     - moderate
+     - The bar is 4,100,000 um2. Channels are sized from the routes that cross them and the rest goes into band height.
+     - sign-off ``goals`` (die area 4,099,652 um2), ``make compact_check_floorplan`` (aspect 2.0 to 2.5, die area, planned channels; fails on ``tests/cases/compact_aspect_off.facts`` and ``compact_area_over.facts``)
+   * - C4
+     - An ``[[allow]]`` entry for the spare cells would match no finding and fail.
+     - minor
+     - No entry. The structure checks must pass on the spare cells as they are.
+     - sign-off ``structure`` of ``lpe_compact``, passed with 7 of 7 items and no entry for the spares
+   * - D1
+     - The plan's floorplan (72, 52, 44 um channels, row channel 100.9 um) and the settings that the flow then read (68, 58, 62 and 80 um) disagreed, and the check held the settings.
+     - serious
+     - One floorplan, derived in the specification from the compact trial's own crossings and held by the check (76, 68, 72 um and an 80 um row channel). Both earlier outlines were built, and each left a channel or the band congested (*Compact derivative*, Floorplan).
+     - ``make compact_check_floorplan`` (planned channel widths, fails on ``tests/cases/compact_channels_off.facts``), the floorplan table in *Compact derivative*
+   * - D2
+     - The speed grade's busiest band cut (1,388 routes at x = 1,250 um) would fill about 103% of a 389 um band's free tracks, and the assigner's loop has little slack for detours.
+     - serious
+     - Judged at global route on the compact's own layouts. The released layout's busiest cut carried 927 routes, 72% of the band's free tracks, no gcell edge was short of tracks, and its congestion map is kept.
+     - trial and final global routes in *Compact derivative* (``scripts/channel_demand.py``, ``scripts/congestion_map.py``, runs/images/compact_congestion.png)
+   * - D3
+     - The 0.48 ns allowance is less than the 0.66 ns the speed grade lost, and the skew bound doubles to 0.30 ns.
+     - moderate
+     - The allowance also models the tree's 0.20 ns edge, and the tree gate catches what is left. Setup repair keeps 0.1 ns in hand at placement and after the tree, and the ECO gives late registers useful skew.
+     - gate figures of every compact run in *Compact derivative*, Gates (released layout +0.035 ns placed, +0.185 ns after the tree, sign-off +0.133 ns)
+   * - D4
+     - The clock-leaf ECO moves clock arrivals after the last hold repair with the scan inputs free, which can take hold from scan links into gated flops.
+     - moderate
+     - The ECO repairs hold in functional mode after it resizes leaves, and sign-off times hold in both modes at every corner. On the released layout the ECO resized no leaf.
+     - sign-off ``slack`` of ``lpe_compact``: hold +0.082 ns at ``ff`` in both modes
+   * - D5
+     - Every spare flop is on ``clk_core``, so a fix in the ``clk_cfg`` slave must move a spare's clock to a ``clk_cfg`` leaf in metal and leaves it in a ``clk_core`` stretch of its chain without a lockup latch.
+     - moderate
+     - None in this release. It stands as an open item in the README.
+     - not covered
+   * - D6
+     - The figures that the plan relies on (tree depth and insertion at both skew bounds) had no run record.
+     - moderate
+     - *Compact derivative* records every run with its figures.
+     - runs/compact.rst
+   * - D7
+     - Islands above the band add a clock, a scan enable and two scan links each to the channels.
+     - minor
+     - The channel crossings were counted again on the compact's own routed layout, islands included.
+     - channel table in *Compact derivative*
+   * - D8
+     - Settings comment and specification gave different tree figures.
+     - minor
+     - One set of figures, each naming its run.
+     - runs/compact.rst
+   * - D9
+     - The plan's count of islands was garbled.
+     - minor
+     - The specification gives the count from the share and the distance.
+     - ``make compact_spare_check`` (share and distance)
+   * - D10
+     - The hold share was checked only after the ECO.
+     - minor
+     - ``make compact_hold_share`` reads the layouts before and after the ECO.
+     - ``make compact_hold_share``
+   * - D11
+     - The sign-off configuration took the SRAM's run-time LEF from the 76.8 MHz grade's build.
+     - minor
+     - It takes the compact's own copy.
+     - ``signoff/lpe_compact.toml``
+   * - D12
+     - The first FIRM placement of the islands put the tie cell against its neighbours, against the placement padding of ``conb_1``, and the ECO had no timing repair after resizing leaves.
+     - minor
+     - The tie cell keeps a free site either side, and the ECO repairs slew, setup and hold after the resize.
+     - detailed placement's placement check in ``make compact``, ``compact/eco.tcl``
+
+The cases that held: the die area and its rounding, the floorplan arithmetic, the island's size and the tie cell's drive, ``npc.2`` beside ``conb_1`` with its padding, metal-only use of the spare gates, scan stitching and the flush, the clock slew aim against 150 ps at tt, hold at ``ff`` with the 0.30 ns skew bound, power with the spare flops' clocks, IR drop, the ports and pins, and the SRAM read paths.
 
 Notes
 -----

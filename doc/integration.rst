@@ -256,6 +256,46 @@ The model rows are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs 
 The speed grade's tree was built with the SRAM port gates in place, so the macro clock pins lie inside the register spread, where the power ECO added its gates after the tree and put them up to 0.59 ns after the register mean.
 The scan ports have 5.9 ns each way in functional mode, half the shorter period, and the resets are bounded at 5.9 ns.
 
+Compact derivative
+------------------
+
+The compact derivative of release 1.3 is the speed grade's function, clocks and port budgets in a die of 3,038.76 x 1,349.12 um (4,099,652 um2), for a smaller chip.
+Its ports and, on each edge, their order are the speed grade's (sign-off's frozen check on ``ports`` and ``pin_order``), but the outline and so the pin positions are new.
+The column and profile streams still leave on the south edge in bus order, and the AXI, clock, reset and scan pins on the west edge within the 389.44 um band.
+The met5 supply straps keep their width and pitch over the smaller outline.
+``make compact_views`` writes its views into ``build/compact/views`` from ``build/compact/results/compact.odb``, and ``make compact_model_check`` compares them with flat timing.
+The figures below come from ``make compact`` at commit ced2a06 and its whole sign-off (*Compact derivative*).
+
+============================= ============================== ==============================
+figure                        84.48 MHz speed grade          compact derivative
+============================= ============================== ==============================
+die                           3,492.32 x 1,746.24 um         3,038.76 x 1,349.12 um
+``col_valid`` to              875.61 to 1,673.71 um          761.99 to 1,456.59 um
+``col_data[159]``, south
+``prof_valid`` to             1,820.45 to 3,418.03 um        1,584.01 to 2,974.13 um
+``prof_data[175]``, south
+west-edge pins                within the 762.04 um band      18.7 to 373.0 um
+``clk_core`` model, ss        4.545 to 4.863 ns              4.581 to 5.024 ns
+``clk_core`` model, tt        2.510 to 2.669 ns              2.530 to 2.761 ns
+``clk_core`` model, ff        1.660 to 1.777 ns              1.667 to 1.800 ns
+``clk_cfg`` model, ss         4.790 to 4.965 ns              4.814 to 4.942 ns
+``clk_cfg`` model, ff         1.718 to 1.778 ns              1.715 to 1.775 ns
+``clk_core`` registers, ss    mean 4.833 ns, skew 0.318 ns   mean 4.787 ns, skew 0.444 ns
+``clk_core`` registers, ff    mean 1.760 ns, skew 0.113 ns   mean 1.732 ns, skew 0.133 ns
+``clk_cfg`` less ``clk_core`` +0.099 ns ss, -0.003 ns ff     +0.067 ns ss, -0.010 ns ff
+worst port setup slack, ss    ``col_`` +2.442,               ``col_`` +1.788,
+                              ``prof_`` +3.322, ``s_axil_``  ``prof_`` +4.119, ``s_axil_``
+                              +5.538 in, +6.643 out (ns)     +4.322 in, +6.159 out (ns)
+workload power at tt          101.5 mW                       104.6 mW
+static IR drop                0.036%                         0.037%
+============================= ============================== ==============================
+
+Pin positions are the pin centres along the south edge from the die's south-west corner (``lpe_pin_order.txt`` of each set of views), and the west-edge range is that of the pin centres from the die's south edge.
+The model rows are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at a pin transition of 0.08 ns, and the register rows come from ``make fast_clock_report`` and ``make compact_clock_report``.
+The compact's tree has 102 more sinks, the spare flops, and its ECO can delay a few register clocks on purpose (none on the released layout).
+The spare cells are listed in the DEF as ``spare_<island>_<cell>``, with their tie nets ``spare_<island>_lo`` and ``spare_<island>_hi``.
+A metal fix at the top's level needs the block's own database, since the views hide the spare cells.
+
 Timing models against flat timing
 ---------------------------------
 

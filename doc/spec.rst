@@ -10,6 +10,7 @@ The engine runs on ``clk_core`` at 76.8 MHz (13.02 ns) and takes one column ever
 The configuration port is AXI4-Lite on ``clk_cfg`` at 38.4 MHz.
 The 84.48 MHz speed grade of release 1.2 runs the same RTL at 11.837 ns, which is 41.25 kHz for a full frame, with ``clk_cfg`` at 42.24 MHz.
 It keeps the cycle counts, the outline and the pins of release 1.1.
+The compact derivative of release 1.3 is the speed grade in an outline of 4.10 mm2 with spare cells (*Compact derivative*).
 Ports and registers are listed in the interface document, *Yaroslavl-LPE interface*.
 
 Normal operation
@@ -412,3 +413,122 @@ The column stream is pinned on the west half of the south edge, between 25% and 
 The pin order table lives in ``flow/pin_order.tcl``.
 Each used SRAM address pin is driven by a ``clkinv_16`` at the nearest free site to the pin, with an ``inv_16`` next to it, so that the driver's input edge stays sharp.
 AXI4-Lite, clocks, resets and test ports are on the west edge.
+
+Compact derivative
+------------------
+
+The compact derivative is the speed grade (84.48 MHz, release 1.2's RTL) in an outline of at most 4.10 mm2, for a smaller chip.
+It keeps the ports, the pin edges and the pin order, so the front end and the formatter still abut on the south edge and the AXI, clocks, resets and scan still come from the west.
+It carries spare cells, so that a fix found after tape-out can be made in metal alone.
+The flow builds it from synthesis on, in its own folder, on the kit update's banned list, wire model and extraction rules, as it builds the speed grade.
+
+Compact floorplan
+~~~~~~~~~~~~~~~~~
+
+The arrangement and the orientations of the 6.10 mm2 floorplan stay, because the faces of the macros still look where their routes go.
+What shrinks is what the routed layouts left empty: the band's west end and east quarter, most of the 258 um column channels, and part of the row channel.
+
+We sized each channel from the routes that cross it (``scripts/channel_demand.py`` on a routed DEF).
+The busiest cut of every column channel lies at the lower macro row, since all the routes of a channel's faces run south to the band.
+Free tracks count met2 and met4 with the met4 straps and their via stacks taken out, about 2.75 a um of channel width.
+The speed grade gave the first widths, a compact trial with channels of 72, 52 and 44 um gave its own counts, and the channels were then sized for about 60% of their free tracks:
+
+=========== ============================================= ============ ============ ============= ==========
+channel     faces                                         speed grade  trial        width at 60%  chosen
+=========== ============================================= ============ ============ ============= ==========
+1           port 0 address, select, clock of the four     136          130 (65%)    78.6 um       76 um
+            prediction memories, the upper pair's data
+2           port 0 (AXI) of ``u_cmem0`` and ``u_cmem2``,  97           115 (77%)    67.0 um       68 um
+            tied port 1 of ``u_pmem2`` and ``u_pmem3``
+3           port 1 address of the four calibration        83           119 (97%)    71.1 um       72 um
+            memories, the upper pair's ``dout1``
+row         data faces of the upper macros                110 of 335   110 of 335   n/a           80 um
+=========== ============================================= ============ ============ ============= ==========
+
+The compact's lanes and their repair buffers sit under the calibration memories, so channels 2 and 3 carry more than in the speed grade.
+The row channel's busiest cut used a third of its tracks at 100.9 um, so it gives 20 um of height to the channels' width at the same band height.
+Margins stay at 40 um, since the east and north margins hold 22 address driver pairs.
+
+The rest of the area goes into band height.
+The speed grade's busiest vertical cut through the band (x = 1,250 um, under the prediction memories) carried 1,388 met1 and met3 routes, about 102% of a 389 um band's free tracks.
+The compact's placement spreads the assigner and the input stage along x, and its own busiest cut carried 927 routes, 72% of the band's tracks.
+
+=============================== ======================== =========================================
+item                            value                    derivation
+=============================== ======================== =========================================
+core width                      3,029.56 um              40 + 4 x 683.1 + 76 + 68 + 72 + 40 um,
+                                                         on the 0.46 um site (6,586 sites)
+core height                     1,343.68 um              494 rows of 2.72 um, the most that keeps
+                                                         the die within 4,100,000 um2
+die                             3,038.76 x 1,349.12 um   the core inset by 4.6 um and 2.72 um
+die area                        4,099,652 um2            at most 4,100,000 um2
+aspect                          2.252:1                  2.0 to 2.5:1, long edge south
+row channel                     80.195 um                the narrowest from 80 um up that keeps
+                                                         both macro rows on the grid
+band height                     389.44 um                the highest that leaves 40 um above the
+                                                         macros and their top edges on the grid
+north margin                    40.97 um                 what the grid leaves over
+=============================== ======================== =========================================
+
+The macro top edges lie 1.39 um (lower row) and 1.33 um (upper row) above a multiple of 6.9 um, and each used SRAM address pin keeps its driver pair at the nearest free site.
+Utilization counts the cells with their scan growth, the spare cells, the taps and the macros over the core, 66.63% at the floorplan with the spare cells still to come counted at their 2% (66.45% without them).
+The project's floorplan check holds the aspect, the die area, the planned channel widths, the margins, the pin edges and the pin order (``make compact_check_floorplan``).
+
+Spare cells
+~~~~~~~~~~~
+
+A metal fix usually needs an inverter or two, a NAND or NOR, an AOI or OAI for a changed condition, a mux, a buffer to drive a new load, and now and then a register.
+Each island therefore holds these cells, 103.8 um2 in all:
+
+================ ====== ====================================================
+cell             count  inputs
+================ ====== ====================================================
+``conb_1``       1      the island's tie cell
+``inv_2``        2      low
+``nand2_2``      2      low
+``nor2_2``       2      low
+``a21oi_2``      1      low
+``o21ai_2``      1      low
+``mux2_2``       1      low
+``buf_4``        1      low
+``sdfrtp_1``     1      D low, RESET_B high, CLK on ``clk_core``, SCE on
+                        ``scan_en``, SCD in a scan chain
+================ ====== ====================================================
+
+- The islands take 2% of the standard-cell area at global placement, and the islands that the distance adds come on top (97 and 5, 2.09%, in the released layout).
+- They follow the density of the logic. Cells are binned on a 20 um grid, the islands start spread over all bins (farthest first), and eight rounds move each island to the centre of area of the bins nearest to it. Each then moves onto the nearest logic cell, so that it never aims at a macro.
+- Each island takes the free legal sites nearest its centre and stays FIRM, so that legalization of the logic cannot carry it off. The tie cell keeps a free site either side.
+- Where a logic cell of the global placement is still more than 130 um from every placed island, an island is added on it.
+- Legalization then moves cells in the crowded column channels by up to 140 um, so the finished layout is held to 250 um from any logic cell to the nearest island's centre.
+- The spare gates, the tie cells and the tie nets are kept from repair. A gate's outputs stay open, and a fix cuts the tie net at the inputs it needs and routes them, in metal alone.
+- The spare flop cannot have its clock tied, since sign-off's ``constrained`` check fails a register clock pin with no clock. It hangs on the ungated ``clk_core`` net before the tree, so the tree balances it and a later fix gets a timed clock. Its scan select is on ``scan_en``, and the stitching puts it into one of the eight chains but never at a chain's end, which stays on a functional flop with a reset. It is kept from repair once stitched and freed while the tree is built. The scan flush and the clock slew figure count it.
+
+``make compact_spare_check`` checks count, mix, share, distance, island spread and ties on the finished layout, and fails on the cases ``tests/cases/spare_*.def``.
+
+Clock tree and placement gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree's derate of 0.95 and 1.05 puts about a tenth of the insertion delay between the early and late edges of a path, which ideal clocks at placement do not see.
+The speed grade lost 0.66 ns from placement to the tree that way.
+The compact's stages before the tree therefore add 0.48 ns of setup uncertainty (a tenth of the expected 4.8 ns at ss) and a clock transition of 0.20 ns, and its placement must meet setup with them in functional mode.
+After the tree, with propagated clocks, setup must be met again before detailed routing starts.
+Setup repair keeps 0.1 ns in hand at both steps.
+
+The tree builder sets the depth:
+
+- With a skew bound of 0.15 ns it padded the ungated registers against those behind the clock gates, 15 to 20 levels deep and 6.53 ns at ss on the compact's first placement, too late for the allowance.
+- At 0.30 ns the same placement got 9 to 12 levels and 4.28 ns, and setup after the tree was met.
+- The clock pin stays at the west edge, and the band is 3.0 mm long, so the trunk to the east end still takes most of the levels. A trunk of our own was tried on release 1.0 and lost, since every trunk stage costs 0.3 to 0.5 ns at ss.
+
+The speed grade's clock slew at the register pins, 146.7 ps at tt against sign-off's 150 ps, came from one leaf net (``clknet_leaf_52_clk_core``, 12 registers of ``u_assign.correction`` on a ``clkbuf_8``), whose routed wire came out a third heavier than the tree builder's estimate.
+Every pin over 140 ps was on it.
+The compact's tree aims at 0.20 ns at ss in place of 0.22 ns, which is about 0.13 ns at tt, and its ECO turns every ``clkbuf_4`` or ``clkbuf_8`` leaf whose register clock pins exceed 0.20 ns at ss on the extracted layout into a ``clkbuf_16``, which catches a leaf like that one.
+The target is at least 10 ps below 150 ps at tt.
+
+Flow changes
+~~~~~~~~~~~~
+
+- ``compact/settings.tcl`` is read after each stage's own settings and holds what the compact sets differently: outline, channel widths, port buffers, setup margins and tree settings. ``compact/eco_settings.tcl`` holds the ECO's.
+- At the end of detailed placement every signal port whose net meets other logic than buffers gets a ``buf_2`` at its pin, and each port's buffer and its pin net are kept from every later repair, so no ECO has a port buffer to put back.
+- Synthesis reads every file that the constraints source. The speed grade's synthesis read ``constraints/fast/lpe_func.sdc`` without ``lpe_common.sdc`` (driving cells, loads, derates, slew limit), which its log gives as a warning.
+- The ECO on the routed database resizes heavy clock leaves, gives registers that still miss setup a later clock where the paths they launch have 0.35 ns to spare (a ``clkbuf_8`` on their leaf net), repairs slew, setup and hold, reroutes what changed and fills the layout.

@@ -34,7 +34,14 @@ power ECO, closing in scan  7633392   ECO            +0.388    0         +0.072 
 84.48 MHz, placement        83363c8+  detailed place +0.730    0         n/a       none       n/a   535,606
 84.48 MHz, flow finished    83363c8+  finish         +0.220    0         +0.097    none       0     598,773
 84.48 MHz, port buffer ECO  39d902e   ECO            +0.220    0         +0.097    none       0     598,793
+compact trial 72/52/44 um   6dce068+  clock tree     -0.132    n/a       n/a       n/a        n/a   not kept
+compact trial, aim 0.20     6dce068+  finish         +0.113    0         +0.088    none       0     561,562
+compact 68/58/62, row 80    4740398+  ECO            -0.237*   n/a       +0.070*   none       0     not kept
+compact trial, last flow    4740398+  ECO            +0.022*   0         +0.067*   none       0     not kept
+compact, released           ced2a06   ECO            +0.133    0         +0.082    none       0     583,822
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
+
+Figures marked * are the flow's own on its scaled extraction, for layouts that had no sign-off run.
 
 Records of the runs that decided something:
 
@@ -54,4 +61,5 @@ Records of the runs that decided something:
 - *Power ECO on the kit-update layout*, on the gated SRAM port clocks and their whole sign-off;
 - *Release 1.1*, on the clean run of ``make signoff`` that released the power ECO;
 - *Speed grade*, on the 84.48 MHz grade built by the whole flow, its ECO and its whole sign-off;
-- *Release 1.2*, on the clean run of ``make signoff`` that released the speed grade.
+- *Release 1.2*, on the clean run of ``make signoff`` that released the speed grade;
+- *Compact derivative*, on the 4.10 mm2 outline, its channels, spare cells, clock tree, gates and ECO, and its whole sign-off.

@@ -2,12 +2,12 @@
 
 Yaroslavl-LPE is the multi-line laser profile engine of a triangulation sensor ASIC.
 It takes the peak candidates of a 1,024-column imager, labels each with one of eight laser lines, refines its row to 1/256 of a pixel, and converts it into range and lateral position, one profile of eight points a column.
-The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A with the hd cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, in two speed grades: 76.8 MHz (releases 1.0 and 1.1) and 84.48 MHz (release 1.2), with one outline and one set of pins.
+The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A with the hd cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, in two speed grades: 76.8 MHz (releases 1.0 and 1.1) and 84.48 MHz (release 1.2), with one outline and one set of pins, and a compact derivative of the 84.48 MHz grade in a 4.10 mm2 outline with spare cells (release 1.3).
 
 ![Placed block](doc/images/lpe_placed.png)
 
 The picture shows the placed block (`make readme_picture`): prediction memories in the west, calibration tables in the east, and the logic band along the south edge, where both streams are pinned.
-The routed layout is drawn in `runs/images/routed.png`, and the speed grade's in `runs/images/fast_routed.png`.
+The routed layout is drawn in `runs/images/routed.png`, the speed grade's in `runs/images/fast_routed.png`, and the compact derivative's in `runs/images/compact_routed.png`, with its congestion map in `runs/images/compact_congestion.png`.
 
 ## Targets at 76.8 MHz
 
@@ -75,6 +75,37 @@ Its limits are the locked ones of the speed grade, and the project's own checks 
 | lines and branches covered | 90% | 100% / 100% | speed grade sign-off, 39d902e |
 | timing models against flat timing | within 20 ps | 9.7 ps at worst (ss) | `make fast_model_check`, 39d902e |
 
+## Targets of the compact derivative
+
+The compact derivative is the speed grade's RTL and constraints built by the whole flow on the updated kit in an outline of at most 4.10 mm2, with spare cells, and finished by its ECO (`make compact`).
+"Compact sign-off" is the whole run of `signoff/lpe_compact.toml` on it (*Compact derivative*), which gave SIGNOFF PASS. Its limits are the locked ones of the compact derivative.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| die area | at most 4,100,000 um2 | 3,038.76 x 1,349.12 um, 4,099,652 um2 | compact sign-off, ced2a06 |
+| aspect, long edge | 2.0 to 2.5:1, south | 2.252:1, south | `make compact_check_floorplan`, ced2a06 |
+| utilization (cells with scan growth, spare cells, taps and macros over the core) | printed beside the die area | 66.63% at the floorplan, 69.84% placed | `make compact_check_floorplan`, ced2a06 |
+| placed timing at ss, tree's derate allowed for | functional WNS at least 0 | +0.035 ns | `make compact_place_gate`, ced2a06 |
+| timing after the tree, propagated clocks | functional WNS at least 0 | +0.185 ns | `make compact_tree_gate`, ced2a06 |
+| global route | no overflow | no gcell edge short of tracks; 405 edges use part of the fifth of each layer held back for detailed routing, which then left 0 violations | `make compact`, ced2a06 |
+| setup at ss_100C_1v60, both modes | slack at least 0 | +0.133 ns | compact sign-off, ced2a06 |
+| hold at every corner, both modes | slack at least 0 | +0.082 ns (ff_n40C_1v95) | compact sign-off, ced2a06 |
+| port paths at the 76.8 MHz budgets, ss | slack at least 0 | `col_` +1.788, `prof_` +4.119, `s_axil_` +4.322 in and +6.159 out (ns) | compact sign-off, ced2a06 |
+| frame cycles and latency at 11.837 ns | at most 2,048 and 24 cycles | 2,048 and 20 | bench `workload`, compact sign-off, ced2a06 |
+| workload power at tt | at most 109.0 mW | 104.6 mW, 56.5 mW of it in the SRAMs | compact sign-off, ced2a06 |
+| ports and pin order | those of the speed grade | no change | compact sign-off `frozen`, ced2a06 |
+| static IR drop per rail | at most 3% | 0.037%, fed at the met5 pins | compact sign-off, ced2a06 |
+| SRAM address pin slew | 0.04 ns at every corner | 0.0377 ns at ss, 0.0251 ns at tt, 0.0196 ns at ff | compact sign-off, ced2a06 |
+| clock slew at register pins, tt | at most 150 ps, aimed at 140 ps | 124.8 ps | compact sign-off, ced2a06 |
+| `clk_core` insertion delay and skew | none set | mean 4.787 ns, skew 0.444 ns at ss; mean 1.732 ns, skew 0.133 ns at ff | `make compact_clock_report`, ced2a06 |
+| spare cells | about 2% of the cell area, the mix, ties, an island within the stated distance | 102 islands of 12 cells, 1.85%, every logic cell within 216.8 um of an island (250 um stated) | `make compact_spare_check`, ced2a06 |
+| banned cells | none in any netlist of the flow | 0, synthesis to the ECO | `make compact_banned_cells`, ced2a06 |
+| hold buffers | under 8% of cell area | 1.30% before and after the ECO | `make compact_hold_share`, ced2a06 |
+| scan | full scan in eight chains | 8 chains of 725 and 726 flops with the spare flops, flushed | `make compact_scan_flush`, ced2a06 |
+| lanes and macros | four lanes, all eight macros | 4 lanes, 8 macros placed | `make compact_check_floorplan`, ced2a06 |
+| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 95%, 100% / 100% | compact sign-off, ced2a06 |
+| timing models against flat timing | within 20 ps | 9.3 ps at worst (ss) | `make compact_model_check`, ced2a06 |
+
 ## Status
 
 Both grades are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS:
@@ -112,19 +143,22 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make fast_place_detail  # the speed grade through detailed placement, in build/fast (fast_STAGE for any stage)
     make fast               # the speed grade to GDS, with its ECO
     make fast_views fast_model_check   # its hand-off views in build/fast/views and their model check
+    make compact_place_detail          # the compact derivative through detailed placement, in build/compact
+    make compact            # the compact derivative to GDS through its gates and its ECO
+    make compact_views compact_model_check compact_spare_check   # its views, model check and spare cells
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
     make scan_flush reset_check reset_check_netlist hold_share clock_report banned_cells
-    signoff run signoff/lpe.toml    # the whole sign-off, after make gds (lpe_fast.toml after make fast)
-    make signoff            # release: both grades, both ECOs, views, model checks, four sign-offs and the checks
+    signoff run signoff/lpe.toml    # the whole sign-off, after make gds (lpe_fast.toml after make fast, lpe_compact.toml after make compact)
+    make signoff            # release: both grades, both ECOs, the compact derivative, views, model checks, five sign-offs and the checks
 
-`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO, the power ECO, the speed grade with its ECO and the views of the power ECO and speed grade layouts, compares each grade's timing models with flat timing and runs the model check on its bad model, runs `signoff run` on `signoff/lpe.toml`, `signoff/lpe_eco.toml`, `signoff/lpe_power.toml` and `signoff/lpe_fast.toml` side by side (as many at once as the cores and memory allow, four cores each), and then the scan flushes, reset checks, floorplan checks, hold shares, banned cells, the gating probe and clock reports of every layout.
+`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO, the power ECO, the speed grade and the compact derivative with their ECOs and the views of the power ECO, speed grade and compact layouts, compares each layout's timing models with flat timing and runs the model check on its bad model, runs `signoff run` on `signoff/lpe.toml`, `signoff/lpe_eco.toml`, `signoff/lpe_power.toml`, `signoff/lpe_fast.toml` and `signoff/lpe_compact.toml` side by side (as many at once as the cores and memory allow, four cores each), and then the scan flushes, reset checks, floorplan checks, the spare check, hold shares, banned cells, the gating probe and clock reports of every layout.
 Every step runs whatever the others gave, and `build/release` holds a log of each and a summary line per step.
 The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
 The summary shows such a run as OPEN, never as PASS.
-Most of the time goes to the four sign-off runs, about 35 to 40 minutes each at four cores, two at a time on this machine's 47 GB; the release run took 90 minutes in all.
+Most of the time goes to the five sign-off runs, about 35 to 40 minutes each at four cores, two at a time on this machine's 47 GB.
 
-`make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades through placement with their checks, equivalence and an early sign-off of the placed layout.
+`make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades and of the compact derivative through placement with their checks and the compact's placement gate, equivalence and an early sign-off of the placed layout.
 
 ## Tools
 
@@ -141,4 +175,5 @@ The open tools (OpenROAD for pictures, KLayout for the GDS, Verilator, Yosys) co
 - `doc/kit_update.rst`, the banned cells of the kit update and the ECO that replaces them;
 - `eco/power/rtl.patch`, the RTL change of the power ECO, described in the specification under *SRAM port clocks*;
 - `fast/rtl.patch`, the speed grade's change to release 1.1's RTL, which is empty;
+- `compact/settings.tcl` and `compact/eco_settings.tcl`, what the compact derivative sets beyond the flow's settings, described in the specification under *Compact derivative*;
 - `flow/README.rst`, the stages of the flow.
