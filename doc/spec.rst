@@ -442,7 +442,7 @@ channel     faces                                         speed grade  trial    
             tied port 1 of ``u_pmem2`` and ``u_pmem3``
 3           port 1 address of the four calibration        83           119 (97%)    71.1 um       72 um
             memories, the upper pair's ``dout1``
-row         data faces of the upper macros                110 of 335   110 of 335   n/a           80 um
+row         data faces of the upper macros                64 of 335    110 of 335   n/a           80 um
 =========== ============================================= ============ ============ ============= ==========
 
 The compact's lanes and their repair buffers sit under the calibration memories, so channels 2 and 3 carry more than in the speed grade.
