@@ -108,26 +108,27 @@ The compact derivative is the speed grade's RTL and constraints built by the who
 
 ## Status
 
-Both grades are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS:
+Both grades and the compact derivative are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS in the release run of 1.3:
 
 | configuration | layout | verdict | commit of the layout |
 |---|---|---|---|
-| `signoff/lpe.toml` | frozen design at 76.8 MHz, flow to GDS | PASS (29 checks) | 6818cdb |
-| `signoff/lpe_eco.toml` | its kit-update ECO | PASS (30) | 61ec4a6 |
-| `signoff/lpe_power.toml` | the power ECO of that, release 1.1 | PASS (30) | 7633392 |
-| `signoff/lpe_fast.toml` | the 84.48 MHz speed grade, release 1.2 | PASS (30) | 39d902e |
+| `signoff/lpe.toml` | frozen design at 76.8 MHz, flow to GDS | PASS (30 checks) | 6818cdb |
+| `signoff/lpe_eco.toml` | its kit-update ECO | PASS (31) | 61ec4a6 |
+| `signoff/lpe_power.toml` | the power ECO of that, release 1.1 | PASS (31) | 7633392 |
+| `signoff/lpe_fast.toml` | the 84.48 MHz speed grade, release 1.2 | PASS (31) | 39d902e |
+| `signoff/lpe_compact.toml` | the compact derivative, release 1.3 | PASS (31) | ced2a06 |
 
 The pending list is empty.
 
-Release 1.2 is commit 06a2655. `make signoff` from a clean clone of it with an empty build folder passed all 39 steps in 90 minutes: both grades built to GDS with both ECOs, the views of the power ECO and speed grade layouts with their model checks and probes, SIGNOFF PASS for all four configurations, and the project's own checks on every layout (*Release 1.2*).
-The record check of each configuration found its figures within tolerance of `runs/signoff.csv`, so releases 1.0 and 1.1 rebuild from this commit with their recorded figures.
-Release 1.1 is commit fdf0b00 (*Release 1.1*) and release 1.0 is commit 85c7c0f (*Release 1.0*).
+Release 1.3 is commit 5e21b83. `make signoff` from a clean clone of it with an empty build folder, an empty `HOME` and the lock beside it passed all 51 steps in 129 minutes: both grades and the compact derivative built to GDS with their ECOs, the views of the power ECO, speed grade and compact layouts with their model checks and probes, SIGNOFF PASS for all five configurations with the lock check judged in each, and the project's own checks on every layout (*Release 1.3*).
+The record check of each configuration found its figures within tolerance of `runs/signoff.csv`, so releases 1.0 to 1.2 rebuild from this commit with their recorded figures.
+Release 1.2 is commit 06a2655 (*Release 1.2*), release 1.1 is commit fdf0b00 (*Release 1.1*) and release 1.0 is commit 85c7c0f (*Release 1.0*).
 
-Closed in release 1.2: the 84.48 MHz speed grade, built by the whole flow on the updated kit with no RTL change, meets every locked limit of its grade (setup +0.220 ns, hold +0.097 ns, 101.5 mW against 109.0 mW, port paths +2.442 ns at worst at the unscaled budgets) inside release 1.1's outline and pins; its views pass the model check; the model check's probe is a step of the release target for both grades; and the four sign-off runs go side by side.
+Closed in release 1.3: the compact derivative meets every locked limit of its own in a die of 4,099,652 um2 (setup +0.133 ns, hold +0.082 ns, 104.6 mW against 109.0 mW, port paths +1.788 ns at worst), with its channels sized from the routes that cross them and no gcell edge short of tracks; 102 spare islands (1.85% of the cell area) tied and stitched as the checks ask; placed and post-tree gates with the tree's derate allowed for; a clock slew of 124.8 ps at tt, 25 ps inside the limit; port buffers kept through every repair, so no ECO puts one back; the speed grade review's rows renamed V1 to V6; and the 20.8 ps model check on the speed grade's unfinished views traced to a port without its buffer (*Speed grade*).
 
-Left open, and written down in the records: the speed grade's clock slew at the register pins is 146.7 ps at tt against 150 ps; the model check on views of the speed grade's unfinished layout once read 20.8 ps on one port, over its 20 ps tolerance, for a cause not traced (the hand-off views read 9.7 ps); the kit-update ECO's own layout keeps its +0.021 ns at ff; the models have not been compared at a chip top; figures through the SRAMs (and most of the power) rest on their typical-only views, and no run varies the macro's derate; whether a real macro keeps its sampled access while its clock is stopped is the plan's assumption and no run can show the port-1 case; the static IR drop is fed at every met5 pin rather than at the chip's bumps; the clock trees are the tree builder's (*Clock tree*); and the bench runs only at four lanes.
+Left open, and written down in the records: the speed grade's clock slew stays 146.7 ps at tt, since its layout is released as it was; the compact's spare flops are all on `clk_core`, so a fix in the `clk_cfg` slave needs a spare's clock moved in metal; legalization moved cells of the compact's column channels up to 140 um, so the spare distance is held at 250 um on the finished layout (216.8 um at worst) where the stage plans 130 um; the compact's tree trunk is the tree builder's, and its length moved by half between two outlines; the speed grade's synthesis never read `lpe_common.sdc` (the compact's does), which its record now says; the kit-update ECO's own layout keeps its +0.021 ns at ff; the models have not been compared at a chip top; figures through the SRAMs (and most of the power) rest on their typical-only views; whether a real macro keeps its sampled access while its clock is stopped is the plan's assumption; the static IR drop is fed at every met5 pin rather than at the chip's bumps; the clock trees are the tree builder's (*Clock tree*); no trial metal fix has used the spare cells; and the bench runs only at four lanes.
 
-The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt). The power ECO's RTL change stands apart in `eco/power/rtl.patch`, and the speed grade's `fast/rtl.patch` on top of it is empty.
+The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt). The power ECO's RTL change stands apart in `eco/power/rtl.patch`, and the speed grade's `fast/rtl.patch` on top of it is empty; the compact derivative uses the speed grade's RTL.
 
 ## Use
 
@@ -156,7 +157,7 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
 Every step runs whatever the others gave, and `build/release` holds a log of each and a summary line per step.
 The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
 The summary shows such a run as OPEN, never as PASS.
-Most of the time goes to the five sign-off runs, about 35 to 40 minutes each at four cores, two at a time on this machine's 47 GB.
+Most of the time goes to the five sign-off runs, about 27 to 40 minutes each at four cores, two at a time on this machine's 47 GB; the release run of 1.3 took 129 minutes in all.
 
 `make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades and of the compact derivative through placement with their checks and the compact's placement gate, equivalence and an early sign-off of the placed layout.
 
