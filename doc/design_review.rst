@@ -331,7 +331,7 @@ The figures in the last column come from the compact's record (*Compact derivati
      - The speed grade's busiest band cut (1,388 routes at x = 1,250 um) would fill about 103% of a 389 um band's free tracks, and the assigner's loop has little slack for detours.
      - serious
      - Judged at global route on the compact's own layouts. The released layout's busiest cut carried 927 routes, 72% of the band's free tracks, no gcell edge was short of tracks, and its congestion map is kept.
-     - trial and final global routes in *Compact derivative* (``scripts/channel_demand.py``, ``scripts/congestion_map.py``, runs/images/compact_congestion.png)
+     - trial and final global routes and the congestion map in *Compact derivative*, Floorplan (``scripts/channel_demand.py``, ``scripts/congestion_map.py``)
    * - D3
      - The 0.48 ns allowance is less than the 0.66 ns the speed grade lost, and the skew bound doubles to 0.30 ns.
      - moderate
@@ -351,7 +351,7 @@ The figures in the last column come from the compact's record (*Compact derivati
      - The figures that the plan relies on (tree depth and insertion at both skew bounds) had no run record.
      - moderate
      - *Compact derivative* records every run with its figures.
-     - runs/compact.rst
+     - *Compact derivative*, Clock tree and Gates
    * - D7
      - Islands above the band add a clock, a scan enable and two scan links each to the channels.
      - minor
@@ -361,7 +361,7 @@ The figures in the last column come from the compact's record (*Compact derivati
      - Settings comment and specification gave different tree figures.
      - minor
      - One set of figures, each naming its run.
-     - runs/compact.rst
+     - *Compact derivative*, Clock tree and Gates
    * - D9
      - The plan's count of islands was garbled.
      - minor

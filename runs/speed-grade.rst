@@ -108,7 +108,7 @@ The assigner and input stage sit under the prediction columns, the calibration l
 Open and not run
 ----------------
 
-- The clock slew at the register pins is 146.7 ps at tt against the 150 ps limit, 3.3 ps to spare.
+- The clock slew at the register pins is 146.7 ps at tt against the 150 ps limit, 3.3 ps to spare. Release 1.3 traced it to one leaf, ``clknet_leaf_52_clk_core`` on a ``clkbuf_8``, whose routed wire came out a third heavier than the tree builder's estimate (*Compact derivative*, Clock tree).
 - Found in release 1.3: the speed grade's synthesis read ``constraints/fast/lpe_func.sdc`` but not the ``lpe_common.sdc`` that it sources from the folder above, since synthesis reads only from folders that it is given (SDC-002 in its log). It mapped without the common driving cells, loads, derates and the 0.75 ns slew limit. The layout stages and sign-off read the whole file, and the layout met every limit, so the released speed grade stands as built; the compact derivative's synthesis reads both folders.
 - The model check on views written from the flow's ``finish.odb`` before the ECO failed on one figure: ``s_axil_araddr[8]`` setup at tt, where the model read 20.8 ps less slack than flat timing (17 ps at ss and 18 ps at ff). The model's setup table itself holds the difference at that port's transitions, so it is not interpolation. On the ECO's layout, whose views are the hand-off, the same port agrees within the tolerance and the worst figure is 9.7 ps. The cause was traced later (release 1.3): in ``finish.odb`` setup repair had taken off the buffer at ``s_axil_awaddr[8]``, so that port drove pin A2 of the ``a22oi_1`` gate ``_60882_`` whose pin B2 lies on ``s_axil_araddr[8]``'s path. The model writer holds every other input at its own ``max_transition`` (0.745 ns here, 0.750 ns at A2), while the check's flat run drives that port with the ``buf_2`` of ``lpe_common.sdc`` (0.145 ns at A2). The slower side input raised the gate's output slew from 0.161 to 0.219 ns, and the ``clkbuf_4`` after it took 20.4 ps longer; flat timing with only that port at 0.745 ns matched the model's table within 0.01 ps. The model is pessimistic, not wrong, and the check's method shows it only where an input port drives logic that it shares with another port's path, which a missing port buffer causes; on the hand-off views every data input meets a buffer first and no input figure is off by more than 2.8 ps.
 - Figures through the SRAMs rest on their typical-only view (speed grade review, finding V5). A probe timed the hand-off netlist and SPEF at ss with the flow's constraints and raised the macro's late cell derate from 1.10 to 1.60 in steps of 0.10: the worst path from a macro output went from +1.37 to +1.17 ns (``u_pmem`` read data to ``u_assign.stored_rows``), and the worst path into a macro stayed at +1.73 ns. So the read paths hold for a clock-to-data time up to about three times the typical view's, but not for the 100 C figure of a sibling macro that the review quoted. The probe is not a committed check.
