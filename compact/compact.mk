@@ -13,7 +13,7 @@ COMPACT_RESULTS := $(COMPACT)/results
 COMPACT_REPORTS := $(COMPACT)/reports
 COMPACT_LOGS := $(COMPACT)/logs
 
-# The core in um, on the site and row grid, for a die of at most 4,100,000 um2 (doc/spec.rst,
+# The core in um, on the site and row grid, for a die of at most 4,100,000 um2 (specification,
 # Compact floorplan).
 COMPACT_CORE := 3029.56 1343.68
 
