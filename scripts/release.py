@@ -26,6 +26,50 @@ def judge_signoff(status, log):
     return "FAIL", f"exit {status}, SIGNOFF {verdict[1]}"
 
 
+# PEAK MEMORY
+# The resident memory of a step is the sum of VmRSS over the step's process and all its
+# descendants, read once a second; shared pages count once in each process, so the sum is an
+# upper bound. The peak and the process that held most at that moment go into the step's result.
+def descendants(root):
+    children = {}
+    for status in pathlib.Path("/proc").glob("[0-9]*/stat"):
+        try:
+            fields = status.read_text().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        children.setdefault(int(fields[1]), []).append(int(status.parent.name))
+    found, stack = [], [root]
+    while stack:
+        pid = stack.pop()
+        found.append(pid)
+        stack.extend(children.get(pid, []))
+    return found
+
+
+def resident_kb(pid):
+    try:
+        text = pathlib.Path(f"/proc/{pid}/status").read_text()
+    except OSError:
+        return 0, ""
+    match = re.search(r"^VmRSS:\s+(\d+) kB", text, re.M)
+    name = re.search(r"^Name:\s+(\S+)", text, re.M)
+    return (int(match[1]) if match else 0), (name[1] if name else "?")
+
+
+def wait_sampling(process, memory_log):
+    peak, peak_top = 0, ""
+    while process.poll() is None:
+        sizes = [resident_kb(pid) for pid in descendants(process.pid)]
+        total = sum(size for size, _ in sizes)
+        if total > peak:
+            top = max(sizes, default=(0, "?"))
+            peak, peak_top = total, f"{top[1]} {top[0] // 1024} MB"
+        if memory_log:
+            memory_log.write(f"{round(time.time())}\t{total // 1024}\n")
+        time.sleep(1)
+    return process.returncode, peak, peak_top
+
+
 def run(folder, name, command, judge):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "order", "a") as order:
@@ -34,15 +78,17 @@ def run(folder, name, command, judge):
     print(f"== {name}: {' '.join(command)}", flush=True)
     start = time.time()
     try:
-        with open(log, "w") as output:
-            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
+        with open(log, "w") as output, open(folder / f"{name}.memory", "w") as memory_log:
+            process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT)
+            status, peak, peak_top = wait_sampling(process, memory_log)
     except OSError as error:
         log.write_text(f"cannot run {command[0]}: {error}\n")
-        status = 127
+        status, peak, peak_top = 127, 0, ""
     result, detail = judge(status, log)
     seconds = round(time.time() - start)
+    (folder / f"{name}.peak").write_text(f"{peak // 1024}\t{peak_top}\n")
     (folder / f"{name}.result").write_text(f"{result}\t{seconds}\t{detail}\n")
-    print(f"{result:6s} {name} in {seconds} s{', ' + detail if detail else ''}", flush=True)
+    print(f"{result:6s} {name} in {seconds} s, peak {peak // 1024} MB{', ' + detail if detail else ''}", flush=True)
 
 
 def summary(folder):
@@ -58,7 +104,9 @@ def summary(folder):
         result, seconds, detail = fields if len(fields) == 3 else ("FAIL", "-", "no result recorded")
         if result != "PASS":
             detail = ", ".join(filter(None, [detail, f"log {folder / (name + '.log')}"]))
-        print(f"{result:6s} {name:28s} {seconds:>6s} s  {detail}".rstrip())
+        peak_path = folder / f"{name}.peak"
+        peak = peak_path.read_text().split("\t")[0] if peak_path.exists() else "-"
+        print(f"{result:6s} {name:28s} {seconds:>6s} s {peak:>6s} MB  {detail}".rstrip())
         passed += result == "PASS"
         opened += result == "OPEN"
     if opened:
