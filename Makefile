@@ -262,5 +262,6 @@ include eco/eco.mk
 include eco/power/power.mk
 include fast/fast.mk
 include compact/compact.mk
+include eco/metal/metal.mk
 include flow/views.mk
 include signoff/signoff.mk

@@ -1,0 +1,158 @@
+# METAL ECO (release 1.4)
+# A functional change made on the compact derivative's finished layout in its spare cells and in
+# metal alone: the PREDICT register and the frame's nominal prediction. Its RTL and reference
+# model are the speed grade's RTL and the project's model with eco/metal/rtl.patch applied, in
+# copies under its own build folder, since the other configurations run release 1.3's.
+METAL := build/metal
+METAL_RTL := $(METAL)/rtl
+METAL_MODEL := $(METAL)/model/lpe_model.sv
+METAL_PATCH := eco/metal/rtl.patch
+METAL_DESIGN := $(METAL)/design.json
+METAL_RTL_FILES := $(addprefix $(METAL_RTL)/,$(notdir $(RTL_FILES)))
+METAL_BENCH := eco/metal/lpe_metal_tb.sv
+METAL_BENCH_RUNS := eco/metal/bench_runs.txt
+
+.PHONY: metal_rtl metal_test metal_bench metal_address_log test_address_log metal_synth metal_cones metal_list metal_apply
+
+# PATCHED RTL AND MODEL
+# The copy is made again whenever the speed grade's RTL, the model or the patch changes. Its
+# design file is the speed grade's with the RTL and the model taken from the copy.
+$(METAL)/stamps/rtl: $(FAST_DESIGN) FORCE
+	@mkdir -p $(METAL)/stamps
+	$(call write_stamp,$(FAST_RTL_FILES) model/lpe_model.sv $(METAL_PATCH) $(FAST_DESIGN),$(METAL_RTL))
+
+$(METAL_DESIGN): $(METAL)/stamps/rtl
+	@rm -rf $(METAL)/patched && mkdir -p $(METAL)/patched/rtl $(METAL)/patched/model
+	cp $(FAST_RTL_FILES) $(METAL)/patched/rtl/
+	cp model/lpe_model.sv $(METAL)/patched/model/
+	patch -s -d $(METAL)/patched -p1 < $(METAL_PATCH)
+	@rm -rf $(METAL_RTL) $(METAL)/model && mv $(METAL)/patched/rtl $(METAL_RTL) \
+	    && mv $(METAL)/patched/model $(METAL)/model && rmdir $(METAL)/patched
+	$(PYTHON) -c "import json, sys; d = json.load(open('$(FAST_DESIGN)')); \
+	    d['files'] = [f.replace('$(FAST_RTL)/', '$(METAL_RTL)/', 1) for f in d['files']]; \
+	    d['bench']['files'] = [f.replace('model/lpe_model.sv', '$(METAL_MODEL)') for f in d['bench']['files']]; \
+	    d['model'] = '$(METAL_MODEL)'; d['flow']['sdc'] = ['$(COMPACT_SDC)']; \
+	    json.dump(d, sys.stdout, indent=2)" > $@
+
+metal_rtl: $(METAL_DESIGN)
+
+# The locked bench on the patched RTL with the patched model, in both simulators: the evidence that
+# nothing else moved.
+metal_test: $(METAL_DESIGN)
+	@$(MAKE) --no-print-directory test DESIGN_JSON=$(METAL_DESIGN) SIM_BUILD=$(METAL)/sim
+
+# The ECO's own bench, written from the specification, in both simulators. Its runs are listed one a
+# line in eco/metal/bench_runs.txt, as in the extra bench of signoff/lpe_metal.toml.
+$(METAL)/bench.json: $(METAL_DESIGN) $(METAL_BENCH) $(METAL_BENCH_RUNS)
+	$(PYTHON) -c "import json, sys; d = json.load(open('$(METAL_DESIGN)')); \
+	    d['bench']['top'] = 'lpe_metal_tb'; d['bench']['files'] = ['$(METAL_MODEL)', '$(METAL_BENCH)']; \
+	    d['bench']['plusargs'] = [l.strip() for l in open('$(METAL_BENCH_RUNS)') if l.strip() and not l.startswith('#')]; \
+	    json.dump(d, sys.stdout, indent=2)" > $@
+
+metal_bench: $(METAL)/bench.json
+	@$(MAKE) --no-print-directory test DESIGN_JSON=$(METAL)/bench.json SIM_BUILD=$(METAL)/bench
+
+# ADDRESS CHOICE
+# Every run of the locked bench on release 1.3's RTL, in both simulators, with a logger bound to
+# the top that prints each accepted command; scripts/address_log.py lists the free words touched.
+$(METAL)/address_log.json: FORCE
+	@mkdir -p $(METAL)
+	$(PYTHON) -c "import json, sys; d = json.load(open('$(FAST_DESIGN)')); \
+	    d['bench']['files'] = d['bench']['files'] + ['eco/metal/address_log.sv']; \
+	    json.dump(d, sys.stdout, indent=2)" > $@
+
+metal_address_log: $(FAST_DESIGN) $(METAL)/address_log.json
+	@mkdir -p $(METAL)/reports
+	@$(MAKE) --no-print-directory test DESIGN_JSON=$(METAL)/address_log.json SIM_BUILD=$(METAL)/address_log
+	$(PYTHON) eco/metal/address_log.py $(METAL)/address_log/results --chosen 0x404 > $(METAL)/reports/address_log.txt \
+	    || { cat $(METAL)/reports/address_log.txt; exit 1; }
+	@cat $(METAL)/reports/address_log.txt
+
+# A run log that writes PREDICT's word must fail the address check.
+test_address_log:
+	@$(PYTHON) eco/metal/address_log.py tests/cases/address_log_hit --chosen 0x404 > $(METAL)/address_log_hit.txt 2>&1 \
+	    && { echo "FAIL  address_log_hit: a run that writes 0x404 passes"; exit 1; } \
+	    || { grep -q '^FAIL  address_log: 0x404' $(METAL)/address_log_hit.txt \
+	        && echo "PASS  address_log_hit: $$(tail -n 1 $(METAL)/address_log_hit.txt)" \
+	        || { echo "FAIL  address_log_hit: no verdict"; cat $(METAL)/address_log_hit.txt; exit 1; }; }
+
+# SYNTHESIS
+# The patched RTL is synthesized as the compact derivative's RTL was, in a folder of its own. Its
+# netlist is sign-off's reference for the ECO layout, and the cone comparison's.
+METAL_FLOW = $(MAKE) --no-print-directory BUILD=$(METAL)/synth RTL_FILES="$(METAL_RTL_FILES)" SDC=$(COMPACT_SDC) \
+    SDC_FILES="$(COMPACT_SDC_FILES)" DONT_USE="$(DONT_USE) $(FAST_BANNED)" RC_RULES=$(abspath $(ECO_RULES)) \
+    WIRE_RC_DIR=$(abspath $(ECO_KIT)) CORE_SIZE="$(COMPACT_CORE)" GRADE_INPUTS="$(ECO_KIT_FILES) $(COMPACT_SETTINGS)" \
+    GRADE_SETTINGS=$(COMPACT_SETTINGS) SPARES=1 TREE_DERATE_ALLOWANCE=$(COMPACT_ALLOWANCE) \
+    SDC_READ_DIRS="$(abspath constraints constraints/fast)"
+METAL_SYNTH := $(METAL)/synth/results/synth.v
+
+metal_synth: $(METAL_DESIGN) $(ECO_KIT)/kit.txt
+	@$(METAL_FLOW) synth
+
+# CONE COMPARISON
+# The synthesis of the patched RTL against the compact derivative's finished netlist, register by
+# register, in a random pass and in a pass with the command address at PREDICT's word, both in
+# functional mode. It lists the registers whose next state the change alters and those the
+# finished netlist lacks.
+METAL_START_NETLIST := $(COMPACT_RESULTS)/compact.v
+METAL_FOCUS := $(shell $(PYTHON) -c "print(','.join(f'u_cfg.command_address[{i}]={(0x101 >> i) & 1}' for i in range(10)))")
+
+$(METAL)/reports/cones.txt: $(METAL)/synth/results/synth.v $(METAL_START_NETLIST) eco/metal/cones.py eco/metal/netlist.py
+	@mkdir -p $(METAL)/reports
+	$(PYTHON) eco/metal/cones.py --liberty $(LIB_TYPICAL) --reference $(METAL)/synth/results/synth.v \
+	    --layout $(METAL_START_NETLIST) --hold scan_en=0 --hold test_mode=0 --focus "$(METAL_FOCUS)" > $@.new
+	@mv $@.new $@ && cat $@
+
+$(METAL)/synth/results/synth.v: $(METAL_DESIGN) $(ECO_KIT)/kit.txt
+	@$(METAL_FLOW) synth
+
+metal_cones: $(METAL)/reports/cones.txt
+
+# CHANGE LIST
+METAL_NODES := eco/metal/nodes.txt
+METAL_LIST := $(METAL)/reports/change_list.txt
+METAL_TABLE := $(METAL)/results/change_list.tsv
+LIB_TYPICAL := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+$(METAL_TABLE): $(METAL_NODES) eco/metal/change_list.py eco/metal/netlist.py $(COMPACT_RESULTS)/compact.v $(COMPACT_RESULTS)/compact.def
+	@mkdir -p $(METAL)/results $(METAL)/reports
+	$(PYTHON) eco/metal/change_list.py --nodes $(METAL_NODES) --netlist $(COMPACT_RESULTS)/compact.v \
+	    --def $(COMPACT_RESULTS)/compact.def --liberty $(LIB_TYPICAL) --slow-liberty $(LIB_SLOW) \
+	    --list $(METAL_LIST) --table $@
+
+metal_list: $(METAL_TABLE)
+
+# APPLY AND ROUTE
+# eco/metal/apply.tcl carries out the change list on the compact derivative's finished database and
+# routes the nets whose pins changed, on the kit update's scaled wires, as the compact's ECO did.
+METAL_RESULTS := $(METAL)/results
+METAL_REPORTS := $(METAL)/reports
+METAL_LOGS := $(METAL)/logs
+METAL_ECO_ENV = RESULTS=$(METAL_RESULTS) REPORTS=$(METAL_REPORTS) ECO_KIT=$(ECO_KIT) RC_RULES=$(ECO_RULES) \
+    KIT_RULES=$(RC_RULES) SDC=$(COMPACT_SDC) WIRE_RC_DIR=$(abspath $(ECO_KIT)) DONT_USE="$(DONT_USE)" \
+    GRADE_SETTINGS=$(COMPACT_SETTINGS) METAL_TABLE=$(METAL_TABLE)
+
+$(METAL)/stamps/apply: $(COMPACT_RESULTS)/compact.odb $(METAL_TABLE) $(ECO_KIT)/kit.txt FORCE
+	@mkdir -p $(METAL)/stamps
+	$(call write_stamp,$(COMPACT_RESULTS)/compact.odb $(METAL_TABLE) $(COMPACT_ECO_INPUTS) eco/metal/apply.tcl,$(THREADS))
+
+$(METAL_RESULTS)/metal.odb: $(METAL)/stamps/apply
+	@mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	@echo "== metal apply"
+	@start=$$(date +%s); \
+	$(METAL_ECO_ENV) STAGE=metal_apply DB_IN=$(COMPACT_RESULTS)/compact.odb DB_OUT=$@.new DEF_OUT=$(METAL_RESULTS)/metal.def \
+	    NETLIST_OUT=$(METAL_RESULTS)/metal.v $(LAYOUT) eco/metal/apply.tcl > $(METAL_LOGS)/apply.log 2>&1 \
+	    || { tail -n 30 $(METAL_LOGS)/apply.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(METAL_LOGS)/apply.seconds
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(METAL_LOGS)/apply.log; then echo "a constraint matches nothing"; exit 1; fi
+	@mv $@.new $@
+	@cat $(METAL_REPORTS)/metal_apply.txt
+
+$(METAL_RESULTS)/metal.gds: $(METAL_RESULTS)/metal.odb flow/scripts/gds.py
+	@echo "== metal gds"
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(METAL_RESULTS)/metal.def -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd top=$(TOP) \
+	    -rd out_file=$@.new -r flow/scripts/gds.py > $(METAL_LOGS)/gds.log 2>&1 || { tail -n 20 $(METAL_LOGS)/gds.log; exit 1; }
+	@mv $@.new $@
+
+metal_apply: $(METAL_RESULTS)/metal.odb
