@@ -433,6 +433,31 @@ def read_chains(path):
     return chains
 
 
+def read_used(path):
+    """The spare pins that a change list connects: instance -> {pin: net}, from its connect rows."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    used = defaultdict(dict)
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in ("untie", "cut", "connect"):
+            raise CannotRun(f"{path}, line {number} is not understood: {line[:80]!r}")
+        action, instance, pin, net = fields
+        if action == "connect" and SPARE_NAME.match(instance):
+            used[instance][pin] = net
+    if not used:
+        raise CannotRun(f"{path} connects no spare cell")
+    return used
+
+
+def def_name(name):
+    return name.replace("\\", "")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", action="append",
@@ -443,6 +468,7 @@ def main():
     parser.add_argument("--share-min", type=float, default=0.015)
     parser.add_argument("--share-max", type=float, default=0.025)
     parser.add_argument("--island-radius", type=float, default=25.0)
+    parser.add_argument("--used", help="change list (tab-separated) whose connect rows name the spare pins in use")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
@@ -457,6 +483,7 @@ def main():
         layout = read_layout(args.def_file)
         check_references(layout, macros, args.def_file)
         chains = read_chains(args.chains) if args.chains else None
+        used = read_used(args.used) if args.used else {}
     except CannotRun as error:
         print(f"FAIL  spares: cannot read the layout: {error}")
         return 2
@@ -520,8 +547,25 @@ def main():
         tie_nets[island] = nets
 
     # GATE INPUTS AND OUTPUTS
+    # With a change list, a pin that it connects must be on the listed net, and every other spare
+    # pin as before: inputs tied to the island's own conb_1 and outputs open.
     output_faults = []
+    used_faults = []
     checked = 0
+    listed_pins = 0
+    unknown = sorted(name for name in used if name not in spares)
+    used_faults += [f"the change list names {name}, which is no spare cell of the layout" for name in unknown]
+
+    def listed_pin(name, pin, own):
+        net = netlist.net(name, pin)
+        wanted = used[name][pin]
+        if net is not None and def_name(net) == wanted:
+            return
+        if net in own:
+            used_faults.append(f"{name} {pin} is left on its tie {net}, where the change list connects {wanted}")
+        else:
+            used_faults.append(f"{name} {pin} is on {net or 'no net'}, where the change list connects {wanted}")
+
     for island, members in sorted(islands.items()):
         own = set(tie_nets[island].values())
         for kind, name in sorted(members.items()):
@@ -531,18 +575,42 @@ def main():
             for pin in macros[master].inputs():
                 checked += 1
                 net = netlist.net(name, pin)
-                if net is None:
+                if pin in used.get(name, {}):
+                    listed_pins += 1
+                    listed_pin(name, pin, own)
+                elif net is None:
                     input_faults.append(f"{name} {pin} is on no net")
                 elif net not in own:
-                    input_faults.append(f"{name} {pin} is on {net}, not a tie net of island {island}")
+                    unnamed = ", which the change list does not name" if args.used else ""
+                    input_faults.append(f"{name} {pin} is on {net}, not a tie net of island {island}{unnamed}")
             for pin in macros[master].outputs():
                 net = netlist.net(name, pin)
+                if pin in used.get(name, {}):
+                    listed_pins += 1
+                    listed_pin(name, pin, own)
+                    if net is not None and not netlist.loads(net):
+                        used_faults.append(f"{name} {pin} drives nothing on {net}")
+                    continue
                 others = netlist.others(net, name, pin) if net else []
                 if others:
-                    output_faults.append(f"{name} {pin} drives {', '.join(others[:2])}")
+                    unnamed = ", which the change list does not name" if args.used else ""
+                    output_faults.append(f"{name} {pin} drives {', '.join(others[:2])}{unnamed}")
+    for name, pins in sorted(used.items()):
+        if name in spares and spares[name] in islands and name.endswith("_" + FLOP):
+            own = set(tie_nets[spares[name]].values())
+            for pin in pins:
+                listed_pin(name, pin, own)
+                listed_pins += 1
+    unused = checked - sum(len([p for p in used.get(n, {}) if p in macros[layout.components[n][0]].inputs()])
+                           for n in used if n in spares and not n.endswith("_" + FLOP))
     results.append(verdict("gate inputs", input_faults,
-                           f"gate inputs, all {checked} tied to their own island's conb_1 HI or LO"))
-    results.append(verdict("gate outputs", output_faults, "gate outputs, all open"))
+                           f"gate inputs, all {unused} that no change list connects tied to their own island's conb_1 HI or LO"))
+    results.append(verdict("gate outputs", output_faults, "gate outputs, all open but those the change list connects"))
+    if args.used:
+        names = sorted(name for name in used if name in spares)
+        results.append(verdict("used cells", used_faults,
+                               f"used cells, {plural(len(names), 'spare cell')} of the change list with "
+                               f"{plural(listed_pins, 'pin')} on the listed nets ({', '.join(names)})"))
 
     # FLOPS
     flop_faults = []
@@ -551,10 +619,10 @@ def main():
     for flop, island in sorted(flops.items()):
         own = tie_nets[island]
         net = netlist.net(flop, "D")
-        if net is None or net not in own.values():
+        if "D" not in used.get(flop, {}) and (net is None or net not in own.values()):
             flop_faults.append(f"{flop} D is on {net or 'no net'}, not a tie net of island {island}")
         net = netlist.net(flop, "RESET_B")
-        if net is None or net != own.get("HI"):
+        if "RESET_B" not in used.get(flop, {}) and (net is None or net != own.get("HI")):
             flop_faults.append(f"{flop} RESET_B is on {net or 'no net'}, not the HI net of island {island}")
 
         for pin in ("CLK", "SCE", "SCD"):
@@ -603,8 +671,9 @@ def main():
         net = netlist.net(flop, "Q")
         if net is None or not netlist.loads(net):
             flop_faults.append(f"{flop} Q has no load, so the flop is not in a chain")
-    results.append(verdict("flops", flop_faults, f"flops, {plural(len(flops), 'spare flop')} with D and RESET_B tied, "
-                                                 "CLK, SCE and SCD on clock and scan nets, Q loaded"))
+    results.append(verdict("flops", flop_faults, f"flops, {plural(len(flops), 'spare flop')} with D and RESET_B tied "
+                                                 "or as the change list connects them, CLK, SCE and SCD on clock and "
+                                                 "scan nets, Q loaded"))
 
     # CHAIN ENDS
     # A chain's last flop is found from its scan_out port back through buffers, inverters and delay
