@@ -230,6 +230,16 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb $(RESULTS)/synth.v
 	    --lib $(LIB_SLOW) --lib $(SRAM_LIB) --clock clk_core --clock clk_cfg --wall 3600 --threads $(THREADS)
 	cd $(EQUIV_DIR) && $(EQUIV) job.yaml > equiv.out 2>&1; status=$$?; tail -n 3 equiv.out; exit $$status
 
+# The same check on another netlist and RTL, named by EQUIV_NETLIST, EQUIV_RTL and EQUIV_STAGES.
+equiv_netlist:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(EQUIV_RTL) \
+	    > $(EQUIV_LOG) 2>&1 || { tail -n 20 $(EQUIV_LOG); exit 1; }
+	$(EQUIV_JOB) --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) --top $(TOP) \
+	    --lib $(LIB_SLOW) --lib $(SRAM_LIB) --clock clk_core --clock clk_cfg --wall 3600 --threads $(THREADS)
+	cd $(EQUIV_DIR) && $(EQUIV) job.yaml > equiv.out 2>&1; status=$$?; tail -n 3 equiv.out; exit $$status
+
 # PICTURES
 pictures:
 	@for stage in $(STAGES); do \

@@ -12,7 +12,7 @@ METAL_RTL_FILES := $(addprefix $(METAL_RTL)/,$(notdir $(RTL_FILES)))
 METAL_BENCH := eco/metal/lpe_metal_tb.sv
 METAL_BENCH_RUNS := eco/metal/bench_runs.txt
 
-.PHONY: metal_rtl metal_test metal_bench metal_address_log test_address_log metal_synth metal_cones metal_list metal_apply
+.PHONY: metal_rtl metal_test metal_bench metal_address_log test_address_log metal_synth metal_cones metal_list metal_apply metal_wires
 
 # PATCHED RTL AND MODEL
 # The copy is made again whenever the speed grade's RTL, the model or the patch changes. Its
@@ -156,3 +156,81 @@ $(METAL_RESULTS)/metal.gds: $(METAL_RESULTS)/metal.odb flow/scripts/gds.py
 	@mv $@.new $@
 
 metal_apply: $(METAL_RESULTS)/metal.odb
+
+# WIRES
+# The finished wiring against the compact's, net by net and layer by layer: the nets rerouted,
+# and the masks that the fix changes. met5 and via4, the power grid's, must not change.
+$(METAL_REPORTS)/wires.txt: $(METAL_RESULTS)/metal.odb eco/metal/wires.py
+	awk -F'\t' '!/^#/ {print $$4}' $(METAL_TABLE) | sort -u > $(METAL_REPORTS)/named_nets.txt
+	$(PYTHON) eco/metal/wires.py $(COMPACT_RESULTS)/compact.def $(METAL_RESULTS)/metal.def \
+	    --named $(METAL_REPORTS)/named_nets.txt --held met5,via4 > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@ && cat $@
+
+metal_wires: $(METAL_REPORTS)/wires.txt
+
+# CHECKS
+# The compact derivative's own checks on the ECO layout. The chains and the tree are the compact's,
+# so the flush reads the compact's chain list. The spare check reads the change list as well: the
+# cells it names must be on its nets, and every other spare still tied.
+METAL_NETLIST := $(METAL_RESULTS)/metal.v
+METAL_DEF := $(METAL_RESULTS)/metal.def
+
+metal_spare_check:
+	@test -f $(METAL_DEF) -a -f $(METAL_TABLE) || { echo "FAIL  metal_spare_check: no layout $(METAL_DEF) or change list"; exit 1; }
+	$(PYTHON) scripts/check_spares.py --lef $(SC_LEF) --lef $(SRAM_LEF) --distance $(COMPACT_SPARE_DISTANCE) \
+	    --chains $(COMPACT_REPORTS)/scan_chains.txt --used $(METAL_TABLE) $(METAL_DEF)
+
+metal_scan_flush:
+	@$(MAKE) --no-print-directory scan_flush CHECK_NETLIST=$(METAL_NETLIST) SCAN_CHAINS=$(COMPACT_REPORTS)/scan_chains.txt \
+	    CHECKS=$(METAL)/checks
+
+metal_reset_check_netlist:
+	@$(MAKE) --no-print-directory reset_check_netlist RESET_NETLIST=$(METAL_NETLIST) CHECKS=$(METAL)/checks
+
+metal_banned_cells: $(ECO_KIT)/kit.txt
+	@test -f $(METAL)/synth/results/synth.v -a -f $(METAL_NETLIST) || { echo "FAIL  metal_banned_cells: no synthesized or finished netlist in $(METAL)"; exit 1; }
+	@for netlist in $(METAL)/synth/results/synth.v $(METAL_NETLIST); do \
+	    $(PYTHON) scripts/banned_cells.py check $(ECO_KIT)/banned_cells.txt $$netlist || exit 1; \
+	done
+
+metal_hold_share:
+	@test -f $(METAL_DEF) || { echo "FAIL  metal_hold_share: no layout $(METAL_DEF)"; exit 1; }
+	$(PYTHON) scripts/hold_share.py --lef $(SC_LEF) --lef $(SRAM_LEF) $(METAL_DEF)
+
+metal_clock_report: $(METAL_RESULTS)/metal.odb scripts/clock_report.tcl scripts/clock_report.py flow/scripts/clock_arrival.tcl
+	@rm -f $(METAL_REPORTS)/metal_clocks.txt
+	$(METAL_ECO_ENV) STAGE=metal DB_IN=$< $(LAYOUT) scripts/clock_report.tcl > $(METAL_LOGS)/clocks_metal.log 2>&1 \
+	    || { tail -n 20 $(METAL_LOGS)/clocks_metal.log; exit 1; }
+	$(PYTHON) scripts/clock_report.py $(METAL_REPORTS)/metal_clocks.txt
+
+# HAND-OFF VIEWS
+METAL_VIEW_ARGS = VIEW_DB=$(METAL_RESULTS)/metal.odb VIEWS=$(METAL)/views VIEW_WORK=$(METAL)/view_runs \
+    VIEW_RC_RULES=$(ECO_RULES) VIEW_SDC_func=$(COMPACT_SDC) SDC_FILES="$(COMPACT_SDC_FILES)"
+
+metal_views metal_model_check metal_test_model_check: metal_%:
+	@$(MAKE) --no-print-directory $* $(METAL_VIEW_ARGS)
+
+# EQUIVALENCE
+# The finished ECO netlist against the patched RTL, with scan_en held low and the scan outputs left
+# out, as the flow's own check does.
+metal_equiv: $(METAL_RESULTS)/metal.odb $(METAL_DESIGN)
+	@$(MAKE) --no-print-directory equiv_netlist EQUIV_DIR=$(abspath $(shell realpath -m $(METAL)))/equiv \
+	    EQUIV_RTL="$(METAL_RTL_FILES)" EQUIV_NETLIST=$(METAL_NETLIST) EQUIV_STAGES=$(COMPACT_RESULTS)/synth_stages \
+	    EQUIV_LOG=$(METAL_LOGS)/equiv_reference.log
+
+# THE ECO BENCH ON THE NETLIST
+# Sign-off's gate-level runs take the design's bench only, so the ECO's bench also runs on the final
+# netlist, with the scan inputs tied low and the scan outputs left open.
+$(METAL)/gates/design.json: $(METAL)/bench.json $(METAL_NETLIST) eco/metal/tie_scan.py
+	@mkdir -p $(METAL)/gates
+	$(PYTHON) eco/metal/tie_scan.py $(METAL_NETLIST) > $(METAL)/gates/metal_tied.v
+	$(PYTHON) -c "import json, sys; d = json.load(open('$(METAL)/bench.json')); \
+	    d['files'] = ['$(METAL)/gates/metal_tied.v']; json.dump(d, sys.stdout, indent=2)" > $@
+
+metal_bench_netlist: $(METAL)/gates/design.json
+	@$(MAKE) --no-print-directory test_verilator DESIGN_JSON=$< SIM_BUILD=$(METAL)/gates/sim
+	@total=$$(ls $(METAL)/gates/sim/results/*.status | wc -l); pass=$$(grep -l '^PASS$$' $(METAL)/gates/sim/results/*.status | wc -l); \
+	echo "$$pass passed, $$((total - pass)) failed on the ECO netlist"; test $$total -gt 0 && test $$pass -eq $$total
+
+.PHONY: metal_spare_check metal_scan_flush metal_reset_check_netlist metal_banned_cells metal_hold_share metal_clock_report \
+    metal_views metal_model_check metal_test_model_check metal_equiv metal_bench_netlist
