@@ -76,6 +76,7 @@ address         name     access reset                        fields
 0x018           FRAMES   RO     0                            [15:0] count of complete frames, wrapping
 0x040 + 4j      LINE_ROW RW     128 + 256j                   [10:0] nominal row of line j (j = 0 to 7)
 0x060 + 4j      XMAP     RW     0x01000000                   [15:0] x0, [31:16] x1 of line j
+0x404           PREDICT  RW     0                            [0] nominal, predict from LINE_ROW in every frame
 0x800 + 4a      COEF     RW     none (SRAM)                  coefficient word a = {line, segment}, 0 to 511
 =============== ======== ====== ============================ ======================================================
 
@@ -84,6 +85,8 @@ COUNT and FRAMES are cleared by a core reset and keep counting through a configu
 They take an event one core cycle after it happens.
 STATUS, COUNT and FRAMES are sampled when the core performs the read.
 A read of COEF returns copy 0 of the table.
+PREDICT exists from release 1.4.
+A block without the change answers SLVERR to every access at 0x404, so a read of 0x404 that answers OKAY identifies release 1.4.
 CTRL.run is sampled at every beat 0.
 When it is 0 the engine drops the beat, clears STATUS.active and ``frame_ok``, and restarts at the next ``frame_start`` once run is 1 again.
 
@@ -100,6 +103,8 @@ Where requests meet
      - the write waits one cycle, the read returns the old word
    * - coefficient write and a lane read of another address
      - both in the same cycle
+   * - PREDICT write while a frame runs
+     - the frame keeps the mode that it took at its ``frame_start`` column, and the first frame that starts after the write response takes the new value
    * - column in flight during a coefficient or register write
      - it may use the old or the new word or value (free order); columns whose beat 0 enters after the write response use the new one
    * - prediction read of a column whose rows are still in the assigner, write-back or buffer

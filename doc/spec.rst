@@ -11,6 +11,7 @@ The configuration port is AXI4-Lite on ``clk_cfg`` at 38.4 MHz.
 The 84.48 MHz speed grade of release 1.2 runs the same RTL at 11.837 ns, which is 41.25 kHz for a full frame, with ``clk_cfg`` at 42.24 MHz.
 It keeps the cycle counts, the outline and the pins of release 1.1.
 The compact derivative of release 1.3 is the speed grade in an outline of 4.10 mm2 with spare cells (*Compact derivative*).
+Release 1.4 adds the ``PREDICT`` register and nominal prediction to the compact derivative as a metal ECO (*Nominal prediction*).
 Ports and registers are listed in the interface document, *Yaroslavl-LPE interface*.
 
 Normal operation
@@ -125,7 +126,7 @@ The assigner keeps, for each line ``j``, a base row ``B[j]`` and a correction ``
 For the column being assigned:
 
 - ``B[j]`` is ``8 * s[c][j]``, where ``s[c][j]`` is the coarse row stored for this column and line by the previous column with the same index, once a complete frame has been processed since the core reset and since run was last set.
-  Before that, ``B[j] = LINE_ROW[j]``.
+  Before that, and in every column of a frame that runs in nominal prediction, ``B[j] = LINE_ROW[j]``.
 - ``d[j]`` is 0 on a column that carries ``frame_start``, and otherwise the value that the previous column left.
 - The prediction is ``P[j] = clamp(B[j] + d[j], 0, 2047)``.
 
@@ -159,8 +160,26 @@ Frame state
 It is cleared by a core reset and while ``CTRL.run`` is 0.
 It is set when column 1,023 of a frame that began at column 0 is accepted with every column in between accepted.
 Since the index rule accepts a column only after its predecessor, every accepted column 1,023 ends a complete frame.
-The first column accepted after that takes its base rows from the memory, and so does every later one until ``frame_ok`` is cleared.
+The first column accepted after that takes its base rows from the memory, and so does every later one until ``frame_ok`` is cleared, except in frames that run in nominal prediction.
 ``FRAMES.count`` counts such complete frames.
+
+Nominal prediction
+~~~~~~~~~~~~~~~~~~
+
+Tracking from the stored rows follows a surface that moves by less than ``GATE.rows`` from one frame to the next.
+For a scene that jumps further, software can set ``PREDICT.nominal``, and the assigner then predicts every line from its nominal row in each frame, as it does before the first complete frame.
+
+A frame takes the value of ``nominal`` that holds at its accepted ``frame_start`` column and keeps it to its last column.
+A write to ``PREDICT`` therefore takes effect at the first frame that starts after its write response, and a frame that has started never changes mode.
+A frame whose ``frame_start`` column is in flight during the write may take the old or the new value.
+While a frame runs with ``nominal`` at 1, every accepted column of it takes ``B[j] = LINE_ROW[j]``.
+
+Matching, corrections, write-back, ``frame_ok``, STATUS, COUNT and FRAMES are the same in both modes.
+A frame in nominal prediction still writes its rows back and still completes, so ``frame_ok`` stays set, and tracking resumes from the stored rows at the first frame that starts after software clears ``nominal``.
+The base rows' source must not change inside a frame because ``d[j]`` is cleared only at a frame start.
+In nominal prediction ``d[j]`` holds the line's whole offset from ``LINE_ROW[j]``, which a stored row already contains, so a switch to the stored rows inside a frame would count the offset twice.
+
+With ``nominal`` at 0 the assigner works as in release 1.3.
 
 Prediction memory
 -----------------
@@ -272,6 +291,7 @@ The two clocks are synchronous, so these paths are timed like any other, and ``r
 A write response therefore means that the write has been made.
 Register writes take effect for every column whose beat 0 enters after the response, and a column in flight may use the old or the new value.
 A coefficient write behaves the same way.
+``PREDICT`` is the exception, since a frame takes it only at its start (*Nominal prediction*).
 
 Clocks, resets and modes
 ------------------------
