@@ -273,5 +273,6 @@ include eco/power/power.mk
 include fast/fast.mk
 include compact/compact.mk
 include eco/metal/metal.mk
+include eco/metal/bench.mk
 include flow/views.mk
 include signoff/signoff.mk
