@@ -78,7 +78,8 @@ test_address_log:
 
 # SYNTHESIS
 # The patched RTL is synthesized as the compact derivative's RTL was, in a folder of its own. Its
-# netlist is sign-off's reference for the ECO layout, and the cone comparison's.
+# netlist is sign-off's reference for the ECO layout, and the cone comparison's. The flow's own
+# rule writes it, so no rule here may name that file.
 METAL_FLOW = $(MAKE) --no-print-directory BUILD=$(METAL)/synth RTL_FILES="$(METAL_RTL_FILES)" SDC=$(COMPACT_SDC) \
     SDC_FILES="$(COMPACT_SDC_FILES)" DONT_USE="$(DONT_USE) $(FAST_BANNED)" RC_RULES=$(abspath $(ECO_RULES)) \
     WIRE_RC_DIR=$(abspath $(ECO_KIT)) CORE_SIZE="$(COMPACT_CORE)" GRADE_INPUTS="$(ECO_KIT_FILES) $(COMPACT_SETTINGS)" \
@@ -97,14 +98,11 @@ metal_synth: $(METAL_DESIGN) $(ECO_KIT)/kit.txt
 METAL_START_NETLIST := $(COMPACT_RESULTS)/compact.v
 METAL_FOCUS := $(shell $(PYTHON) -c "print(','.join(f'u_cfg.command_address[{i}]={(0x101 >> i) & 1}' for i in range(10)))")
 
-$(METAL)/reports/cones.txt: $(METAL)/synth/results/synth.v $(METAL_START_NETLIST) eco/metal/cones.py eco/metal/netlist.py
+$(METAL)/reports/cones.txt: $(METAL)/synth/results/synth.v $(METAL_START_NETLIST) eco/metal/cones.py eco/metal/netlist.py FORCE
 	@mkdir -p $(METAL)/reports
 	$(PYTHON) eco/metal/cones.py --liberty $(LIB_TYPICAL) --reference $(METAL)/synth/results/synth.v \
 	    --layout $(METAL_START_NETLIST) --hold scan_en=0 --hold test_mode=0 --focus "$(METAL_FOCUS)" > $@.new
 	@mv $@.new $@ && cat $@
-
-$(METAL)/synth/results/synth.v: $(METAL_DESIGN) $(ECO_KIT)/kit.txt
-	@$(METAL_FLOW) synth
 
 metal_cones: $(METAL)/reports/cones.txt
 
@@ -114,7 +112,8 @@ METAL_LIST := $(METAL)/reports/change_list.txt
 METAL_TABLE := $(METAL)/results/change_list.tsv
 LIB_TYPICAL := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-$(METAL_TABLE): $(METAL_NODES) eco/metal/change_list.py eco/metal/netlist.py $(COMPACT_RESULTS)/compact.v $(COMPACT_RESULTS)/compact.def
+# The list is cheap, so it is always written again. The edit redoes only when its content changes.
+$(METAL_TABLE): $(METAL_NODES) eco/metal/change_list.py eco/metal/netlist.py $(COMPACT_RESULTS)/compact.v $(COMPACT_RESULTS)/compact.def FORCE
 	@mkdir -p $(METAL)/results $(METAL)/reports
 	$(PYTHON) eco/metal/change_list.py --nodes $(METAL_NODES) --netlist $(COMPACT_RESULTS)/compact.v \
 	    --def $(COMPACT_RESULTS)/compact.def --liberty $(LIB_TYPICAL) --slow-liberty $(LIB_SLOW) \
@@ -234,3 +233,37 @@ metal_bench_netlist: $(METAL)/gates/design.json
 
 .PHONY: metal_spare_check metal_scan_flush metal_reset_check_netlist metal_banned_cells metal_hold_share metal_clock_report \
     metal_views metal_model_check metal_test_model_check metal_equiv metal_bench_netlist
+
+# PICTURES
+# The shapes that the fix changes on li1 to met4, bright over the dimmed layout, in the window of
+# the three islands, the configuration registers and the input stage.
+METAL_WINDOW := 1120,200,1720,620
+
+$(METAL_REPORTS)/metal_change.png: $(METAL_RESULTS)/metal.gds $(COMPACT_RESULTS)/compact.gds eco/metal/change_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd before=$(COMPACT_RESULTS)/compact.gds -rd after=$(METAL_RESULTS)/metal.gds \
+	    -rd top=$(TOP) -rd window=$(METAL_WINDOW) -rd image_file=$@ -r eco/metal/change_picture.py \
+	    > $(METAL_LOGS)/picture_change.log 2>&1 || { tail -n 10 $(METAL_LOGS)/picture_change.log; exit 1; }
+	@tail -n 1 $(METAL_LOGS)/picture_change.log
+
+$(METAL_REPORTS)/metal.png: $(METAL_RESULTS)/metal.gds flow/scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds_file=$< -rd image_file=$@ -rd top=$(TOP) \
+	    -r flow/scripts/gds_picture.py > $(METAL_LOGS)/picture_metal.log 2>&1 || { tail -n 10 $(METAL_LOGS)/picture_metal.log; exit 1; }
+
+# THE ECO
+# From the compact derivative's finished database: the patched RTL, its synthesis, the cone
+# comparison, the change list, the edit and routing, the GDS, the wiring comparison and pictures.
+metal: $(METAL_DESIGN) $(ECO_KIT)/kit.txt
+	@$(METAL_FLOW) synth
+	@$(MAKE) --no-print-directory $(METAL)/reports/cones.txt $(METAL_TABLE)
+	@$(MAKE) --no-print-directory $(METAL_RESULTS)/metal.odb $(METAL_RESULTS)/metal.gds
+	@$(MAKE) --no-print-directory $(METAL_REPORTS)/wires.txt $(METAL_REPORTS)/metal.png $(METAL_REPORTS)/metal_change.png
+	@cat $(METAL_LIST) $(METAL_REPORTS)/metal_apply.txt
+
+metal_results:
+	@for file in metal.gds metal.def metal.odb metal.v change_list.tsv; do \
+	    test -s $(METAL_RESULTS)/$$file || { echo "FAIL  no metal ECO output $(METAL_RESULTS)/$$file"; exit 1; }; \
+	done
+	@test -s $(METAL)/synth/results/synth.v || { echo "FAIL  no synthesis of the patched RTL"; exit 1; }
+	@echo "metal ECO outputs present in $(METAL_RESULTS)"
+
+.PHONY: metal metal_results
