@@ -296,6 +296,36 @@ The compact's tree has 102 more sinks, the spare flops, and its ECO can delay a 
 The spare cells are listed in the DEF as ``spare_<island>_<cell>``, with their tie nets ``spare_<island>_lo`` and ``spare_<island>_hi``.
 A metal fix at the top's level needs the block's own database, since the views hide the spare cells.
 
+Metal ECO
+---------
+
+Release 1.4 is the compact derivative with ``PREDICT`` and nominal prediction, made in its spare cells and in metal below met5 (``make metal``, views by ``make metal_views`` into ``build/metal/views``).
+Nothing changes at the pins: the outline, pin shapes, pin order, supply straps and placement are the compact's, as sign-off's frozen check holds, and the clock tree is untouched.
+The figures below come from ``make metal`` on the compact's finished database and the ECO's sign-off (*Metal ECO*).
+
+============================= ============================== ==============================
+figure                        compact derivative             metal ECO
+============================= ============================== ==============================
+worst port setup slack, ss    ``col_`` +1.788,               ``col_`` +1.788,
+                              ``prof_`` +4.119, ``s_axil_``  ``prof_`` +4.119, ``s_axil_``
+                              +4.322 in, +6.159 out (ns)     +4.319 in, +6.156 out (ns)
+worst port hold slack, ss     ``col_`` +0.543, ``prof_``     ``col_`` +0.543, ``prof_``
+                              +0.816, ``s_axil_`` +0.480     +0.816, ``s_axil_`` +0.481
+                              in, +1.447 out (ns)            in, +1.446 out (ns)
+``clk_core`` model, ss        4.581 to 5.024 ns              4.581 to 5.024 ns
+``clk_cfg`` model, tt         2.609 to 2.689 ns              2.610 to 2.689 ns
+``clk_core`` registers, ss    mean 4.787 ns, skew 0.444 ns   mean 4.787 ns, skew 0.444 ns
+``clk_cfg`` registers, ss     mean 4.854 ns                  mean 4.855 ns
+model check, worst            9.3 ps (ss)                    9.3 ps (ss)
+============================= ============================== ==============================
+
+The other model arcs and register figures are equal to the compact's to the picosecond.
+The ``s_axil_`` and ``clk_cfg`` figures moved by 1 to 3 ps where rerouted nets run beside the configuration unit's wires.
+
+For software, ``PREDICT`` (0x404) is new (*Yaroslavl-LPE interface*).
+A block of release 1.3 answers SLVERR to a read of 0x404 and one of release 1.4 answers OKAY, so a driver can tell the two apart with one read.
+The fix used 17 spare cells in islands 33, 81 and 84, and the other 99 islands are whole.
+
 Timing models against flat timing
 ---------------------------------
 

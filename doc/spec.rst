@@ -552,3 +552,19 @@ Flow changes
 - At the end of detailed placement every signal port whose net meets other logic than buffers gets a ``buf_2`` at its pin, and each port's buffer and its pin net are kept from every later repair, so no ECO has a port buffer to put back.
 - Synthesis reads every file that the constraints source. The speed grade's synthesis read ``constraints/fast/lpe_func.sdc`` without ``lpe_common.sdc`` (driving cells, loads, derates, slew limit), which its log gives as a warning.
 - The ECO on the routed database resizes heavy clock leaves, gives registers that still miss setup a later clock where the paths they launch have 0.35 ns to spare (a ``clkbuf_8`` on their leaf net), repairs slew, setup and hold, reroutes what changed and fills the layout.
+
+Metal ECO
+~~~~~~~~~
+
+Release 1.4 makes nominal prediction (*Nominal prediction*) on the compact's finished layout as a fix after tape-out would be made.
+No cell is added, removed, moved or resized, and met5 and via4, which carry the power grid, keep every shape.
+The RTL change is the smallest logic that spare cells can carry: the register with its decode, read-back and response in the configuration unit, the frame's copy of the mode in the input stage, and one term at ``col_use_memory``, where the base-row select is registered once a column, outside the assigner's two-cycle loop.
+
+- PREDICT takes word 0x101 (byte 0x404). None of the locked bench's twelve runs reads or writes it in either simulator, and it decodes from three existing nets (``command_address[8]``, bits 7 to 3 at zero, and bits 2 to 0 at 001 behind bit 9 at zero) with three two-input gates.
+- A comparison of the synthesized patched RTL with the finished netlist, register by register, finds the registers whose next state changes (``result_data[0]``, ``result_error`` and ``col_use_memory``) and the two that the netlist lacks.
+- The new logic is written as nodes over existing nets (``eco/metal/nodes.txt``). A script gives each node a free spare cell of its kind, in the island that the node names or else the nearest one, and writes the change list: for each node the spare instance, the nets cut and connected, the ties taken off, and each changed net's estimated length and delay at ss.
+- The two registers are spare flops. Each keeps its ``clk_core`` leaf and its chain position, and its reset pin goes to the nearest net of its register's reset tree: the configuration reset's ``clk_core`` tree for ``PREDICT``, the core reset's for the frame's copy.
+- A long net is driven by an island's ``buf_4`` on the way.
+- A second script applies the list to the finished database and stops when a pin is not on the net that the list expects, when any net but the listed ones changes its pins, or when any instance changes. Only the nets whose pins changed lose their wires, and the router finishes them on met1 to met4. Antenna repair stays off, since a diode is a new cell, so an antenna or router violation stops the step and is mended by another route or a spare buffer near the gate.
+
+``make metal`` builds the fix into ``build/metal``, and ``signoff/lpe_metal.toml`` judges it against the compact's layout with ``[frozen]`` keeping ports, pins, pin order, outline, placement, base layers and clock tree, and the layers met5 and via4.
