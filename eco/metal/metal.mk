@@ -219,12 +219,11 @@ metal_equiv: $(METAL_RESULTS)/metal.odb $(METAL_DESIGN)
 
 # THE ECO BENCH ON THE NETLIST
 # Sign-off's gate-level runs take the design's bench only, so the ECO's bench also runs on the final
-# netlist, with the scan inputs tied low and the scan outputs left open.
-$(METAL)/gates/design.json: $(METAL)/bench.json $(METAL_NETLIST) eco/metal/tie_scan.py
+# netlist. The bench holds scan_en and test_mode low.
+$(METAL)/gates/design.json: $(METAL)/bench.json $(METAL_NETLIST)
 	@mkdir -p $(METAL)/gates
-	$(PYTHON) eco/metal/tie_scan.py $(METAL_NETLIST) > $(METAL)/gates/metal_tied.v
 	$(PYTHON) -c "import json, sys; d = json.load(open('$(METAL)/bench.json')); \
-	    d['files'] = ['$(METAL)/gates/metal_tied.v']; json.dump(d, sys.stdout, indent=2)" > $@
+	    d['files'] = ['$(METAL_NETLIST)']; json.dump(d, sys.stdout, indent=2)" > $@
 
 metal_bench_netlist: $(METAL)/gates/design.json
 	@$(MAKE) --no-print-directory test_verilator DESIGN_JSON=$< SIM_BUILD=$(METAL)/gates/sim
