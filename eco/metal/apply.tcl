@@ -38,8 +38,18 @@ proc find_net {name} {
 
 proc plain {name} { return [string map {\\ ""} $name] }
 
+# Every instance, whatever its placement status, with its cell, place and orientation.
+proc instance_places {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus]]
+    }
+    return $found
+}
+
 set before [net_pins]
-set snapshot [placement_snapshot]
+set places [instance_places]
 global_route -start_incremental
 
 # Spare cells and their ties are kept from the flow's repairs, and each one that the list names is
@@ -94,17 +104,13 @@ foreach name $changed {
 foreach name [dict keys $listed] {
     if {$name ni $changed} { error "the change list names $name, whose pins did not change" }
 }
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && (![dict exists $snapshot $inst]
-            || [dict get $snapshot $inst] ne [[$inst getMaster] getName])} {
-        error "instance [$inst getName] changed"
-    }
-}
+if {[instance_places] ne $places} { error "an instance was added, removed, moved or resized" }
 puts $report "nets whose pins changed [llength $changed]"
 
 # ROUTING
 # Only the nets whose pins changed lose their wires. Antenna repair stays off, since a diode is a
-# new cell. The router may still move other nets, which the wire comparison counts.
+# new cell, and the global router mends an antenna by a jump to a higher layer. The router may
+# still move other nets, which the wire comparison counts.
 foreach name $changed {
     set net [find_net $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -116,6 +122,7 @@ set violations [regexp -all -line {^violation type} [read $file]]
 close $file
 set antennas [check_antennas -report_file $::env(REPORTS)/metal_antennas.rpt]
 global_connect
+if {[instance_places] ne $places} { error "routing added, removed or moved an instance" }
 puts $report "router violations $violations, antenna violations $antennas"
 
 source flow/scripts/save.tcl
@@ -150,3 +157,9 @@ foreach name [lsort $changed] {
 close $nets
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS)/metal_limits.txt
 if {$violations || $antennas} { error "$violations router violations and $antennas antenna violations remain" }
+foreach {corner setup hold} [corner_slacks] {
+    if {$setup < 0 || $hold < 0} { error "corner $corner misses timing after the ECO: setup $setup ns, hold $hold ns" }
+}
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::max_fanout_violation_count]} {
+    error "slew, capacitance or fanout limits are broken after the ECO"
+}

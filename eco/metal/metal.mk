@@ -266,3 +266,30 @@ metal_results:
 	@echo "metal ECO outputs present in $(METAL_RESULTS)"
 
 .PHONY: metal metal_results
+
+# CHECKS ON THEIR BAD INPUTS
+# The wiring comparison must fail on a moved met5 shape and on a listed net left without a wire,
+# and the apply step on a change list that names the wrong net at a pin.
+test_metal_checks: test_address_log
+	@for case in after_power_moved:'held layer met5 changed' after_unrouted:'a has 2 pins and no wire'; do \
+	    name=$${case%%:*}; text=$${case#*:}; \
+	    if $(PYTHON) eco/metal/wires.py tests/cases/wires/before.def tests/cases/wires/$$name.def \
+	            --named tests/cases/wires/named.txt --held met5,via4 > $(METAL)/wires_$$name.txt 2>&1; then \
+	        echo "FAIL  wires_$$name: passes"; exit 1; \
+	    elif grep -q "$$text" $(METAL)/wires_$$name.txt; then echo "PASS  wires_$$name: $$text"; \
+	    else echo "FAIL  wires_$$name: no '$$text'"; cat $(METAL)/wires_$$name.txt; exit 1; fi; \
+	done
+	@$(PYTHON) eco/metal/wires.py tests/cases/wires/before.def tests/cases/wires/after_good.def \
+	    --named tests/cases/wires/named.txt --held met5,via4 > $(METAL)/wires_after_good.txt 2>&1 \
+	    && echo "PASS  wires_after_good: passes" || { echo "FAIL  wires_after_good: a good change fails"; exit 1; }
+	@mkdir -p $(METAL)/apply_case
+	@if $(METAL_ECO_ENV) RESULTS=$(METAL)/apply_case REPORTS=$(METAL)/apply_case METAL_TABLE=tests/cases/metal_list_wrong_net.tsv \
+	        STAGE=metal_apply DB_IN=$(COMPACT_RESULTS)/compact.odb DB_OUT=$(METAL)/apply_case/out.odb \
+	        DEF_OUT=$(METAL)/apply_case/out.def NETLIST_OUT=$(METAL)/apply_case/out.v \
+	        $(LAYOUT) eco/metal/apply.tcl > $(METAL)/apply_case/apply.log 2>&1; then \
+	    echo "FAIL  metal_list_wrong_net: the apply step passes"; exit 1; \
+	elif grep -q 'spare_33_nand_0/A is not on spare_33_hi' $(METAL)/apply_case/apply.log; then \
+	    echo "PASS  metal_list_wrong_net: the apply step stops, $$(grep -o 'spare_33_nand_0/A is not on spare_33_hi' $(METAL)/apply_case/apply.log)"; \
+	else echo "FAIL  metal_list_wrong_net: no stop at the wrong net"; tail -n 5 $(METAL)/apply_case/apply.log; exit 1; fi
+
+.PHONY: test_metal_checks

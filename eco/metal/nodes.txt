@@ -31,9 +31,10 @@ error_decoded_n  inv    island=33  A=_39620_
 error_predict    nor2   island=33  A=error_decoded_n  B=predict_hit  out=_76897_/A2
 
 # FRAME COPY
-# net19028 is accept, the D net of col_valid. The copy is reset with the core reset's net nearest
-# to its island (net10273).
-frame_load_n     nand2  island=84  A=net19028  B=u_input.first_frame_start
+# net19028 is accept, the D net of col_valid. first_frame_start's own Q net lies on paths with
+# 0.23 ns to spare, so its copy behind rebuffer18568, with 7 ns to spare, takes the new load. The
+# copy is reset with the core reset's net nearest to its island (net10273).
+frame_load_n     nand2  island=84  A=net19028  B=net18568
 frame_next       mux2   island=84  A0=predict_wire  A1=frame  S=frame_load_n
 frame            flop   island=84  D=frame_next  RESET_B=net10273
 

@@ -20,14 +20,26 @@ def via_layer(name):
     return f"via {name}"
 
 
+def pin_count(text):
+    head = text.split(" + ", 1)[0]
+    return len(re.findall(r"\(\s*\S+\s+\S+\s*\)", head))
+
+
+PINS = {}
+
+
 def read_nets(path):
     nets = {"NETS": {}, "SPECIALNETS": {}}
+    pins = PINS.setdefault(path, {})
     section = None
     name, text = None, []
 
     def close():
         if name is not None:
-            nets[section][name] = segments(" ".join(text))
+            joined = " ".join(text)
+            nets[section][name] = segments(joined)
+            if section == "NETS":
+                pins[name] = pin_count(joined)
 
     with open(path) as channel:
         for line in channel:
@@ -51,6 +63,7 @@ def read_nets(path):
 
 def segments(text):
     found = set()
+    text = re.sub(r"\+ (SHAPE \w+|MASK \d+|STYLE \d+)\b", "", text)
     for part in re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)\b|\bNEW\b", text)[1:]:
         part = part.split(" + ", 1)[0].split(" ;", 1)[0].strip()
         tokens = part.split()
@@ -104,10 +117,13 @@ def main():
         if section == "NETS" and named:
             listed = [n for n in changed if n in named]
             others = [n for n in changed if n not in named]
-            unrouted = sorted(n for n in named if n in new and not new[n] and n in old)
+            unrouted = sorted(n for n in named if n in new and not new[n] and PINS[args.after].get(n, 0) > 1)
             print(f"  rerouted nets named by the change list {len(listed)}, others {len(others)}")
             for net in others:
                 print(f"    other {net}")
+            for net in unrouted:
+                failed = True
+                print(f"FAIL  wires: {net} has {PINS[args.after][net]} pins and no wire")
         for layer in sorted(totals):
             print(f"  segments and vias differing on {layer}: {totals[layer]}")
             if layer in held:
