@@ -91,6 +91,89 @@ def run(folder, name, command, judge):
     print(f"{result:6s} {name} in {seconds} s, peak {peak // 1024} MB{', ' + detail if detail else ''}", flush=True)
 
 
+# SIGN-OFF RUNS
+# A sign-off run holds most of its memory while its checks run side by side, and then runs the DRC
+# deck alone on one core for about as long again. The runs are started one after another: a run
+# starts when every run already going has only its DRC left (no process in its tree but the main
+# one and the deck's), and when the memory that the running runs hold now, plus the measured peak
+# of the next run, stays within the budget. Each run's own peak is recorded as for a step.
+def is_deck(pid):
+    try:
+        arguments = pathlib.Path(f"/proc/{pid}/cmdline").read_bytes().split(b"\0")
+    except OSError:
+        return False
+    return any(argument.endswith(b".drc") for argument in arguments)
+
+
+def only_deck_left(process):
+    others = [pid for pid in descendants(process.pid)[1:] if not is_deck(pid)]
+    return not others and any(is_deck(pid) for pid in descendants(process.pid))
+
+
+def schedule(folder, budget_mb, plan):
+    folder.mkdir(parents=True, exist_ok=True)
+    waiting = list(plan)
+    running = {}
+    deck_since = {}
+    while waiting or running:
+        now = time.time()
+        held = 0
+        for name, run in list(running.items()):
+            process = run["process"]
+            sizes = [resident_kb(pid) for pid in descendants(process.pid)]
+            total = sum(size for size, _ in sizes)
+            held += total
+            if total > run["peak"]:
+                top = max(sizes, default=(0, "?"))
+                run["peak"], run["top"] = total, f"{top[1]} {top[0] // 1024} MB"
+            run["memory"].write(f"{round(now)}\t{total // 1024}\n")
+            if only_deck_left(process):
+                deck_since.setdefault(name, now)
+            else:
+                deck_since.pop(name, None)
+            if process.poll() is not None:
+                run["output"].close()
+                run["memory"].close()
+                result, detail = judge_signoff(process.returncode, run["log"])
+                seconds = round(now - run["start"])
+                (folder / f"{name}.result").write_text(f"{result}\t{seconds}\t{detail}\n")
+                (folder / f"{name}.peak").write_text(f"{run['peak'] // 1024}\t{run['top']}\n")
+                print(f"{result:6s} {name} in {seconds} s, peak {run['peak'] // 1024} MB"
+                      f"{', ' + detail if detail else ''}", flush=True)
+                del running[name]
+                deck_since.pop(name, None)
+        settled = all(now - deck_since.get(name, now) >= 60 and name in deck_since for name in running)
+        if waiting and settled:
+            name, command, peak_mb = waiting[0]
+            if held // 1024 + peak_mb <= budget_mb:
+                waiting.pop(0)
+                with open(folder / "order", "a") as order:
+                    order.write(name + "\n")
+                log = folder / f"{name}.log"
+                print(f"== {name}: {' '.join(command)} (held {held // 1024} MB, its peak {peak_mb} MB, "
+                      f"budget {budget_mb} MB)", flush=True)
+                output = open(log, "w")
+                running[name] = {"process": subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT),
+                                 "output": output, "log": log, "start": time.time(), "peak": 0, "top": "",
+                                 "memory": open(folder / f"{name}.memory", "w")}
+        time.sleep(2)
+
+
+def read_plan(path):
+    """name, peak in MB and command of each run, one a line: NAME PEAK_MB COMMAND..."""
+    plan = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) < 3 or not fields[1].isdigit():
+            sys.exit(f"release: {path}, line {number} is not understood: {line}")
+        plan.append((fields[0], fields[2:], int(fields[1])))
+    if not plan:
+        sys.exit(f"release: {path} plans no run")
+    return plan
+
+
 def summary(folder):
     names = (folder / "order").read_text().split() if (folder / "order").exists() else []
     if not names:
@@ -117,7 +200,7 @@ def summary(folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["run", "signoff", "summary"])
+    parser.add_argument("action", choices=["run", "signoff", "summary", "schedule"])
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("name", nargs="?")
     parser.add_argument("command", nargs=argparse.REMAINDER)
@@ -125,6 +208,11 @@ def main():
 
     if args.action == "summary":
         return summary(args.folder)
+    if args.action == "schedule":
+        if not args.name or len(args.command) != 1:
+            parser.error("schedule needs a budget in MB and a plan file")
+        schedule(args.folder, int(args.name), read_plan(args.command[0]))
+        return 0
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not args.name or not command:
         parser.error("a step needs a name and a command after --")

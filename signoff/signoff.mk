@@ -17,25 +17,38 @@ signoff_step = $(PYTHON) scripts/release.py signoff $(RELEASE)
 .PHONY: eco_results power_results fast_results compact_results clock_report_eco clock_report_power test_release_checks
 
 # SIGN-OFF RUNS
-# The five sign-off runs go side by side, each on SIGNOFF_JOBS cores, as many at once as the cores
-# and the memory allow. A run at four cores holds about 9 GB itself and up to four timing sessions
-# of 2 to 2.6 GB each, and three such runs on 47 GB ran out of memory in their timing checks.
-SIGNOFF_JOBS := 4
-SIGNOFF_RUN_GB := 21
-SIGNOFF_SLOTS := $(shell cores=$$(nproc); memory=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
-    slots=$$((cores / $(SIGNOFF_JOBS))); by_memory=$$((memory / $(SIGNOFF_RUN_GB))); \
-    [ $$by_memory -lt $$slots ] && slots=$$by_memory; [ $$slots -gt 4 ] && slots=4; [ $$slots -lt 1 ] && slots=1; echo $$slots)
-SIGNOFF_CONFIGS := frozen:lpe eco:lpe_eco power:lpe_power fast:lpe_fast compact:lpe_compact
+# A whole sign-off run holds most of its memory in its first part, while its checks run side by
+# side, and then runs the DRC deck alone on one core for about as long again. The runs are started
+# one after another by scripts/release.py: a run starts once every run going has only its DRC left,
+# and only if the memory that they hold now and the next run's measured peak fit in
+# SIGNOFF_BUDGET_MB, 85% of the machine's memory. A peak is that of every process of a whole run
+# at eight cores, the routing check's router included, measured on lpe_power (21,805 MB) for the
+# four configurations of the full outline and on lpe_compact (18,701 MB) for the two compact ones,
+# with a tenth added (*Release 1.4*, Schedule).
+SIGNOFF_JOBS := 8
+SIGNOFF_BUDGET_MB := $(shell awk '/^MemTotal/ {print int($$2 * 0.85 / 1024)}' /proc/meminfo)
+SIGNOFF_PEAK_FULL_MB := 24000
+SIGNOFF_PEAK_COMPACT_MB := 20600
+SIGNOFF_CONFIGS := frozen:lpe:$(SIGNOFF_PEAK_FULL_MB) eco:lpe_eco:$(SIGNOFF_PEAK_FULL_MB) \
+    power:lpe_power:$(SIGNOFF_PEAK_FULL_MB) fast:lpe_fast:$(SIGNOFF_PEAK_FULL_MB) \
+    compact:lpe_compact:$(SIGNOFF_PEAK_COMPACT_MB) metal:lpe_metal:$(SIGNOFF_PEAK_COMPACT_MB)
+signoff_config = $(word 2,$(subst :, ,$(filter $(1):%,$(SIGNOFF_CONFIGS))))
 
 .PHONY: signoff signoff_runs $(foreach config,$(SIGNOFF_CONFIGS),signoff_$(firstword $(subst :, ,$(config))))
 
+# One run alone, for a configuration's sign-off outside the release.
 $(foreach config,$(SIGNOFF_CONFIGS),signoff_$(firstword $(subst :, ,$(config)))): signoff_%:
-	@$(signoff_step) signoff_$* -- $(SIGNOFF_TOOL) run signoff/$(lastword $(subst :, ,$(filter $*:%,$(SIGNOFF_CONFIGS)))).toml \
-	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(lastword $(subst :, ,$(filter $*:%,$(SIGNOFF_CONFIGS))))
+	@$(signoff_step) signoff_$* -- $(SIGNOFF_TOOL) run signoff/$(call signoff_config,$*).toml \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(call signoff_config,$*)
 
 signoff_runs:
-	@echo "== sign-off runs, $(SIGNOFF_SLOTS) at a time on $(SIGNOFF_JOBS) cores each"
-	@$(RELEASE_MAKE) -j $(SIGNOFF_SLOTS) $(foreach config,$(SIGNOFF_CONFIGS),signoff_$(firstword $(subst :, ,$(config))))
+	@mkdir -p $(RELEASE)
+	@rm -f $(RELEASE)/signoff_plan.txt
+	@$(foreach config,$(SIGNOFF_CONFIGS),echo "signoff_$(word 1,$(subst :, ,$(config))) $(word 3,$(subst :, ,$(config))) \
+	    $(SIGNOFF_TOOL) run signoff/$(word 2,$(subst :, ,$(config))).toml -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_RUNS)/$(word 2,$(subst :, ,$(config)))" >> $(RELEASE)/signoff_plan.txt;)
+	@echo "== sign-off runs, one after another on $(SIGNOFF_JOBS) cores each within $(SIGNOFF_BUDGET_MB) MB"
+	@$(PYTHON) scripts/release.py schedule $(RELEASE) $(SIGNOFF_BUDGET_MB) $(RELEASE)/signoff_plan.txt
 
 signoff:
 	@rm -rf $(RELEASE) && mkdir -p $(RELEASE)
@@ -53,6 +66,10 @@ signoff:
 	@$(step) compact_views -- $(RELEASE_MAKE) compact_views
 	@$(step) compact_model_check -- $(RELEASE_MAKE) compact_model_check
 	@$(step) compact_test_model_check -- $(RELEASE_MAKE) compact_test_model_check
+	@$(step) metal -- $(RELEASE_MAKE) metal metal_results
+	@$(step) metal_views -- $(RELEASE_MAKE) metal_views
+	@$(step) metal_model_check -- $(RELEASE_MAKE) metal_model_check
+	@$(step) metal_test_model_check -- $(RELEASE_MAKE) metal_test_model_check
 
 	@$(RELEASE_MAKE) signoff_runs
 
@@ -90,6 +107,19 @@ signoff:
 	@$(step) clock_report_power -- $(RELEASE_MAKE) clock_report_power
 	@$(step) clock_report_fast -- $(RELEASE_MAKE) fast_clock_report
 	@$(step) clock_report_compact -- $(RELEASE_MAKE) compact_clock_report
+	@$(step) scan_flush_metal -- $(RELEASE_MAKE) metal_scan_flush
+	@$(step) reset_check_netlist_metal -- $(RELEASE_MAKE) metal_reset_check_netlist
+	@$(step) spare_check_metal -- $(RELEASE_MAKE) metal_spare_check
+	@$(step) hold_share_metal -- $(RELEASE_MAKE) metal_hold_share
+	@$(step) banned_cells_metal -- $(RELEASE_MAKE) metal_banned_cells
+	@$(step) clock_report_metal -- $(RELEASE_MAKE) metal_clock_report
+	@$(step) wires_metal -- $(RELEASE_MAKE) metal_wires
+	@$(step) equiv_metal -- $(RELEASE_MAKE) metal_equiv
+	@$(step) address_log_metal -- $(RELEASE_MAKE) metal_address_log
+	@$(step) locked_bench_metal -- $(RELEASE_MAKE) metal_test
+	@$(step) bench_metal -- $(RELEASE_MAKE) metal_bench
+	@$(step) bench_netlist_metal -- $(RELEASE_MAKE) metal_bench_netlist
+	@$(step) mutant_probes_metal -- $(RELEASE_MAKE) test_metal_mutants
 
 	@$(PYTHON) scripts/release.py summary $(RELEASE)
 
@@ -174,5 +204,8 @@ test_release_checks:
 	@$(PYTHON) scripts/release.py summary $(RELEASE_CASES)/pass > $(RELEASE_CASES)/signoff_pass.log 2>&1 \
 	    && echo "PASS  signoff_pass: exit 0" || { echo "FAIL  signoff_pass: a passing run failed"; echo signoff_pass >> $(RELEASE_CASES)/failures; }
 	@echo signoff_pass >> $(RELEASE_CASES)/runs
+	@$(PYTHON) scripts/release.py schedule $(RELEASE_CASES)/plan 1000 tests/cases/signoff_plan.txt > /dev/null
+	$(call release_expect,schedule_cut,$(PYTHON) scripts/release.py summary $(RELEASE_CASES)/plan,FAIL   signoff_two)
+	$(call release_expect,schedule_unparsed,$(PYTHON) scripts/release.py schedule $(RELEASE_CASES)/unparsed 1000 tests/cases/signoff_plan_unparsed.txt,line 1 is not understood)
 	@runs=$$(wc -l < $(RELEASE_CASES)/runs); failed=$$(wc -l < $(RELEASE_CASES)/failures); \
 	echo "$$((runs - failed)) passed, $$failed failed"; test $$failed -eq 0
