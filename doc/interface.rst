@@ -105,6 +105,8 @@ Where requests meet
      - both in the same cycle
    * - PREDICT write while a frame runs
      - the frame keeps the mode that it took at its ``frame_start`` column, and the first frame that starts after the write response takes the new value
+   * - LINE_ROW write while a frame runs in nominal prediction
+     - LINE_ROW must be written only between frames or while run is 0. A write inside the frame moves the predictions of its line by the size of the write for the rest of the frame, and a move larger than GATE.rows loses the line until the next ``frame_start``
    * - column in flight during a coefficient or register write
      - it may use the old or the new word or value (free order); columns whose beat 0 enters after the write response use the new one
    * - prediction read of a column whose rows are still in the assigner, write-back or buffer

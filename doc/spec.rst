@@ -179,6 +179,11 @@ A frame in nominal prediction still writes its rows back and still completes, so
 The base rows' source must not change inside a frame because ``d[j]`` is cleared only at a frame start.
 In nominal prediction ``d[j]`` holds the line's whole offset from ``LINE_ROW[j]``, which a stored row already contains, so a switch to the stored rows inside a frame would count the offset twice.
 
+For the same reason, while frames run in nominal prediction, software must write ``LINE_ROW`` only between frames or while ``CTRL.run`` is 0.
+A write inside a nominal frame moves every later prediction of its line by the size of the write, because ``d[j]`` still holds the offset from the old value.
+A line moved by more than ``GATE.rows`` is lost, and since a missing line takes the correction of its nearest found line, it normally stays lost to the end of the frame and is found again from the next ``frame_start``.
+The frame does not take its own copy of ``LINE_ROW`` because the 88 flops needed are more than the spare cells provide.
+
 With ``nominal`` at 0 the assigner works as in release 1.3.
 
 Prediction memory
@@ -565,6 +570,7 @@ The RTL change is the smallest logic that spare cells can carry: the register wi
 - The new logic is written as nodes over existing nets (``eco/metal/nodes.txt``). A script gives each node a free spare cell of its kind, in the island that the node names or else the nearest one, and writes the change list: for each node the spare instance, the nets cut and connected, the ties taken off, and each changed net's estimated length and delay at ss.
 - The two registers are spare flops. Each keeps its ``clk_core`` leaf and its chain position, and its reset pin goes to the nearest net of its register's reset tree: the configuration reset's ``clk_core`` tree for ``PREDICT``, the core reset's for the frame's copy.
 - A long net is driven by an island's ``buf_4`` on the way.
-- A second script applies the list to the finished database and stops when a pin is not on the net that the list expects, when any net but the listed ones changes its pins, or when any instance changes. Only the nets whose pins changed lose their wires, and the router finishes them on met1 to met4. Antenna repair stays off, since a diode is a new cell, so an antenna or router violation stops the step and is mended by another route or a spare buffer near the gate.
+- A second script applies the list to the finished database and stops when a pin is not on the net that the list expects, when any net but the listed ones changes its pins, or when any instance changes. Only the nets whose pins changed lose their wires, and the router finishes them on met1 to met4. Antenna repair by diodes stays off, since a diode is a new cell. The global router mends an antenna by a jump to a higher layer, and a violation that is left after detailed routing stops the step, to be mended by another route or a spare buffer near the gate. The step also stops on negative slack or a broken slew, capacitance or fanout limit.
+- The fix changes the masks of li1, mcon and met1 to met4 with their vias, since a spare pin is reached from li1.
 
 ``make metal`` builds the fix into ``build/metal``, and ``signoff/lpe_metal.toml`` judges it against the compact's layout with ``[frozen]`` keeping ports, pins, pin order, outline, placement, base layers and clock tree, and the layers met5 and via4.
