@@ -3,10 +3,10 @@
 +test=switch
 +test=frames
 +test=jump
-+test=random +seed=1
-+test=random +seed=2
-+test=random +seed=3
-+test=random +seed=9
-+test=random +seed=29
-+test=random +seed=47
-+test=random +seed=52
++test=stray
++test=line_row
++test=random +seed=1:2
++test=random +seed=3:9
++test=random +seed=29:47
++test=random +seed=52:68
++test=random +seed=33:44 +broken_percent=1

@@ -137,12 +137,17 @@ module lpe_metal_tb;
   string       test_name;
   int          seed;
   int          mismatches;
+  int          model_faults;              // from the models of earlier sessions
   bit          checking;
   int          watchdog_cycles;
+  int          session_cycle;             // cycle at which the session started
 
-  bit [160:0]  stream [$];
+  bit [161:0]  stream [$];               // {broken, valid, beat}
   int          driven_frames;             // frame_start beats 0 driven so far
   int          driven_column;
+  int          broken_columns;            // columns driven to be dropped
+  metal_random breaker;
+  int          broken_percent;
 
   axi_access   access;
   axi_access   access_queue [$];
@@ -154,6 +159,8 @@ module lpe_metal_tb;
   int          output_frame;
   int          found_points [int];
   int          output_columns [int];
+  bit [COLUMNS-1:0] line_columns [int];   // by output frame and line, FRAME * LINES + j
+  bit [COLUMNS-1:0] left_columns [int];
 
   // scene
   int          nominal_row [LINES];
@@ -204,8 +211,20 @@ module lpe_metal_tb;
       output_columns[output_frame] = 0;
     end
     if (output_frame < 0) return;
-    for (int k = 0; k < 4; k++) if (actual.points[k].valid) found_points[output_frame]++;
-    if (actual.beat) output_columns[output_frame]++;
+    for (int k = 0; k < 4; k++) begin
+      int key;
+      key = output_frame * LINES + 4 * int'(actual.beat) + k;
+      if (!line_columns.exists(key)) line_columns[key] = '0;
+      if (actual.points[k].valid) begin
+        found_points[output_frame]++;
+        line_columns[key][actual.column] = 1'b1;
+      end
+    end
+    if (!left_columns.exists(output_frame)) left_columns[output_frame] = '0;
+    if (actual.beat) begin
+      output_columns[output_frame]++;
+      left_columns[output_frame][actual.column] = 1'b1;
+    end
   endfunction
 
   function automatic void check_beat(lpe_expect entry, int beat);
@@ -281,9 +300,8 @@ module lpe_metal_tb;
     return nominal_row[j] + shift + ramp_rows * column / (COLUMNS - 1);
   endfunction
 
-  function automatic void push_column(int frame, int column, bit frame_start);
-    column_beat_t first;
-    column_beat_t second;
+  function automatic void make_column(int frame, int column, bit frame_start, output column_beat_t first,
+                                     output column_beat_t second);
     candidate_t slots [LINES];
     int count;
     count = 0;
@@ -314,8 +332,44 @@ module lpe_metal_tb;
       first.candidates[k] = slots[k];
       second.candidates[k] = slots[4 + k];
     end
-    stream.push_back({1'b1, first});
-    stream.push_back({1'b1, second});
+  endfunction
+
+  function automatic void push_column(int frame, int column, bit frame_start);
+    column_beat_t first;
+    column_beat_t second;
+    make_column(frame, column, frame_start, first, second);
+    stream.push_back({2'b01, first});
+    stream.push_back({2'b01, second});
+  endfunction
+
+  // BROKEN COLUMNS
+  // A frame_start beat 0 that passes its own checks but never pairs with a beat 1. Every kind is
+  // dropped, and the running frame goes on at its next column.
+  typedef enum int {
+    STRAY_IDLE,                           // beat 0 alone, then an idle cycle
+    STRAY_NEXT,                           // beat 0 alone, then the next column's beat 0
+    OTHER_COLUMN,                         // beat 1 carries another column
+    OTHER_START                           // beat 1 carries frame_start 0
+  } broken_kind_t;
+
+  function automatic void push_broken(int frame, broken_kind_t kind);
+    column_beat_t first;
+    column_beat_t second;
+    make_column(frame, 0, 1'b1, first, second);
+    stream.push_back({2'b11, first});
+    broken_columns++;
+    case (kind)
+      STRAY_IDLE: stream.push_back('0);
+      OTHER_COLUMN: begin
+        second.column = 10'(rng.range(1, COLUMNS - 1));
+        stream.push_back({2'b11, second});
+      end
+      OTHER_START: begin
+        second.frame_start = 1'b0;
+        stream.push_back({2'b11, second});
+      end
+      default: ;
+    endcase
   endfunction
 
   function automatic void push_frame(int frame, int first, int last);
@@ -327,7 +381,7 @@ module lpe_metal_tb;
   endfunction
 
   function automatic void drive_stream();
-    bit [160:0] item;
+    bit [161:0] item;
     column_beat_t data;
     item = '0;
     if (stream.size() > 0) item = stream.pop_front();
@@ -335,7 +389,7 @@ module lpe_metal_tb;
     if (!item[160]) data = {junk.next(), junk.next(), junk.next(), junk.next(), junk.next()};
     col_valid = item[160];
     col_data = data;
-    if (item[160] && !data.beat) begin
+    if (item[160] && !item[161] && !data.beat) begin
       driven_column = int'(data.column);
       if (data.frame_start) driven_frames++;
     end
@@ -610,6 +664,26 @@ module lpe_metal_tb;
     if (share < 0) report($sformatf("frame %0d never left (%s)", frame, what));
     else if (kept && share < 95) report($sformatf("frame %0d: only %0d%% of the points found (%s)", frame, share, what));
     else if (!kept && share > 10) report($sformatf("frame %0d: %0d%% of the points found, lines expected lost (%s)", frame, share, what));
+  endfunction
+
+  // The same claim for one line over the columns first to last of an output frame.
+  function automatic void expect_line(int frame, int line, int first, int last, bit kept, string what);
+    int columns;
+    int found;
+    int share;
+    columns = 0;
+    found = 0;
+    for (int c = first; c <= last; c++) begin
+      if (!left_columns.exists(frame) || !left_columns[frame][c]) continue;
+      columns++;
+      if (line_columns.exists(frame * LINES + line) && line_columns[frame * LINES + line][c]) found++;
+    end
+    share = columns == 0 ? -1 : 100 * found / columns;
+    $display("frame %0d line %0d columns %0d to %0d: %0d columns, found in %0d%% (%s)", frame, line, first, last,
+             columns, share, what);
+    if (columns < (last - first + 1) / 2) report($sformatf("frame %0d: columns %0d to %0d never left (%s)", frame, first, last, what));
+    else if (kept && share < 95) report($sformatf("frame %0d line %0d: found in only %0d%% of columns %0d to %0d (%s)", frame, line, share, first, last, what));
+    else if (!kept && share > 10) report($sformatf("frame %0d line %0d: found in %0d%% of columns %0d to %0d, expected lost (%s)", frame, line, share, first, last, what));
   endfunction
 
   // REGISTER MAP
@@ -887,6 +961,7 @@ module lpe_metal_tb;
 
   // RANDOM FRAMES AND MODE CHANGES
   // PREDICT writes land anywhere, frame starts included, where the model accepts either mode.
+  // With +broken_percent a broken frame_start column comes ahead of that share of the columns.
   task automatic test_random();
     int frames;
     for (int f = 0; f < 64; f++) frame_shift[f] = rng.range(-30, 30);
@@ -902,6 +977,7 @@ module lpe_metal_tb;
           int length;
           length = (f == 0 || rng.chance(50)) ? COLUMNS : rng.range(1, COLUMNS);
           for (int column = 0; column < length; column++) begin
+            if (column > 0 && breaker.chance(broken_percent)) push_broken(f, broken_kind_t'(breaker.range(0, 3)));
             push_column(f, column, column == 0);
             if (rng.chance(2)) push_idle(rng.range(1, 8));
             while (stream.size() > 16) @(posedge clk_core);
@@ -926,27 +1002,175 @@ module lpe_metal_tb;
     read_registers();
   endtask
 
-  // MAIN
-  initial begin
-    test_name = "registers";
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    model = new();
+  // BROKEN FRAME STARTS INSIDE FRAMES
+  // The odd frames meet a PREDICT write at column 400 that the next frame takes, one broken
+  // frame_start column before it and two after it, each kind once at column 500. The sheets rise
+  // by 110 rows across a frame, so a copy reloaded at a broken column would move every base row by
+  // more than GATE.rows from there on. An even frame between them runs in nominal prediction and
+  // stores the sheets' rows again, so that such a fault in one odd frame cannot hide it in the next.
+  task automatic test_stray();
+    broken_kind_t kinds [4] = '{STRAY_IDLE, STRAY_NEXT, OTHER_COLUMN, OTHER_START};
+    int early_write [9] = '{-1, 1, -1, 0, 0, 1, -1, 0, -1};
+    int late_write [9] = '{-1, -1, -1, 1, -1, -1, -1, 1, -1};
+    string modes [9] = '{"tracking", "tracking", "nominal", "nominal", "nominal", "tracking", "nominal", "nominal", "nominal"};
+
+    for (int f = 0; f < 16; f++) frame_shift[f] = 2 * f;
+    ramp_rows = 110;
+    dark_percent = 3;
+    configure(20, 40);
+    axi_write(ADDR_CTRL, 32'h1);
+
+    for (int f = 0; f < 9; f++) begin
+      if (f % 2 == 1) begin
+        push_frame(f, 0, 199);
+        push_broken(f, kinds[(f / 2 + 1) % 4]);
+        push_frame(f, 200, 499);
+        push_broken(f, kinds[f / 2]);
+        push_frame(f, 500, 799);
+        push_broken(f, kinds[(f / 2 + 2) % 4]);
+        push_frame(f, 800, COLUMNS - 1);
+      end else begin
+        push_frame(f, 0, COLUMNS - 1);
+      end
+      if (early_write[f] >= 0) begin
+        wait_column(f + 1, 400);
+        set_predict(early_write[f] == 1);
+      end
+      if (late_write[f] >= 0) begin
+        wait_column(f + 1, 900);
+        set_predict(late_write[f] == 1);
+      end
+    end
+    settle();
+
+    expect_register(ADDR_FRAMES, 32'h9, "FRAMES after nine frames with broken columns");
+    expect_register(ADDR_STATUS, 32'h3, "STATUS after nine frames with broken columns");
+    foreach (modes[f])
+      expect_found(f, 1'b1, f % 2 == 1 ? {modes[f], ", broken columns around a PREDICT write"} : modes[f]);
+    read_registers();
+  endtask
+
+  // LINE_ROW MOVED INSIDE A NOMINAL FRAME
+  // Sheets lie 30 rows above their nominal rows. After column 300 of frame 1 LINE_ROW[2] moves up
+  // by 60 rows, more than GATE.rows, while d[2] still holds the offset from the old value. The
+  // interface forbids the write, and the bench shows what it costs: line 2 is lost for the rest
+  // of the frame, because a missing line takes the correction of line 1, and is found again from
+  // the next frame start. The write is made in a pause, because the model cannot follow a write
+  // that changes the assignment of a column in flight.
+  task automatic test_line_row();
+    for (int f = 0; f < 16; f++) frame_shift[f] = 30;
+    ramp_rows = 10;
+    configure(20, 40);
+    set_predict(1'b1);
+    axi_write(ADDR_CTRL, 32'h1);
+
+    push_frame(0, 0, COLUMNS - 1);
+    push_frame(1, 0, 300);
+    while (stream.size() > 0) @(posedge clk_core);
+    wait_cycles(FLIGHT_CYCLES + 4);
+    axi_write(ADDR_LINE_ROW + 12'h8, 32'(nominal_row[2] + 60));
+    push_frame(1, 301, COLUMNS - 1);
+    push_frame(2, 0, COLUMNS - 1);
+    while (stream.size() > 0) @(posedge clk_core);
+
+    // moved back between frames
+    wait_cycles(30);
+    axi_write(ADDR_LINE_ROW + 12'h8, 32'(nominal_row[2]));
+    push_frame(3, 0, COLUMNS - 1);
+    settle();
+
+    expect_found(0, 1'b1, "nominal");
+    for (int j = 0; j < LINES; j++) begin
+      if (j != 2) expect_line(1, j, 0, COLUMNS - 1, 1'b1, "a line whose LINE_ROW stays");
+    end
+    expect_line(1, 2, 0, 300, 1'b1, "before the LINE_ROW write");
+    expect_line(1, 2, 301, COLUMNS - 1, 1'b0, "after LINE_ROW moved by 60 rows inside the frame");
+    expect_found(2, 1'b1, "nominal from the moved LINE_ROW[2]");
+    expect_found(3, 1'b1, "nominal, LINE_ROW[2] moved back between frames");
+    expect_register(ADDR_FRAMES, 32'h4, "FRAMES after four nominal frames");
+    read_registers();
+  endtask
+
+  // SESSIONS
+  // A run may list several tests and seeds, separated by colons (+seed=1:2), because the run lists
+  // of the make flow turn commas into spaces. Each pair runs from both resets with a fresh model,
+  // and starts half a core period before a clk_cfg rising edge as the first does, so that a seed
+  // drives the same stimulus on the same edges as in a run of its own.
+  function automatic void split_list(string text, ref string items [$]);
+    int start;
+    start = 0;
+    for (int n = 0; n <= text.len(); n++) begin
+      if (n == text.len() || text[n] == ":") begin
+        if (n > start) items.push_back(text.substr(start, n - 1));
+        start = n + 1;
+      end
+    end
+  endfunction
+
+  function automatic void clear_session();
     rng = new(seed);
     junk = new(seed + 1000);
-    mismatches = 0;
-    checking = 1'b0;
-    watchdog_cycles = 100000;
+    breaker = new(seed + 2000);
+    session_cycle = cycle;
+    watchdog_cycles = cycle + 100000;
     driven_frames = 0;
     driven_column = 0;
-    access = null;
-    core_release_cfg = -100;
-    cfg_release_cfg = -100;
+    broken_columns = 0;
     output_frame = -1;
+    found_points.delete();
+    output_columns.delete();
+    line_columns.delete();
+    left_columns.delete();
+    frame_shift.delete();
     ramp_rows = 0;
     dark_percent = 0;
     for (int j = 0; j < LINES; j++) nominal_row[j] = 128 + 256 * j;
+  endfunction
+
+  task automatic end_session();
+    while (access != null || access_queue.size() > 0) @(posedge clk_core);
+    settle();
+    foreach (model.expected[n]) begin
+      if (model.expected[n].due[0] || model.expected[n].due[1])
+        report($sformatf("profile of column %0d never checked", model.expected[n].column));
+    end
+    $display("columns accepted %0d, dropped %0d, broken %0d, frame starts with either mode %0d, cycles %0d",
+             model.accepted_columns, model.dropped_columns, broken_columns, model.split_frames, cycle - session_cycle);
+  endtask
+
+  task automatic restart_bench();
+    @(posedge clk_cfg);
+    @(negedge clk_core);
+    @(negedge clk_core);
+    #1;
+    model_faults += model.error_count;
+    model = new();
+    clear_session();
+    start_bench();
+  endtask
+
+  // MAIN
+  initial begin
+    string tests;
+    string seeds;
+    string test_list [$];
+    string seed_list [$];
+
+    tests = "registers";
+    seeds = "1";
+    broken_percent = 0;
+    void'($value$plusargs("test=%s", tests));
+    void'($value$plusargs("seed=%s", seeds));
+    void'($value$plusargs("broken_percent=%d", broken_percent));
+    split_list(tests, test_list);
+    split_list(seeds, seed_list);
+    model = new();
+    mismatches = 0;
+    model_faults = 0;
+    checking = 1'b0;
+    access = null;
+    core_release_cfg = -100;
+    cfg_release_cfg = -100;
 
     col_valid = 1'b0;
     col_data = '0;
@@ -963,36 +1187,43 @@ module lpe_metal_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    start_bench();
-    case (test_name)
-      "registers": test_registers();
-      "resets": test_resets();
-      "switch": test_switch();
-      "frames": test_frames();
-      "jump": test_jump();
-      "random": test_random();
-      default: begin
-        $display("BENCH FAIL: unknown test %s", test_name);
-        $error("unknown test %s", test_name);
-        $finish;
+    foreach (test_list[t]) begin
+      foreach (seed_list[n]) begin
+        test_name = test_list[t];
+        seed = seed_list[n].atoi();
+        if (t == 0 && n == 0) begin
+          clear_session();
+          start_bench();
+        end else begin
+          restart_bench();
+        end
+        $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+        case (test_name)
+          "registers": test_registers();
+          "resets": test_resets();
+          "switch": test_switch();
+          "frames": test_frames();
+          "jump": test_jump();
+          "stray": test_stray();
+          "line_row": test_line_row();
+          "random": test_random();
+          default: begin
+            $display("BENCH FAIL: unknown test %s", test_name);
+            $error("unknown test %s", test_name);
+            $finish;
+          end
+        endcase
+        end_session();
       end
-    endcase
+    end
 
     // END OF RUN
-    while (access != null || access_queue.size() > 0) @(posedge clk_core);
-    settle();
-    foreach (model.expected[n]) begin
-      if (model.expected[n].due[0] || model.expected[n].due[1])
-        report($sformatf("profile of column %0d never checked", model.expected[n].column));
-    end
-    $display("columns accepted %0d, dropped %0d, frame starts with either mode %0d, cycles %0d", model.accepted_columns,
-             model.dropped_columns, model.split_frames, cycle);
-    if (mismatches == 0 && model.error_count == 0) begin
+    model_faults += model.error_count;
+    if (mismatches == 0 && model_faults == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d mismatches, %0d model faults", mismatches, model.error_count);
-      $error("%0d mismatches, %0d model faults", mismatches, model.error_count);
+      $display("BENCH FAIL: %0d mismatches, %0d model faults", mismatches, model_faults);
+      $error("%0d mismatches, %0d model faults", mismatches, model_faults);
     end
     $finish;
   end
