@@ -385,6 +385,86 @@ The figures in the last column come from the compact's record (*Compact derivati
 
 The cases that held: the die area and its rounding, the floorplan arithmetic, the island's size and the tie cell's drive, ``npc.2`` beside ``conb_1`` with its padding, metal-only use of the spare gates, scan stitching and the flush, the clock slew aim against 150 ps at tt, hold at ``ff`` with the 0.30 ns skew bound, power with the spare flops' clocks, IR drop, the ports and pins, and the SRAM read paths.
 
+Metal ECO review
+----------------
+
+The metal ECO of release 1.4 adds ``PREDICT`` and nominal prediction to the compact's finished layout in spare cells and metal.
+The first four rows (M1 to M4) are the findings of the review of the ECO's work order, which were fixed in that order before the plan.
+A second review then had only the requirements, the change and the ECO plan (the nodes and the change list, the apply and routing step, the wiring comparison, the checks and the sign-off configuration, as first written), read the finished netlists, and stopped after two serious faults and six lesser ones (E1 to E8).
+The figures in the last column come from the ECO's record (*Metal ECO*) and its sign-off run (``signoff/lpe_metal.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Clearing the mode inside a frame loses the lines for good, since ``d[j]`` then holds the whole offset from ``LINE_ROW[j]`` and the stored row already contains it.
+     - serious
+     - A frame takes the bit at its accepted ``frame_start`` column, in a second spare flop, and keeps it.
+     - ECO bench runs ``switch`` and ``jump``, probes ``frame_every_column``, ``frame_without_accept`` and ``select_late``, sign-off ``equiv`` and ``rtl`` of ``lpe_metal``
+   * - M2
+     - The locked bench's random runs write random data to free words anywhere in 0x01C to 0x03C and 0x080 to 0x7FC, so a guessed address could turn the mode on mid-run.
+     - serious
+     - The model is patched with the RTL, and the address (0x404) is chosen from a logged run of all locked runs in both simulators.
+     - ``make metal_address_log`` (24 runs, 0x404 untouched; fails on ``tests/cases/address_log_hit``), ``make metal_test`` (24 of 24 on the patched RTL and model)
+   * - M3
+     - Freezing met4 and via3 cannot pass, since every net whose pins change is rerouted whole and antenna repair adds diodes, which are cells.
+     - serious
+     - Only met5 and via4 are held, ``placement`` and ``base_layers`` prove the change metal-only, and no diode is inserted.
+     - sign-off ``frozen`` (cells added, removed, resized and moved 0), ``antenna``, ``make metal_wires`` (masks changed layer by layer, met5 and via4 unchanged)
+   * - M4
+     - "Writes answer OKAY" contradicted the strobe rule, under which a partial-strobe write is rejected on the ``clk_cfg`` side.
+     - serious
+     - Full-word accesses to ``PREDICT`` answer OKAY, and a partial-strobe write answers SLVERR and writes nothing.
+     - ECO bench run ``registers`` (five partial strobes), probes ``strobe_response`` and ``strobe_write``
+   * - E1
+     - The bench could not tell a frame copy loaded at accept from one loaded at beat 0. A stray ``frame_start`` beat 0 without its beat 1 inside a nominal frame, after software clears the bit, would drop the copy mid-frame, and every run passed on that fault.
+     - serious
+     - The bench drives four kinds of broken ``frame_start`` column around ``PREDICT`` writes, in tracking and nominal frames, and the fault is a probe of its own.
+     - ECO bench run ``stray`` and the broken-column random run, probe ``frame_at_beat0`` (fails the bench)
+   * - E2
+     - A ``LINE_ROW`` write inside a nominal frame moves every prediction of the line by the size of the write, the same double count that M1 avoids.
+     - serious
+     - A copy of ``LINE_ROW`` per frame needs 88 flops, more than the spares give, so the interface states that in nominal prediction ``LINE_ROW`` is written only between frames or with run at 0.
+     - *Yaroslavl-LPE interface*, Where requests meet, and *Nominal prediction*; ECO bench run ``line_row`` (line 2 lost to the frame's end after a 60-row move, found again in the next frame)
+   * - E3
+     - The apply step compared only PLACED instances, while every spare is FIXED, and never failed on negative slack. The wiring comparison never failed on a listed net left unwired, and read only layer and width of the special nets.
+     - lesser
+     - Every instance is compared with its cell, place, orientation and status, the step fails on negative slack or a broken limit, and the comparison reads the special nets' coordinates and fails on an unwired listed net.
+     - ``make test_metal_checks`` (``tests/cases/metal_list_wrong_net.tsv``, ``tests/cases/wires``)
+   * - E4
+     - The plan said that an antenna violation stops the step, but the global router mended two by layer jumps.
+     - lesser
+     - The specification says so. Jumps are wires, and no cell was added.
+     - sign-off ``antenna`` and ``frozen`` (``base_layers``) of ``lpe_metal``
+   * - E5
+     - The frame copy's enable loaded ``first_frame_start`` on its own Q net, which lies on the flow's worst path, and the flow's setup fell from 0.022 to 0.013 ns.
+     - lesser
+     - The enable takes the copy of ``first_frame_start`` behind ``rebuffer18568``, with 7 ns to spare.
+     - ``build/metal/reports/metal_apply.txt`` (0.022 ns before and after), sign-off ``slack`` of ``lpe_metal``
+   * - E6
+     - The fix also changes li1 and mcon, where the router reaches the spare pins, not only the metals.
+     - lesser
+     - The record lists every mask that changes.
+     - ``make metal_wires``, *Metal ECO*
+   * - E7
+     - While the model follows both values of a ``PREDICT`` write that meets a frame start, it accepts each beat from either side, and its random seeds were chosen to include such meetings.
+     - lesser
+     - Seeds 1 to 1,000 of the random test pass, and 999 of 1,000 with broken columns. The one failure (seed 679) is the model's, when a second write meets a frame start before the two sides agree. What the two-sided model leaves unchecked is listed in the record.
+     - the seed sweep in *Metal ECO*
+   * - E8
+     - Outside the ECO, 25 of 3,995 further seeds of the locked bench's random test fail on a ``COUNT`` read whose drops and beats the model's history lacks, on release 1.3's RTL and model too.
+     - lesser
+     - Left open, since the locked bench and its twelve runs stay as they are.
+     - listed in the README and in *Metal ECO*
+
+The cases that held: the decode, the write enable, the read bit and the response error against the RTL for every address and command kind, ``net19028`` as accept, both reset nets through the test-mode mux, the spare flops' clocks, scan enables and chain positions, hold on the new nets (0.20 ns at least, on a scan link), paths through accept (2.5 ns to spare), routing with 0 violations, and the frame rule when run is cleared, when a ``frame_start`` column is dropped and for one-column frames.
+
 Notes
 -----
 

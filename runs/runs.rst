@@ -62,4 +62,6 @@ Records of the runs that decided something:
 - *Release 1.1*, on the clean run of ``make signoff`` that released the power ECO;
 - *Speed grade*, on the 84.48 MHz grade built by the whole flow, its ECO and its whole sign-off;
 - *Release 1.2*, on the clean run of ``make signoff`` that released the speed grade;
-- *Compact derivative*, on the 4.10 mm2 outline, its channels, spare cells, clock tree, gates and ECO, and its whole sign-off.
+- *Compact derivative*, on the 4.10 mm2 outline, its channels, spare cells, clock tree, gates and ECO, and its whole sign-off;
+- *Release 1.3*, on the clean run of ``make signoff`` that released the compact derivative;
+- *Metal ECO*, on the address of ``PREDICT``, the change list in spare cells, the routing below met5 and the whole sign-off of the fix.

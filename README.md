@@ -2,12 +2,12 @@
 
 Yaroslavl-LPE is the multi-line laser profile engine of a triangulation sensor ASIC.
 It takes the peak candidates of a 1,024-column imager, labels each with one of eight laser lines, refines its row to 1/256 of a pixel, and converts it into range and lateral position, one profile of eight points a column.
-The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A with the hd cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, in two speed grades: 76.8 MHz (releases 1.0 and 1.1) and 84.48 MHz (release 1.2), with one outline and one set of pins, and a compact derivative of the 84.48 MHz grade in a 4.10 mm2 outline with spare cells (release 1.3).
+The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A with the hd cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, in two speed grades: 76.8 MHz (releases 1.0 and 1.1) and 84.48 MHz (release 1.2), with one outline and one set of pins, a compact derivative of the 84.48 MHz grade in a 4.10 mm2 outline with spare cells (release 1.3), and a metal-only functional ECO of the compact derivative, made in its spare cells, that adds the `PREDICT` register and nominal prediction (release 1.4).
 
 ![Placed block](doc/images/lpe_placed.png)
 
 The picture shows the placed block (`make readme_picture`): prediction memories in the west, calibration tables in the east, and the logic band along the south edge, where both streams are pinned.
-The routed layout is drawn in `runs/images/routed.png`, the speed grade's in `runs/images/fast_routed.png`, and the compact derivative's in `runs/images/compact_routed.png`, with its congestion map in `runs/images/compact_congestion.png`.
+The routed layout is drawn in `runs/images/routed.png`, the speed grade's in `runs/images/fast_routed.png`, and the compact derivative's in `runs/images/compact_routed.png`, with its congestion map in `runs/images/compact_congestion.png` (red horizontal, blue vertical gcell edges over the adjusted capacity, brighter for more tracks over). `runs/images/metal_change.png` draws the shapes that the metal ECO changes.
 
 ## Targets at 76.8 MHz
 
@@ -106,6 +106,32 @@ The compact derivative is the speed grade's RTL and constraints built by the who
 | mutants caught, coverage | 85% / 70%, 90% | 96.7% / 95%, 100% / 100% | compact sign-off, ced2a06 |
 | timing models against flat timing | within 20 ps | 9.3 ps at worst (ss) | `make compact_model_check`, ced2a06 |
 
+## Targets of the metal ECO
+
+The metal ECO is the compact derivative with `PREDICT` and nominal prediction, made on its finished database in spare cells and in metal below met5, with no cell added, removed, moved or resized (`make metal`).
+"Metal sign-off" is the whole run of `signoff/lpe_metal.toml` on it (*Metal ECO*), which gave SIGNOFF PASS. Its limits are the compact's locked ones, and its `[frozen]` table keeps the compact's ports, pins, pin order, outline, placement, base layers and clock tree, and met5 and via4.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| cells added, removed, resized, moved | none | 0, 0, 0, 0 | metal sign-off `frozen`, 4fc9ec0 |
+| met5 and via4, the power grid | unchanged | unchanged; masks li1, mcon and met1 to met4 with their vias changed | metal sign-off `frozen`, `make metal_wires`, 4fc9ec0 |
+| nets rerouted | given | 43: the 35 that the change list names and 8 neighbours | metal sign-off, `make metal_wires`, 4fc9ec0 |
+| change list | spare cells only, buffers on long nets | 17 spare cells in islands 33, 81 and 84 (2 flops, 2 buf_4), 3 pins cut, 32 ties taken off | `make metal`, 4fc9ec0 |
+| new nets against the spare distance (250 um stated) | recorded | longest 294 um routed, behind a buf_4, 0.39 ns estimated at ss, 4.1 ns to spare | `make metal`, 4fc9ec0 |
+| setup at ss_100C_1v60, both modes | slack at least 0 | +0.133 ns (compact +0.133 ns) | metal sign-off, 4fc9ec0 |
+| hold at every corner, both modes | slack at least 0 | +0.082 ns (ff_n40C_1v95) | metal sign-off, 4fc9ec0 |
+| slew, capacitance, fanout | the limits | met | metal sign-off `electrical`, 4fc9ec0 |
+| antenna | clean, no diode | clean; two antennas mended by the router's layer jumps | metal sign-off `antenna`, 4fc9ec0 |
+| port paths at ss | slack at least 0 | `col_` +1.788, `prof_` +4.119, `s_axil_` +4.319 in and +6.156 out (ns) | metal sign-off, 4fc9ec0 |
+| workload power at tt | at most 109.0 mW | 104.6 mW | metal sign-off, 4fc9ec0 |
+| new function at gate level | proved | `equiv` against the patched synthesis and `rtl` against the patched RTL; the ECO netlist equal to the patched RTL | metal sign-off, `make metal_equiv`, 4fc9ec0 |
+| locked bench on the patched RTL and model | passes unchanged | 24 of 24 runs in both simulators | `make metal_test`, 4fc9ec0 |
+| ECO bench | from the specification | 24 of 24 runs in both simulators, 12 of 12 on the ECO netlist | `make metal_bench metal_bench_netlist`, 4fc9ec0 |
+| mutants in the new logic | caught, or a better test | 12 of 13 probes; the frame copy's reset value is unobservable and listed | `make test_metal_mutants`, 4fc9ec0 |
+| scan, resets, banned cells, hold share, spares | as the compact's | same chains and lengths; resets clean; 0 banned; 1.30%; 17 used, every other spare tied | `make metal_scan_flush metal_reset_check_netlist metal_banned_cells metal_hold_share metal_spare_check`, 4fc9ec0 |
+| clock tree | unchanged | figures equal to the compact's but `clk_cfg`'s mean, 1 ps later | `make metal_clock_report`, 4fc9ec0 |
+| timing models against flat timing | within 20 ps | 9.3 ps at worst (ss) | `make metal_model_check`, 4fc9ec0 |
+
 ## Status
 
 Both grades and the compact derivative are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS in the release run of 1.3:
@@ -147,19 +173,23 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make compact_place_detail          # the compact derivative through detailed placement, in build/compact
     make compact            # the compact derivative to GDS through its gates and its ECO
     make compact_views compact_model_check compact_spare_check   # its views, model check and spare cells
+    make metal_test metal_bench          # the locked bench and the ECO bench on the ECO's patched RTL, both simulators
+    make metal              # the metal ECO on the compact's finished database, in build/metal
+    make metal_views metal_model_check metal_spare_check metal_wires metal_equiv   # its views and checks
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
     make scan_flush reset_check reset_check_netlist hold_share clock_report banned_cells
-    signoff run signoff/lpe.toml    # the whole sign-off, after make gds (lpe_fast.toml after make fast, lpe_compact.toml after make compact)
-    make signoff            # release: both grades, both ECOs, the compact derivative, views, model checks, five sign-offs and the checks
+    signoff run signoff/lpe.toml    # the whole sign-off, after make gds (lpe_fast.toml after make fast, lpe_compact.toml after make compact, lpe_metal.toml after make metal)
+    make signoff            # release: both grades, their ECOs, the compact derivative and its metal ECO, views, model checks, six sign-offs and the checks
 
-`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO, the power ECO, the speed grade and the compact derivative with their ECOs and the views of the power ECO, speed grade and compact layouts, compares each layout's timing models with flat timing and runs the model check on its bad model, runs `signoff run` on `signoff/lpe.toml`, `signoff/lpe_eco.toml`, `signoff/lpe_power.toml`, `signoff/lpe_fast.toml` and `signoff/lpe_compact.toml` side by side (as many at once as the cores and memory allow, four cores each), and then the scan flushes, reset checks, floorplan checks, the spare check, hold shares, banned cells, the gating probe and clock reports of every layout.
-Every step runs whatever the others gave, and `build/release` holds a log of each and a summary line per step.
+`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO, the power ECO, the speed grade and the compact derivative with their ECOs, and the metal ECO on the compact's finished database, writes the views of the power ECO, speed grade, compact and metal ECO layouts, compares each layout's timing models with flat timing and runs the model check on its bad model, runs `signoff run` on `signoff/lpe.toml`, `signoff/lpe_eco.toml`, `signoff/lpe_power.toml`, `signoff/lpe_fast.toml`, `signoff/lpe_compact.toml` and `signoff/lpe_metal.toml`, and then the scan flushes, reset checks, floorplan checks, the spare checks, hold shares, banned cells, the gating probe and clock reports of every layout, and the metal ECO's wiring comparison, equivalence, address check, benches and mutation probes.
+Every step runs whatever the others gave, and `build/release` holds a log of each, its peak memory and a summary line per step.
 The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
 The summary shows such a run as OPEN, never as PASS.
-Most of the time goes to the five sign-off runs, about 27 to 40 minutes each at four cores, two at a time on this machine's 47 GB; the release run of 1.3 took 129 minutes in all.
+Most of the time goes to the six sign-off runs, about 20 to 24 minutes each at eight cores, whose DRC deck runs alone on one core for their second half.
+They are started one after another: a run starts once every run going has only its DRC deck left, and only if the memory that they hold and the next run's measured peak (21.8 GB for the full outline, 18.7 GB for the compact one, with a tenth added) fit in 85% of the machine's memory, so no two runs are in their heavy phase together.
 
-`make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades and of the compact derivative through placement with their checks and the compact's placement gate, equivalence and an early sign-off of the placed layout.
+`make test` is the test command that CI runs. `.ci/run` runs it, then the sign-off checks of function with coverage and mutants, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the metal ECO's address check, both benches on its patched RTL, its mutation probes and function sign-off, the flow of both grades through placement with their checks, the compact derivative to its finished layout with the metal ECO on it, the ECO's checks, equivalence, bench on the netlist and layout sign-off groups, equivalence and an early sign-off of the placed layout.
 
 ## Tools
 
