@@ -59,6 +59,21 @@ lpe_fast,setup_slack_ns,0.220091
 lpe_fast,synth_cells,41872
 lpe_fast,timed_endpoints,25799
 lpe_fast,wire_length_um,2.95777e+06
+lpe_metal,bench_frame_cycles,2048
+lpe_metal,bench_latency_cycles,20
+lpe_metal,cell_area_um2,583822
+lpe_metal,core_area_um2,4.07076e+06
+lpe_metal,die_area_um2,4.09965e+06
+lpe_metal,excepted_endpoints,1852
+lpe_metal,exceptions,6
+lpe_metal,hold_slack_ns,0.082014
+lpe_metal,max_delays_ns,15.9
+lpe_metal,period_ns,11.837
+lpe_metal,power_mw,104.571
+lpe_metal,setup_slack_ns,0.132829
+lpe_metal,synth_cells,42970
+lpe_metal,timed_endpoints,26009
+lpe_metal,wire_length_um,3.43972e+06
 lpe_power,bench_frame_cycles,2048
 lpe_power,bench_latency_cycles,20
 lpe_power,cell_area_um2,515612

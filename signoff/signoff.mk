@@ -119,7 +119,7 @@ signoff:
 	@$(step) locked_bench_metal -- $(RELEASE_MAKE) metal_test
 	@$(step) bench_metal -- $(RELEASE_MAKE) metal_bench
 	@$(step) bench_netlist_metal -- $(RELEASE_MAKE) metal_bench_netlist
-	@$(step) mutant_probes_metal -- $(RELEASE_MAKE) test_metal_mutants
+	@$(step) mutant_probes_metal -- $(RELEASE_MAKE) -j 4 test_metal_mutants
 
 	@$(PYTHON) scripts/release.py summary $(RELEASE)
 
