@@ -171,6 +171,7 @@ The synthesis of the patched RTL has 422 cells fewer than the compact's own synt
 Sign-off's gate-level runs take only the design's bench, and extra benches do not count at ``--release``, so at gate level sign-off proves the new function by equivalence alone (``equiv`` against the patched synthesis, ``rtl`` against the patched RTL).
 The project also runs the ECO bench on the ECO netlist (``make metal_bench_netlist``, 12 runs in Verilator) and proves the netlist equal to the patched RTL (``make metal_equiv``).
 The default draw of sign-off's mutants put none of its 50 in the new logic, so the project's own probes of that logic stand in.
+Three more draws (``--only mutants --seed`` 2, 3 and 4) put two there, and the ECO bench caught both: ``u_cfg.is_predict`` stuck at 0 (run ``registers``) and ``accept && first_frame_start`` stuck at 1 in the frame copy's select (run ``switch``).
 
 Benches and probes
 ------------------
