@@ -219,14 +219,17 @@ metal_equiv: $(METAL_RESULTS)/metal.odb $(METAL_DESIGN)
 
 # THE ECO BENCH ON THE NETLIST
 # Sign-off's gate-level runs take the design's bench only, so the ECO's bench also runs on the final
-# netlist. The bench holds scan_en and test_mode low.
+# netlist. The bench holds scan_en and test_mode low. It runs in the simulator alone, as the scan
+# flush and the reset checks do: Verilator on the kit's zero-delay cell models lets a gated clock
+# race its data (11 of 12 runs failed at the calibration outputs there, which pass in the simulator).
 $(METAL)/gates/design.json: $(METAL)/bench.json $(METAL_NETLIST)
 	@mkdir -p $(METAL)/gates
 	$(PYTHON) -c "import json, sys; d = json.load(open('$(METAL)/bench.json')); \
 	    d['files'] = ['$(METAL_NETLIST)']; json.dump(d, sys.stdout, indent=2)" > $@
 
 metal_bench_netlist: $(METAL)/gates/design.json
-	@$(MAKE) --no-print-directory test_verilator DESIGN_JSON=$< SIM_BUILD=$(METAL)/gates/sim
+	@rm -rf $(METAL)/gates/sim/results
+	@$(MAKE) --no-print-directory test_poppy DESIGN_JSON=$< SIM_BUILD=$(METAL)/gates/sim
 	@total=$$(ls $(METAL)/gates/sim/results/*.status | wc -l); pass=$$(grep -l '^PASS$$' $(METAL)/gates/sim/results/*.status | wc -l); \
 	echo "$$pass passed, $$((total - pass)) failed on the ECO netlist"; test $$total -gt 0 && test $$pass -eq $$total
 
