@@ -169,7 +169,8 @@ mutants caught, all / control   96.7% / 95%    96.7% / 95%
 
 The synthesis of the patched RTL has 422 cells fewer than the compact's own synthesis, which is the reference for equivalence only. The layout's cells are the compact's.
 Sign-off's gate-level runs take only the design's bench, and extra benches do not count at ``--release``, so at gate level sign-off proves the new function by equivalence alone (``equiv`` against the patched synthesis, ``rtl`` against the patched RTL).
-The project also runs the ECO bench on the ECO netlist (``make metal_bench_netlist``, 12 runs in Verilator) and proves the netlist equal to the patched RTL (``make metal_equiv``).
+The project also runs the ECO bench on the ECO netlist (``make metal_bench_netlist``, 12 of 12 runs in the simulator, with the kit's cell models) and proves the netlist equal to the patched RTL (``make metal_equiv``).
+In Verilator on the kit's zero-delay cell models the same runs failed, 11 of 12, at the calibration outputs (``z``). The locked bench fails the same way there on the compact's signed-off netlist of release 1.3 (``workload`` and ``coef``, the first mismatch at line 1's ``z`` of column 0), so the fault lies in that harness, where a gated clock races its data, and not in the fix. The netlist bench therefore runs in the simulator, as the scan flush and the reset checks do, and Verilator is kept to the RTL.
 The default draw of sign-off's mutants put none of its 50 in the new logic, so the project's own probes of that logic stand in.
 Three more draws (``--only mutants --seed`` 2, 3 and 4) put two there, and the ECO bench caught both: ``u_cfg.is_predict`` stuck at 0 (run ``registers``) and ``accept && first_frame_start`` stuck at 1 in the frame copy's select (run ``switch``).
 
@@ -197,7 +198,7 @@ hold share                   1.30%
 clock report                 equal to the compact's, but ``clk_cfg``'s mean 1 ps later (4.855 ns at ss, 1.722 ns at ff)
 views, model check           9.3 ps at worst (ss), the probe fails as it must
 equivalence                  the ECO netlist equal to the patched RTL
-ECO bench on the netlist     12 of 12 runs
+ECO bench on the netlist     12 of 12 runs in the simulator
 ============================ ==================================================================
 
 What failed on the way: the spare cells and their tie nets are kept from repair, and the first apply stopped on them (ODB-0370, ODB-0372). Escaped brackets in the database's net names hid a changed net from the list's comparison. The clock report first read estimated wires, since it looks for the parasitics by the stage's name.

@@ -126,7 +126,7 @@ The metal ECO is the compact derivative with `PREDICT` and nominal prediction, m
 | workload power at tt | at most 109.0 mW | 104.6 mW | metal sign-off, 4fc9ec0 |
 | new function at gate level | proved | `equiv` against the patched synthesis and `rtl` against the patched RTL; the ECO netlist equal to the patched RTL | metal sign-off, `make metal_equiv`, 4fc9ec0 |
 | locked bench on the patched RTL and model | passes unchanged | 24 of 24 runs in both simulators | `make metal_test`, 4fc9ec0 |
-| ECO bench | from the specification | 24 of 24 runs in both simulators, 12 of 12 on the ECO netlist | `make metal_bench metal_bench_netlist`, 4fc9ec0 |
+| ECO bench | from the specification | 24 of 24 runs in both simulators, 12 of 12 on the ECO netlist in the simulator | `make metal_bench metal_bench_netlist`, 860c5b7 |
 | mutants in the new logic | caught, or a better test | 12 of 13 probes; the frame copy's reset value is unobservable and listed | `make test_metal_mutants`, 4fc9ec0 |
 | scan, resets, banned cells, hold share, spares | as the compact's | same chains and lengths; resets clean; 0 banned; 1.30%; 17 used, every other spare tied | `make metal_scan_flush metal_reset_check_netlist metal_banned_cells metal_hold_share metal_spare_check`, 4fc9ec0 |
 | clock tree | unchanged | figures equal to the compact's but `clk_cfg`'s mean, 1 ps later | `make metal_clock_report`, 4fc9ec0 |
