@@ -64,27 +64,27 @@ Change list
 
 The nodes of ``eco/metal/nodes.txt`` are written over existing nets, and ``eco/metal/change_list.py`` gives each a spare cell:
 
-======================= ====== ================== =====================================================
-node                    kind   spare cell         function
-======================= ====== ================== =====================================================
-``predict_high``        nand2  ``spare_81_nand_0`` not (address bit 8 and bits 7 to 3 at zero)
-``predict_low``         nand2  ``spare_33_nand_0`` not (bit 9 at zero and bits 2 to 0 at 001)
-``predict_hit``         nor2   ``spare_33_nor_0``  the command is at 0x404
-``predict_write_n``     nand2  ``spare_33_nand_1`` not (a register write at 0x404)
-``predict_next``        mux2   ``spare_33_mux``    the register's next value
-``predict``             flop   ``spare_33_flop``   ``PREDICT.nominal``, reset by the configuration reset
-``predict_wire``        buf    ``spare_33_buf``    carries the register to its four loads
-``value_low``           inv    ``spare_33_inv_0``  bit 0 of the register value
-``value_predict``       a21oi  ``spare_33_aoi``    read data bit 0, in place of ``_24965_``
-``error_decoded_n``     inv    ``spare_33_inv_1``  not (a decoded address)
-``error_predict``       nor2   ``spare_33_nor_1``  no error at 0x404, in place of ``_39620_``
-``frame_load_n``        nand2  ``spare_84_nand_0`` not (an accepted ``frame_start`` column)
-``frame_next``          mux2   ``spare_84_mux``    the frame copy's next value
-``frame``               flop   ``spare_84_flop``   the frame's copy, reset by the core reset
-``frame_ok_n``          inv    ``spare_84_inv_0``  not ``frame_ok``
-``use_memory``          nor2   ``spare_84_nor_0``  ``frame_ok`` and not the next copy
-``use_memory_wire``     buf    ``spare_84_buf``    drives ``col_use_memory``'s D, 294 um away
-======================= ====== ================== =====================================================
+=================== ===== =================== =====================================================
+node                kind  spare cell          function
+=================== ===== =================== =====================================================
+``predict_high``    nand2 ``spare_81_nand_0`` not (address bit 8 and bits 7 to 3 at zero)
+``predict_low``     nand2 ``spare_33_nand_0`` not (bit 9 at zero and bits 2 to 0 at 001)
+``predict_hit``     nor2  ``spare_33_nor_0``  the command is at 0x404
+``predict_write_n`` nand2 ``spare_33_nand_1`` not (a register write at 0x404)
+``predict_next``    mux2  ``spare_33_mux``    the register's next value
+``predict``         flop  ``spare_33_flop``   ``PREDICT.nominal``, reset by the configuration reset
+``predict_wire``    buf   ``spare_33_buf``    carries the register to its four loads
+``value_low``       inv   ``spare_33_inv_0``  bit 0 of the register value
+``value_predict``   a21oi ``spare_33_aoi``    read data bit 0, in place of ``_24965_``
+``error_decoded_n`` inv   ``spare_33_inv_1``  not (a decoded address)
+``error_predict``   nor2  ``spare_33_nor_1``  no error at 0x404, in place of ``_39620_``
+``frame_load_n``    nand2 ``spare_84_nand_0`` not (an accepted ``frame_start`` column)
+``frame_next``      mux2  ``spare_84_mux``    the frame copy's next value
+``frame``           flop  ``spare_84_flop``   the frame's copy, reset by the core reset
+``frame_ok_n``      inv   ``spare_84_inv_0``  not ``frame_ok``
+``use_memory``      nor2  ``spare_84_nor_0``  ``frame_ok`` and not the next copy
+``use_memory_wire`` buf   ``spare_84_buf``    drives ``col_use_memory``'s D, 294 um away
+=================== ===== =================== =====================================================
 
 Three pins change nets: ``_62560_/A2`` (the o21ai that loads ``result_data[0]``), ``_76897_/A2`` (the a21oi that loads ``result_error``) and ``col_use_memory``'s D pin.
 32 spare pins come off their ties, and 35 nets change their pins, 15 of them new.
@@ -95,21 +95,21 @@ New nets against the spare distance
 
 The list's estimates (a spanning tree over the pins, 0.21 fF/um and 0.5 ohm/um, the driver's table at ss for an input slew of 0.15 ns) against the routed nets, with the worst slack through each at ss (setup) and over both corners (hold), from ``build/metal/reports/metal_nets.txt``:
 
-======================= ========== ========== ========= ======== ======== ========
-net                     estimate   routed     estimate  wire     setup    hold
-                        (um)       (um)       (ns)      (pF)     (ns)     (ns)
-======================= ========== ========== ========= ======== ======== ========
-``eco_predict_high``    207.8      215.9      0.393     0.052    +5.916   +0.547
-``eco_predict_wire``    163.3      172.0      0.360     0.049    +8.360   +0.401
-``eco_use_memory_wire`` 265.1      293.8      0.391     0.077    +4.146   +0.370
-``eco_frame_next``      15.1       13.6       0.748     0.004    +4.146   +0.316
-``eco_predict_next``    10.1       6.4        0.703     0.002    +5.916   +0.298
-``eco_value_predict``   11.8       13.3       0.206     0.003    +3.340   +0.453
-``eco_error_predict``   5.5        4.5        0.160     0.002    +4.321   +0.536
-``net10334`` (reset)    265.3      237.9      0.459     0.051    +6.449   +1.221
-``net10273`` (reset)    308.4      317.9      0.509     0.073    +7.073   +0.956
-``spare_84_flop_scan_q``25.9       17.6       0.696     0.005    +8.786   +0.205
-======================= ========== ========== ========= ======== ======== ========
+======================== ======== ====== ======== ===== ====== ======
+net                      estimate routed estimate wire  setup  hold
+                         (um)     (um)   (ns)     (pF)  (ns)   (ns)
+======================== ======== ====== ======== ===== ====== ======
+``eco_predict_high``     207.8    215.9  0.393    0.052 +5.916 +0.547
+``eco_predict_wire``     163.3    172.0  0.360    0.049 +8.360 +0.401
+``eco_use_memory_wire``  265.1    293.8  0.391    0.077 +4.146 +0.370
+``eco_frame_next``       15.1     13.6   0.748    0.004 +4.146 +0.316
+``eco_predict_next``     10.1     6.4    0.703    0.002 +5.916 +0.298
+``eco_value_predict``    11.8     13.3   0.206    0.003 +3.340 +0.453
+``eco_error_predict``    5.5      4.5    0.160    0.002 +4.321 +0.536
+``net10334`` (reset)     265.3    237.9  0.459    0.051 +6.449 +1.221
+``net10273`` (reset)     308.4    317.9  0.509    0.073 +7.073 +0.956
+``spare_84_flop_scan_q`` 25.9     17.6   0.696    0.005 +8.786 +0.205
+======================== ======== ====== ======== ===== ====== ======
 
 The other new nets are under 16 um.
 The long ones are those between islands and the logic they serve: island 81 lies 195 um from island 33, and island 84 about 260 um from ``col_use_memory``, since each island's nearest neighbour is 136 um away (the median over the 102).
