@@ -64,4 +64,5 @@ Records of the runs that decided something:
 - *Release 1.2*, on the clean run of ``make signoff`` that released the speed grade;
 - *Compact derivative*, on the 4.10 mm2 outline, its channels, spare cells, clock tree, gates and ECO, and its whole sign-off;
 - *Release 1.3*, on the clean run of ``make signoff`` that released the compact derivative;
-- *Metal ECO*, on the address of ``PREDICT``, the change list in spare cells, the routing below met5 and the whole sign-off of the fix.
+- *Metal ECO*, on the address of ``PREDICT``, the change list in spare cells, the routing below met5 and the whole sign-off of the fix;
+- *Release 1.4*, on the clean run of ``make signoff`` that released the metal ECO, and the schedule of its sign-off runs by measured memory.

@@ -127,14 +127,14 @@ The metal ECO is the compact derivative with `PREDICT` and nominal prediction, m
 | new function at gate level | proved | `equiv` against the patched synthesis and `rtl` against the patched RTL; the ECO netlist equal to the patched RTL | metal sign-off, `make metal_equiv`, 4fc9ec0 |
 | locked bench on the patched RTL and model | passes unchanged | 24 of 24 runs in both simulators | `make metal_test`, 4fc9ec0 |
 | ECO bench | from the specification | 24 of 24 runs in both simulators, 12 of 12 on the ECO netlist in the simulator | `make metal_bench metal_bench_netlist`, 860c5b7 |
-| mutants in the new logic | caught, or a better test | 12 of 13 probes; the frame copy's reset value is unobservable and listed | `make test_metal_mutants`, 4fc9ec0 |
+| mutants in the new logic | caught, or a better test | 12 of 13 probes; the frame copy's reset value is unobservable and listed; both of sign-off's mutants drawn there in three further draws caught | `make test_metal_mutants`, `signoff run --only mutants --seed 2, 3, 4`, 4fc9ec0 |
 | scan, resets, banned cells, hold share, spares | as the compact's | same chains and lengths; resets clean; 0 banned; 1.30%; 17 used, every other spare tied | `make metal_scan_flush metal_reset_check_netlist metal_banned_cells metal_hold_share metal_spare_check`, 4fc9ec0 |
 | clock tree | unchanged | figures equal to the compact's but `clk_cfg`'s mean, 1 ps later | `make metal_clock_report`, 4fc9ec0 |
 | timing models against flat timing | within 20 ps | 9.3 ps at worst (ss) | `make metal_model_check`, 4fc9ec0 |
 
 ## Status
 
-Both grades and the compact derivative are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS in the release run of 1.3:
+Both grades, the compact derivative and its metal ECO are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS in the release run of 1.4:
 
 | configuration | layout | verdict | commit of the layout |
 |---|---|---|---|
@@ -143,18 +143,22 @@ Both grades and the compact derivative are signed off, each configuration with a
 | `signoff/lpe_power.toml` | the power ECO of that, release 1.1 | PASS (31) | 7633392 |
 | `signoff/lpe_fast.toml` | the 84.48 MHz speed grade, release 1.2 | PASS (31) | 39d902e |
 | `signoff/lpe_compact.toml` | the compact derivative, release 1.3 | PASS (31) | ced2a06 |
+| `signoff/lpe_metal.toml` | the metal ECO of the compact derivative, release 1.4 | PASS (31) | ec743c8 |
 
 The pending list is empty.
 
-Release 1.3 is commit 5e21b83. `make signoff` from a clean clone of it with an empty build folder, an empty `HOME` and the lock beside it passed all 51 steps in 129 minutes: both grades and the compact derivative built to GDS with their ECOs, the views of the power ECO, speed grade and compact layouts with their model checks and probes, SIGNOFF PASS for all five configurations with the lock check judged in each, and the project's own checks on every layout (*Release 1.3*).
-The record check of each configuration found its figures within tolerance of `runs/signoff.csv`, so releases 1.0 to 1.2 rebuild from this commit with their recorded figures.
-Release 1.2 is commit 06a2655 (*Release 1.2*), release 1.1 is commit fdf0b00 (*Release 1.1*) and release 1.0 is commit 85c7c0f (*Release 1.0*).
+Release 1.4 is commit 860c5b7. `make signoff` from a clean clone of it with an empty build folder, an empty `HOME` and the lock beside it passed all 69 steps in 115 minutes: both grades, the compact derivative and the metal ECO built with their ECOs, the views of the power ECO, speed grade, compact and metal ECO layouts with their model checks and probes, SIGNOFF PASS for all six configurations with the lock and record checks judged in each, and the project's own checks on every layout (*Release 1.4*).
+The six sign-off runs were started one after another by measured memory, and held 35.9 GB together at most, on a 47 GB machine.
+The record check of each configuration found its figures within tolerance of `runs/signoff.csv`, so releases 1.0 to 1.3 rebuild from this commit with their recorded figures.
+Release 1.3 is commit 5e21b83 (*Release 1.3*), release 1.2 is commit 06a2655 (*Release 1.2*), release 1.1 is commit fdf0b00 (*Release 1.1*) and release 1.0 is commit 85c7c0f (*Release 1.0*).
 
-Closed in release 1.3: the compact derivative meets every locked limit of its own in a die of 4,099,652 um2 (setup +0.133 ns, hold +0.082 ns, 104.6 mW against 109.0 mW, port paths +1.788 ns at worst), with its channels sized from the routes that cross them and no gcell edge short of tracks; 102 spare islands (1.85% of the cell area) tied and stitched as the checks ask; placed and post-tree gates with the tree's derate allowed for; a clock slew of 124.8 ps at tt, 25 ps inside the limit; port buffers kept through every repair, so no ECO puts one back; the speed grade review's rows renamed V1 to V6; and the 20.8 ps model check on the speed grade's unfinished views traced to a port without its buffer (*Speed grade*).
+The change list in short: `PREDICT` sits at 0x404, a word that none of the locked bench's runs touches in either simulator, and decodes from three existing nets with three spare gates in islands 81 and 33. Island 33 also holds the register (its spare flop, on the configuration reset's `clk_core` net), the write enable, the read-back of bit 0 and the OKAY response. Island 84 holds the frame's copy (its spare flop, on the core reset's net), loaded at an accepted `frame_start` column, and the term at `col_use_memory`'s D pin, which its `buf_4` drives 294 um away. Three pins change nets, 32 spare pins leave their ties, and 35 nets are rerouted with 8 neighbours (*Metal ECO*).
 
-Left open, and written down in the records: the speed grade's clock slew stays 146.7 ps at tt, since its layout is released as it was; the compact's spare flops are all on `clk_core`, so a fix in the `clk_cfg` slave needs a spare's clock moved in metal; legalization moved cells of the compact's column channels up to 140 um, so the spare distance is held at 250 um on the finished layout (216.8 um at worst) where the stage plans 130 um; the compact's tree trunk is the tree builder's, and its length moved by half between two outlines; the speed grade's synthesis never read `lpe_common.sdc` (the compact's does), which its record now says; the kit-update ECO's own layout keeps its +0.021 ns at ff; the models have not been compared at a chip top; figures through the SRAMs (and most of the power) rest on their typical-only views; whether a real macro keeps its sampled access while its clock is stopped is the plan's assumption; the static IR drop is fed at every met5 pin rather than at the chip's bumps; the clock trees are the tree builder's (*Clock tree*); no trial metal fix has used the spare cells; and the bench runs only at four lanes.
+Closed in release 1.4: the metal ECO meets the compact's locked limits and its `[frozen]` table (no cell added, removed, resized or moved, met5 and via4 unchanged, setup +0.133 ns and hold +0.082 ns as the compact's); the address is chosen from a logged run of all locked runs; the locked bench passes unchanged on the patched RTL and model, and the ECO's own bench, written from the specification, passes on the RTL and on the ECO netlist; every mutant that sign-off drew in the new logic (two, in three further draws) and 12 of 13 probes are caught; the review of the ECO (E1 to E8) is answered, with broken `frame_start` columns and a `LINE_ROW` rule for nominal frames; the release's sign-off runs are scheduled from measured peaks, after release 1.3's run was killed for memory on another machine; the congestion map has its legend; and the ECO's nets give the first measure of the 250 um spare distance (294 um at most, one `buf_4`, 4.1 ns to spare).
 
-The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt). The power ECO's RTL change stands apart in `eco/power/rtl.patch`, and the speed grade's `fast/rtl.patch` on top of it is empty; the compact derivative uses the speed grade's RTL.
+Left open, and written down in the records: the frame copy's reset value cannot be observed, so its probe stays a listed miss; the reference model follows both values of a `PREDICT` write that meets a frame start and accepts each beat from either side, so it checks neither that a frame keeps one value nor which one the design took, and it reports a false fault when a second write meets a frame start before the two sides agree (seed 679 of the broken-column random test); in nominal prediction software must write `LINE_ROW` between frames, since a frame copy of it would need 88 flops; Verilator on the kit's zero-delay cell models fails the locked bench on release 1.3's signed-off netlist as well as the ECO bench on the ECO netlist, so netlist benches run in the simulator; 25 of 3,995 further seeds of the locked bench's random test fail on a `COUNT` read on release 1.3's RTL too; sign-off's default draw of mutants put none in the new logic; all spare flops are on `clk_core`, so a fix in the `clk_cfg` slave needs a spare's clock moved in metal; the compact's tree keeps its 0.444 ns of skew at ss against the speed grade's 0.318 ns, with the builder's trunk, since the ECO freezes it; legalization moved cells of the compact's column channels up to 140 um, so the spare distance is held at 250 um (216.8 um at worst) where the stage plans 130 um; the speed grade's clock slew stays 146.7 ps at tt; the speed grade's synthesis never read `lpe_common.sdc`; the kit-update ECO's own layout keeps its +0.021 ns at ff; the models have not been compared at a chip top; figures through the SRAMs rest on their typical-only views; whether a real macro keeps its sampled access while its clock is stopped is the plan's assumption; the static IR drop is fed at every met5 pin rather than at the chip's bumps; the clock trees are the tree builder's (*Clock tree*); and the bench runs only at four lanes.
+
+The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt). The power ECO's RTL change stands apart in `eco/power/rtl.patch`, and the speed grade's `fast/rtl.patch` on top of it is empty; the compact derivative uses the speed grade's RTL, and the metal ECO's change, with the reference model's, stands in `eco/metal/rtl.patch` on top of it.
 
 ## Use
 
