@@ -82,3 +82,4 @@ Not run
 -------
 
 CI's ``.ci/run`` is separate from this target. With the metal ECO in it, its first run on a clean clone (commit 347b4d7) failed at the ECO bench on the netlist in Verilator, 11 of 12 runs, which the release's commit runs in the simulator instead (*Metal ECO*, Sign-off).
+On a clean clone of the commit that records this release it passed in 29 minutes with an empty ``HOME``, the compact derivative built to its finished layout and the metal ECO on it among its steps. That commit is d626e98; CI ran its tree under the hash 0aede3c, before the message of an earlier commit was reworded.
