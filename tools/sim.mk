@@ -19,7 +19,7 @@ if [ $(1) -eq 0 ] && grep -q '^BENCH PASS$$' $(SIM_BUILD)/results/$(2).log && ! 
 	  printf '%-36s %s\n' $(2) $$(cat $(SIM_BUILD)/results/$(2).status)
 endef
 
-.PHONY: test test_poppy test_verilator
+.PHONY: test test_poppy test_verilator test_simulator
 
 test:
 	@rm -rf $(SIM_BUILD)/results && mkdir -p $(SIM_BUILD)/results
@@ -50,3 +50,6 @@ test_verilator:
 	  $(SIM_BUILD)/verilator/bench $$args +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/results/$$name.log 2>&1; \
 	  $(call run_status,$$?,$$name); \
 	done
+
+# The runs in the simulator alone, under a name that the project's other make files can use.
+test_simulator: test_poppy
