@@ -229,7 +229,7 @@ $(METAL)/gates/design.json: $(METAL)/bench.json $(METAL_NETLIST)
 
 metal_bench_netlist: $(METAL)/gates/design.json
 	@rm -rf $(METAL)/gates/sim/results
-	@$(MAKE) --no-print-directory test_poppy DESIGN_JSON=$< SIM_BUILD=$(METAL)/gates/sim
+	@$(MAKE) --no-print-directory test_simulator DESIGN_JSON=$< SIM_BUILD=$(METAL)/gates/sim
 	@total=$$(ls $(METAL)/gates/sim/results/*.status | wc -l); pass=$$(grep -l '^PASS$$' $(METAL)/gates/sim/results/*.status | wc -l); \
 	echo "$$pass passed, $$((total - pass)) failed on the ECO netlist"; test $$total -gt 0 && test $$pass -eq $$total
 
