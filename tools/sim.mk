@@ -9,6 +9,7 @@ SIM_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v tb/mo
 SIM_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 BENCH_FILES = $(shell $(PYTHON) -c "import json; d=json.load(open('$(DESIGN_JSON)')); print(' '.join(d['files'] + d['bench']['files']))")
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; print('\n'.join(r.replace(' ', ',') for r in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
+BENCH_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join('-D' + x for x in json.load(open('$(DESIGN_JSON)'))['bench'].get('defines', [])))")
 BENCH_TOP = $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")
 PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 
@@ -34,14 +35,14 @@ test_poppy:
 	@for run in $(BENCH_RUNS); do \
 	  name=poppy_$$(echo $$run | tr -d '+' | tr ',=' '__'); \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  poppy sim $(SIM_DEFINES) --timescale 1ns/1ps $(SIM_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) \
+	  poppy sim $(SIM_DEFINES) $(BENCH_DEFINES) --timescale 1ns/1ps $(SIM_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) \
 	    $$args +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/results/$$name.log 2>&1; \
 	  $(call run_status,$$?,$$name); \
 	done
 
 test_verilator:
 	@mkdir -p $(SIM_BUILD)/results $(SIM_BUILD)/verilator
-	@verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(SIM_DEFINES) \
+	@verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(SIM_DEFINES) $(BENCH_DEFINES) \
 	  --top-module $(BENCH_TOP) -Mdir $(SIM_BUILD)/verilator -o bench $(SIM_MODELS) $(BENCH_FILES) \
 	  > $(SIM_BUILD)/verilator.log 2>&1 || { tail -n 30 $(SIM_BUILD)/verilator.log; exit 1; }
 	@for run in $(BENCH_RUNS); do \
