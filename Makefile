@@ -274,5 +274,6 @@ include fast/fast.mk
 include compact/compact.mk
 include eco/metal/metal.mk
 include eco/metal/bench.mk
+include lane3/lane3.mk
 include flow/views.mk
 include signoff/signoff.mk

@@ -1,12 +1,14 @@
 # METAL ECO (release 1.4)
 # A functional change made on the compact derivative's finished layout in its spare cells and in
 # metal alone: the PREDICT register and the frame's nominal prediction. Its RTL and reference
-# model are the speed grade's RTL and the project's model with eco/metal/rtl.patch applied, in
-# copies under its own build folder, since the other configurations run release 1.3's.
+# model are the speed grade's RTL with eco/metal/rtl.patch and the project's model with
+# eco/metal/model.patch applied, in copies under its own build folder, since the other
+# configurations run release 1.3's. The two patches were one file at release 1.4.
 METAL := build/metal
 METAL_RTL := $(METAL)/rtl
 METAL_MODEL := $(METAL)/model/lpe_model.sv
 METAL_PATCH := eco/metal/rtl.patch
+METAL_MODEL_PATCH := eco/metal/model.patch
 METAL_DESIGN := $(METAL)/design.json
 METAL_RTL_FILES := $(addprefix $(METAL_RTL)/,$(notdir $(RTL_FILES)))
 METAL_BENCH := eco/metal/lpe_metal_tb.sv
@@ -19,13 +21,14 @@ METAL_BENCH_RUNS := eco/metal/bench_runs.txt
 # design file is the speed grade's with the RTL and the model taken from the copy.
 $(METAL)/stamps/rtl: $(FAST_DESIGN) FORCE
 	@mkdir -p $(METAL)/stamps
-	$(call write_stamp,$(FAST_RTL_FILES) model/lpe_model.sv $(METAL_PATCH) $(FAST_DESIGN),$(METAL_RTL))
+	$(call write_stamp,$(FAST_RTL_FILES) model/lpe_model.sv $(METAL_PATCH) $(METAL_MODEL_PATCH) $(FAST_DESIGN),$(METAL_RTL))
 
 $(METAL_DESIGN): $(METAL)/stamps/rtl
 	@rm -rf $(METAL)/patched && mkdir -p $(METAL)/patched/rtl $(METAL)/patched/model
 	cp $(FAST_RTL_FILES) $(METAL)/patched/rtl/
 	cp model/lpe_model.sv $(METAL)/patched/model/
 	patch -s -d $(METAL)/patched -p1 < $(METAL_PATCH)
+	patch -s -d $(METAL)/patched -p1 < $(METAL_MODEL_PATCH)
 	@rm -rf $(METAL_RTL) $(METAL)/model && mv $(METAL)/patched/rtl $(METAL_RTL) \
 	    && mv $(METAL)/patched/model $(METAL)/model && rmdir $(METAL)/patched
 	$(PYTHON) -c "import json, sys; d = json.load(open('$(FAST_DESIGN)')); \
