@@ -1,6 +1,7 @@
 # SIMULATION
 # Runs every bench run that design.json (or DESIGN_JSON) lists, in Poppy and in Verilator, and
-# ends with one line 'N passed, N failed'.
+# ends with one line 'N passed, N failed'. The targets in TEST_MORE run after it, with their own
+# summary lines, and the test fails if any of them does.
 
 DESIGN_JSON ?= design.json
 SIM_BUILD ?= build/sim
@@ -28,7 +29,9 @@ test:
 	@total=$$(ls $(SIM_BUILD)/results/*.status | wc -l); \
 	pass=$$(grep -l '^PASS$$' $(SIM_BUILD)/results/*.status | wc -l); \
 	echo "$$pass passed, $$((total - pass)) failed"; \
-	test $$total -gt 0 && test $$pass -eq $$total
+	status=0; test $$total -gt 0 && test $$pass -eq $$total || status=1; \
+	for more in $(TEST_MORE); do $(MAKE) --no-print-directory $$more || status=1; done; \
+	exit $$status
 
 test_poppy:
 	@mkdir -p $(SIM_BUILD)/results
