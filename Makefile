@@ -56,6 +56,10 @@ STAGES := floorplan pdn scan_swap place_global $(if $(filter 1,$(SPARES)),spares
 .PHONY: all synth $(STAGES) gds check_floorplan utilization test_checks clock_report hold_share congestion equiv pictures readme_picture times clean_flow FORCE
 all: place_detail
 
+# The project's test runs the locked bench at four lanes on the released RTL, then at three lanes
+# on the three-lane derivative's copy. Runs for other design files take no extra targets.
+TEST_MORE = $(if $(filter design.json,$(DESIGN_JSON)),lane3_test)
+
 include tools/sim.mk
 
 # RUN-TIME VIEWS

@@ -40,9 +40,10 @@ $(METAL_DESIGN): $(METAL)/stamps/rtl
 metal_rtl: $(METAL_DESIGN)
 
 # The locked bench on the patched RTL with the patched model, in both simulators: the evidence that
-# nothing else moved.
+# nothing else moved. It runs at three lanes on the three-lane derivative's copy too, which carries
+# the same patch.
 metal_test: $(METAL_DESIGN)
-	@$(MAKE) --no-print-directory test DESIGN_JSON=$(METAL_DESIGN) SIM_BUILD=$(METAL)/sim
+	@$(MAKE) --no-print-directory test DESIGN_JSON=$(METAL_DESIGN) SIM_BUILD=$(METAL)/sim TEST_MORE=lane3_test
 
 # The ECO's own bench, written from the specification, in both simulators. Its runs are listed one a
 # line in eco/metal/bench_runs.txt, as in the extra bench of signoff/lpe_metal.toml.
