@@ -82,7 +82,11 @@ address         name     access reset                        fields
 
 Bits that a register does not define read 0 and are ignored on writes.
 COUNT and FRAMES are cleared by a core reset and keep counting through a configuration reset.
-They take an event one core cycle after it happens.
+They take their events at fixed cycles, counted from the cycle in which the beat named is on ``col_data`` (*Cycle schedule* in the specification).
+``COUNT.drops`` takes the candidate drops of a column in cycle 7 after its beat 0.
+``COUNT.beats`` takes a dropped beat 0 in cycle 5 after that beat, and a dropped beat 1 in cycle 4 after that beat, so a column dropped by the index or spacing rule adds both beats in one step.
+``FRAMES`` takes a frame in cycle 5 after beat 0 of its column 1023.
+A read can therefore show the beats of a later drop before the candidate drops of an earlier column.
 STATUS, COUNT and FRAMES are sampled when the core performs the read.
 A read of COEF returns copy 0 of the table.
 PREDICT exists from release 1.4.
