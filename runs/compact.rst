@@ -38,7 +38,7 @@ The released outline's busiest band cut carried 927 routes, 72% of the band's fr
 
 .. image:: images/compact_congestion.png
 
-In the map (``scripts/congestion_map.py``) each gcell edge of the final global route that uses more tracks than its adjusted capacity, the tracks left once a fifth of each layer is held back for detailed routing, is drawn in red when it runs horizontal and in blue when it runs vertical, purple where both meet.
+The picture draws no key, so its key is this caption and the README's. In the map (``scripts/congestion_map.py``) each gcell edge of the final global route that uses more tracks than its adjusted capacity, the tracks left once a fifth of each layer is held back for detailed routing, is drawn in red when it runs horizontal and in blue when it runs vertical, purple where both meet.
 The brightness is 110 plus 45 for each track over (of 255), so the dimmest red or blue is one track over and full brightness three or more.
 The grey-green blocks are the SRAMs, and the dark ground is the rest of the die.
 

@@ -7,7 +7,7 @@ The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A w
 ![Placed block](doc/images/lpe_placed.png)
 
 The picture shows the placed block (`make readme_picture`): prediction memories in the west, calibration tables in the east, and the logic band along the south edge, where both streams are pinned.
-The routed layout is drawn in `runs/images/routed.png`, the speed grade's in `runs/images/fast_routed.png`, and the compact derivative's in `runs/images/compact_routed.png`, with its congestion map in `runs/images/compact_congestion.png` (red horizontal, blue vertical gcell edges over the adjusted capacity, brighter for more tracks over). `runs/images/metal_change.png` draws the shapes that the metal ECO changes.
+The routed layout is drawn in `runs/images/routed.png`, the speed grade's in `runs/images/fast_routed.png`, and the compact derivative's in `runs/images/compact_routed.png`, with its congestion map in `runs/images/compact_congestion.png`. The picture draws no key, and this caption holds it: red marks horizontal and blue vertical gcell edges over the adjusted capacity, purple both, and brighter colour more tracks over. `runs/images/metal_change.png` draws the shapes that the metal ECO changes.
 
 ## Targets at 76.8 MHz
 
@@ -110,6 +110,7 @@ The compact derivative is the speed grade's RTL and constraints built by the who
 
 The metal ECO is the compact derivative with `PREDICT` and nominal prediction, made on its finished database in spare cells and in metal below met5, with no cell added, removed, moved or resized (`make metal`).
 "Metal sign-off" is the whole run of `signoff/lpe_metal.toml` on it (*Metal ECO*), which gave SIGNOFF PASS. Its limits are the compact's locked ones, and its `[frozen]` table keeps the compact's ports, pins, pin order, outline, placement, base layers and clock tree, and met5 and via4.
+The layout was built by `make metal` and signed off at commit 4fc9ec0, which the table names. Its flow inputs (change list, apply step and settings) last changed at ec743c8, and the commits between the two changed only the ECO bench, the sign-off schedule and documents, so both commits build the same layout. The status table below names 4fc9ec0 in the same way.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -136,14 +137,14 @@ The metal ECO is the compact derivative with `PREDICT` and nominal prediction, m
 
 Both grades, the compact derivative and its metal ECO are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS in the release run of 1.4:
 
-| configuration | layout | verdict | commit of the layout |
+| configuration | layout | verdict | commit at which the layout was built |
 |---|---|---|---|
 | `signoff/lpe.toml` | frozen design at 76.8 MHz, flow to GDS | PASS (30 checks) | 6818cdb |
 | `signoff/lpe_eco.toml` | its kit-update ECO | PASS (31) | 61ec4a6 |
 | `signoff/lpe_power.toml` | the power ECO of that, release 1.1 | PASS (31) | 7633392 |
 | `signoff/lpe_fast.toml` | the 84.48 MHz speed grade, release 1.2 | PASS (31) | 39d902e |
 | `signoff/lpe_compact.toml` | the compact derivative, release 1.3 | PASS (31) | ced2a06 |
-| `signoff/lpe_metal.toml` | the metal ECO of the compact derivative, release 1.4 | PASS (31) | ec743c8 |
+| `signoff/lpe_metal.toml` | the metal ECO of the compact derivative, release 1.4 | PASS (31) | 4fc9ec0 |
 
 The pending list is empty.
 
@@ -154,7 +155,7 @@ Release 1.3 is commit 5e21b83 (*Release 1.3*), release 1.2 is commit 06a2655 (*R
 
 The change list in short: `PREDICT` sits at 0x404, a word that none of the locked bench's runs touches in either simulator, and decodes from three existing nets with three spare gates in islands 81 and 33. Island 33 also holds the register (its spare flop, on the configuration reset's `clk_core` net), the write enable, the read-back of bit 0 and the OKAY response. Island 84 holds the frame's copy (its spare flop, on the core reset's net), loaded at an accepted `frame_start` column, and the term at `col_use_memory`'s D pin, which its `buf_4` drives 294 um away. Three pins change nets, 32 spare pins leave their ties, and 35 nets are rerouted with 8 neighbours (*Metal ECO*).
 
-Closed in release 1.4: the metal ECO meets the compact's locked limits and its `[frozen]` table (no cell added, removed, resized or moved, met5 and via4 unchanged, setup +0.133 ns and hold +0.082 ns as the compact's); the address is chosen from a logged run of all locked runs; the locked bench passes unchanged on the patched RTL and model, and the ECO's own bench, written from the specification, passes on the RTL and on the ECO netlist; every mutant that sign-off drew in the new logic (two, in three further draws) and 12 of 13 probes are caught; the review of the ECO (E1 to E8) is answered, with broken `frame_start` columns and a `LINE_ROW` rule for nominal frames; the release's sign-off runs are scheduled from measured peaks, after release 1.3's run was killed for memory on another machine; the congestion map has its legend; and the ECO's nets give the first measure of the 250 um spare distance (294 um at most, one `buf_4`, 4.1 ns to spare).
+Closed in release 1.4: the metal ECO meets the compact's locked limits and its `[frozen]` table (no cell added, removed, resized or moved, met5 and via4 unchanged, setup +0.133 ns and hold +0.082 ns as the compact's); the address is chosen from a logged run of all locked runs; the locked bench passes unchanged on the patched RTL and model, and the ECO's own bench, written from the specification, passes on the RTL and on the ECO netlist; every mutant that sign-off drew in the new logic (two, in three further draws) and 12 of 13 probes are caught; the review of the ECO (E1 to E8) is answered, with broken `frame_start` columns and a `LINE_ROW` rule for nominal frames; the release's sign-off runs are scheduled from measured peaks, after release 1.3's run was killed for memory on another machine; the congestion map's key is written in its caption in the README and in the compact's record, since the picture draws none; and the ECO's nets give the first measure of the 250 um spare distance (294 um at most, one `buf_4`, 4.1 ns to spare).
 
 Left open, and written down in the records: the frame copy's reset value cannot be observed, so its probe stays a listed miss; the reference model follows both values of a `PREDICT` write that meets a frame start and accepts each beat from either side, so it checks neither that a frame keeps one value nor which one the design took, and it reports a false fault when a second write meets a frame start before the two sides agree (seed 679 of the broken-column random test); in nominal prediction software must write `LINE_ROW` between frames, since a frame copy of it would need 88 flops; Verilator on the kit's zero-delay cell models fails the locked bench on release 1.3's signed-off netlist as well as the ECO bench on the ECO netlist, so netlist benches run in the simulator; 25 of 3,995 further seeds of the locked bench's random test fail on a `COUNT` read on release 1.3's RTL too; sign-off's default draw of mutants put none in the new logic; all spare flops are on `clk_core`, so a fix in the `clk_cfg` slave needs a spare's clock moved in metal; the compact's tree keeps its 0.444 ns of skew at ss against the speed grade's 0.318 ns, with the builder's trunk, since the ECO freezes it; legalization moved cells of the compact's column channels up to 140 um, so the spare distance is held at 250 um (216.8 um at worst) where the stage plans 130 um; the speed grade's clock slew stays 146.7 ps at tt; the speed grade's synthesis never read `lpe_common.sdc`; the kit-update ECO's own layout keeps its +0.021 ns at ff; the models have not been compared at a chip top; figures through the SRAMs rest on their typical-only views; whether a real macro keeps its sampled access while its clock is stopped is the plan's assumption; the static IR drop is fed at every met5 pin rather than at the chip's bumps; the clock trees are the tree builder's (*Clock tree*); and the bench runs only at four lanes.
 
