@@ -492,8 +492,71 @@ class Design:
             raise Unreadable(f"{where}: diagonal wire on {layer}")
 
 
+# GUIDES
+# The global route's guides stand in for wires where the layout is not routed in detail. A net
+# crosses a cut on a layer where one of its guide boxes on that layer spans the cut line with its
+# centre inside the cut.
+def read_guides(path, design):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    name = None
+    inside = False
+    hits = set()
+    boxes = 0
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if not inside:
+                if words == ["("]:
+                    if name is None:
+                        raise Unreadable(f"{where}: guide boxes without a net name")
+                    inside = True
+                    hits = set()
+                elif len(words) == 1:
+                    name = words[0]
+                else:
+                    raise Unreadable(f"{where}: cannot read '{line.strip()}'")
+                continue
+            if words == [")"]:
+                crossed = set()
+                for cut, layer in hits:
+                    cut.nets[layer] += 1
+                    crossed.add(cut)
+                for cut in crossed:
+                    cut.any_layer += 1
+                inside = False
+                name = None
+                continue
+            try:
+                x0, y0, x1, y1 = (int(word) for word in words[:4])
+                layer = words[4]
+            except (ValueError, IndexError):
+                raise Unreadable(f"{where}: cannot read '{line.strip()}'")
+            boxes += 1
+            if layer in design.segments:
+                design.segments[layer] += 1
+            for cut in design.cuts_by_layer.get(layer, ()):
+                if cut.axis == "y":
+                    if y0 < cut.position < y1 and cut.low < (x0 + x1) / 2 < cut.high:
+                        hits.add((cut, layer))
+                elif x0 < cut.position < x1 and cut.low < (y0 + y1) / 2 < cut.high:
+                    hits.add((cut, layer))
+    if inside:
+        raise Unreadable(f"{path}: the file ends inside the guides of net {name}")
+    if not boxes:
+        raise Unreadable(f"{path}: no guide boxes")
+    idle = [layer for layer, number in design.segments.items() if not number]
+    if idle:
+        raise Unreadable(f"{path}: no guide on {', '.join(idle)}")
+
+
 # DEF
-def read_def(path, library):
+def read_def(path, library, routed=True):
     design = Design(library)
     section = None
     declared = {}
@@ -573,7 +636,7 @@ def read_def(path, library):
     if design.die is None:
         raise Unreadable(f"{path}: no DIEAREA")
     idle = [layer for layer, number in design.segments.items() if not number]
-    if idle:
+    if idle and routed:
         raise Unreadable(f"{path}: no routed wire on {', '.join(idle)}, the layout does not look routed")
     for layer in SIGNAL_LAYERS:
         axis = "X" if layer in VERTICAL_LAYERS else "Y"
@@ -819,7 +882,8 @@ def report(design):
 
 def main():
     parser = argparse.ArgumentParser(description="Route crossings and track capacity of the macro channels and the band.")
-    parser.add_argument("def_file", help="routed DEF")
+    parser.add_argument("def_file", help="routed DEF, or a placed one with --guides")
+    parser.add_argument("--guides", help="guides of a global route of the DEF, counted in place of its wires")
     parser.add_argument("--lef", action="append", required=True,
                         help="LEF of the macros (repeat for more, for example a cell LEF)")
     arguments = parser.parse_args()
@@ -828,7 +892,11 @@ def main():
         library = {}
         for path in arguments.lef:
             read_lef(path, library)
-        design = read_def(arguments.def_file, library)
+        design = read_def(arguments.def_file, library, routed=not arguments.guides)
+        if arguments.guides:
+            if any(design.segments.values()):
+                raise Unreadable(f"{arguments.def_file} holds routed wires, which the guides would count twice")
+            read_guides(arguments.guides, design)
         measure_tracks(design)
         report(design)
     except Unreadable as error:
