@@ -272,6 +272,38 @@ while 1 {
 }
 set worst [tcl::mathfunc::max {*}$reach]
 set centres $placed
+
+# CONFIGURATION CLOCK
+# Where SPARE_CFG_REACH is set, the flop of each island within that distance of a clk_cfg register
+# takes clk_cfg, so that a fix in the configuration slave finds a register on its own clock. Scan
+# stitching puts such a flop into its chain's clk_cfg stretch, or behind a lockup latch.
+if {$SPARE_CFG_REACH > 0} {
+    source flow/scripts/scan_common.tcl
+    set cfg_clock [[$block findBTerm clk_cfg] getNet]
+    set cfg_registers {}
+    foreach inst [$block getInsts] {
+        set term [$inst findITerm CLK]
+        if {$term eq "NULL" || [string match spare_* [$inst getName]] || [clock_root $term] ne "clk_cfg:rise"} continue
+        set box [$inst getBBox]
+        lappend cfg_registers [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    if {![llength $cfg_registers]} { error "no register is clocked by clk_cfg" }
+    set cfg_centres {}
+    set index 0
+    foreach centre $centres {
+        if {[lindex [nearest {*}$centre $cfg_registers] 1] <= $SPARE_CFG_REACH} {
+            set flop [$block findInst spare_${index}_flop]
+            [$flop findITerm CLK] disconnect
+            [$flop findITerm CLK] connect $cfg_clock
+            lappend cfg_centres $centre
+        }
+        incr index
+    }
+    if {[llength $cfg_centres] < $SPARE_CFG_LEAST} {
+        error "[llength $cfg_centres] islands lie within $SPARE_CFG_REACH um of a clk_cfg register, $SPARE_CFG_LEAST wanted"
+    }
+    set cfg_worst [tcl::mathfunc::max {*}[lmap register $cfg_registers { lindex [nearest {*}$register $cfg_centres] 1 }]]
+}
 global_connect
 
 # REPORT
@@ -281,6 +313,10 @@ puts $report [format "islands %d (%d for the share, %d added for the distance)" 
 puts $report [format "island %.1f um2, spares %.0f um2, standard cells %.0f um2, share %.2f%%" $island_area $spare_area \
     $cell_area [expr {100 * $spare_area / $cell_area}]]
 puts $report [format "farthest logic cell %.1f um from an island centre (at most %s um less %s um)" $worst $SPARE_DISTANCE $SPARE_MARGIN]
+if {$SPARE_CFG_REACH > 0} {
+    puts $report [format "clk_cfg spare flops %d, farthest of %d clk_cfg registers %.1f um from one" \
+        [llength $cfg_centres] [llength $cfg_registers] $cfg_worst]
+}
 set index 0
 foreach centre $centres {
     puts $report [format "spare_%d %.1f %.1f" $index {*}$centre]

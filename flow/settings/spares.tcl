@@ -5,6 +5,8 @@ set SPARE_MARGIN 20              ;# um, kept below that distance when the island
 set SPARE_REACH 120              ;# um, rows searched above and below an island's centre for free sites
 set SPARE_BIN 20                 ;# um, grid on which the logic's density is read
 set SPARE_ROUNDS 8               ;# rounds that move the islands to the logic's centres of area
+set SPARE_CFG_REACH 0            ;# um from a clk_cfg register within which an island's flop takes clk_cfg, 0 for none
+set SPARE_CFG_LEAST 0            ;# islands that must take clk_cfg
 
 # Kind and master of each cell of an island. The tie cell feeds every input but the flop's clock,
 # scan select and scan data.
