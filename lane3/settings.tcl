@@ -1,0 +1,30 @@
+# FLOORPLAN
+set OUTLINE lane3
+set MACRO_CHANNEL_SHARES {76 68 72}
+set MACRO_ROW_CHANNEL 80
+
+# Seven macros: the compact's arrangement without u_cmem3, so the slot north of u_cmem1 holds logic.
+set MACRO_PLACEMENT {
+    u_pmem0.u_macro 0 0 MY
+    u_pmem1.u_macro 0 1 MY
+    u_pmem2.u_macro 1 0 R0
+    u_pmem3.u_macro 1 1 R0
+    u_cmem0.u_macro 2 0 MX
+    u_cmem2.u_macro 2 1 MX
+    u_cmem1.u_macro 3 0 R180
+}
+
+# PLACEMENT
+set KEEP_PORT_BUFFERS 1
+set PLACE_SETUP_MARGIN 0.10
+
+# CLOCK TREE
+set CTS_MAX_SKEW 0.30
+set TREE_SETUP_MARGIN 0.10
+set CTS_MAX_SLEW 0.20
+
+# SPARE CELLS
+# The islands are placed so that every cell has one within 130 um, so at this reach every clk_cfg
+# register has a spare flop on its own clock within 130 um as well.
+set SPARE_CFG_REACH 130
+set SPARE_CFG_LEAST 2

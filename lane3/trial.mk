@@ -1,0 +1,63 @@
+# THREE-LANE TRIAL LAYOUT
+# The derivative's RTL copy taken through the flow on the kit update, with spare cells, to a global
+# route of the placed design. It builds in build/lane3/synth, which the sign-off configuration
+# names for its netlist, layout and SRAM LEF. The constraints are the 76.8 MHz grade's with the
+# placement allowance (constraints/lane3/lpe_func.sdc), and lane3/settings.tcl holds what the
+# derivative sets beyond the flow's settings.
+LANE3_BUILD := $(LANE3)/synth
+LANE3_SDC := constraints/lane3/lpe_func.sdc
+LANE3_SDC_FILES := $(LANE3_SDC) $(SDC_FILES)
+LANE3_SETTINGS := lane3/settings.tcl
+LANE3_RESULTS := $(LANE3_BUILD)/results
+LANE3_REPORTS := $(LANE3_BUILD)/reports
+LANE3_LOGS := $(LANE3_BUILD)/logs
+
+# The core in um, on the site and row grid (specification, Three-lane floorplan).
+LANE3_CORE := 3029.56 1253.92
+
+# Setup uncertainty added before the tree, in ns: the derate's 5% early and late on an insertion
+# delay of 4.8 ns at ss, the compact's figure on a longer trunk.
+LANE3_ALLOWANCE := 0.48
+
+LANE3_STAGES := synth $(filter-out spares,$(STAGES)) spares
+.PHONY: $(addprefix lane3_,$(LANE3_STAGES)) lane3_times lane3_check_floorplan lane3_utilization lane3_pictures \
+    lane3_congestion lane3_congestion_map lane3_channel_demand lane3_place_gate lane3_units lane3_units_fast
+
+# FLOW
+LANE3_FLOW = $(MAKE) --no-print-directory BUILD=$(LANE3_BUILD) RTL_FILES="$(LANE3_RTL_FILES)" SDC=$(LANE3_SDC) \
+    SDC_FILES="$(LANE3_SDC_FILES)" DONT_USE="$(DONT_USE) $(FAST_BANNED)" RC_RULES=$(abspath $(ECO_RULES)) \
+    WIRE_RC_DIR=$(abspath $(ECO_KIT)) CORE_SIZE="$(LANE3_CORE)" GRADE_INPUTS="$(ECO_KIT_FILES) $(LANE3_SETTINGS)" \
+    GRADE_SETTINGS=$(LANE3_SETTINGS) SPARES=1 TREE_DERATE_ALLOWANCE=$(LANE3_ALLOWANCE) \
+    SDC_READ_DIRS="$(abspath constraints constraints/lane3)"
+
+$(addprefix lane3_,$(LANE3_STAGES)): lane3_%: $(LANE3_DESIGN) $(ECO_KIT)/kit.txt
+	@$(LANE3_FLOW) $*
+
+lane3_times lane3_check_floorplan lane3_utilization lane3_pictures: lane3_%:
+	@$(LANE3_FLOW) $*
+
+# GLOBAL ROUTE
+# The trial route of the placed design, with its guides for the channel count. Detailed routing is
+# not run on the trial.
+lane3_congestion:
+	@$(LANE3_FLOW) congestion GUIDES_OUT=$(abspath $(LANE3_RESULTS))/place_detail.guide
+
+lane3_congestion_map:
+	$(PYTHON) scripts/congestion_map.py $(LANE3_REPORTS)/place_detail_congestion.rpt $(LANE3_REPORTS)/floorplan.txt \
+	    $(LANE3_REPORTS)/place_detail_congestion.png
+
+# Route crossings of the column channels, the row channel and the band, from the guides.
+lane3_channel_demand:
+	$(PYTHON) scripts/channel_demand.py --lef $(LANE3_BUILD)/kit/$(SRAM).lef --guides $(LANE3_RESULTS)/place_detail.guide \
+	    $(LANE3_RESULTS)/place_detail.def
+
+# GATES
+lane3_place_gate:
+	$(PYTHON) scripts/slack_gate.py placement $(LANE3_REPORTS)/place_detail_timing.txt
+
+# SYNTHESIS BY UNIT
+lane3_units:
+	$(PYTHON) scripts/unit_cells.py --lib $(LIB_SLOW) --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(LANE3_RESULTS)/synth.v
+
+lane3_units_fast:
+	$(PYTHON) scripts/unit_cells.py --lib $(LIB_SLOW) --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(FAST_RESULTS)/synth.v
