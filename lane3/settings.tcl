@@ -3,15 +3,17 @@ set OUTLINE lane3
 set MACRO_CHANNEL_SHARES {76 68 72}
 set MACRO_ROW_CHANNEL 80
 
-# Seven macros: the compact's arrangement without u_cmem3, so the slot north of u_cmem1 holds logic.
+# Seven macros. The slot of the lower row between the two prediction columns is left to the input
+# stage and the assigner, with the four prediction memories round it, and the calibration copies
+# stand east of it, two above their lanes.
 set MACRO_PLACEMENT {
     u_pmem0.u_macro 0 0 MY
     u_pmem1.u_macro 0 1 MY
-    u_pmem2.u_macro 1 0 R0
-    u_pmem3.u_macro 1 1 R0
+    u_pmem2.u_macro 1 1 MY
+    u_pmem3.u_macro 2 1 R0
     u_cmem0.u_macro 2 0 MX
-    u_cmem2.u_macro 2 1 MX
     u_cmem1.u_macro 3 0 R180
+    u_cmem2.u_macro 3 1 R180
 }
 
 # PLACEMENT
