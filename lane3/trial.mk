@@ -13,7 +13,7 @@ LANE3_REPORTS := $(LANE3_BUILD)/reports
 LANE3_LOGS := $(LANE3_BUILD)/logs
 
 # The core in um, on the site and row grid (specification, Three-lane floorplan).
-LANE3_CORE := 2936.64 1175.04
+LANE3_CORE := 2944.46 1183.20
 
 # Setup uncertainty added before the tree, in ns: the derate's 5% early and late on an insertion
 # delay of 4.8 ns at ss, the compact's figure on a longer trunk.
