@@ -1,6 +1,6 @@
 # FLOORPLAN
 set OUTLINE lane3
-set MACRO_CHANNEL_SHARES {48 48 36}
+set MACRO_CHANNEL_SHARES {52 44 36}
 set MACRO_ROW_CHANNEL 80
 
 # Seven macros. The slot of the lower row between the two prediction columns is left to the input

@@ -13,7 +13,7 @@ LANE3_REPORTS := $(LANE3_BUILD)/reports
 LANE3_LOGS := $(LANE3_BUILD)/logs
 
 # The core in um, on the site and row grid (specification, Three-lane floorplan).
-LANE3_CORE := 2944.46 1183.20
+LANE3_CORE := 2944.46 1202.24
 
 # Setup uncertainty added before the tree, in ns: the derate's 5% early and late on an insertion
 # delay of 4.8 ns at ss, the compact's figure on a longer trunk.
@@ -21,7 +21,7 @@ LANE3_ALLOWANCE := 0.48
 
 LANE3_STAGES := synth $(filter-out spares,$(STAGES)) spares
 .PHONY: $(addprefix lane3_,$(LANE3_STAGES)) lane3_times lane3_check_floorplan lane3_utilization lane3_pictures \
-    lane3_congestion lane3_congestion_map lane3_channel_demand lane3_place_gate lane3_units lane3_units_fast
+    lane3_congestion lane3_congestion_map lane3_channel_demand lane3_place_gate lane3_units lane3_units_fast lane3_unit_map
 
 # FLOW
 LANE3_FLOW = $(MAKE) --no-print-directory BUILD=$(LANE3_BUILD) RTL_FILES="$(LANE3_RTL_FILES)" SDC=$(LANE3_SDC) \
@@ -37,19 +37,21 @@ lane3_times lane3_check_floorplan lane3_utilization lane3_pictures: lane3_%:
 	@$(LANE3_FLOW) $*
 
 # GLOBAL ROUTE
-# The trial route of the placed design, with its guides for the channel count. Detailed routing is
-# not run on the trial.
+# The trial route of the placed design, or of LANE3_STAGE, with its guides for the channel count.
+# Detailed routing is not run on the trial.
+LANE3_STAGE ?= place_detail
+
 lane3_congestion:
-	@$(LANE3_FLOW) congestion GUIDES_OUT=$(abspath $(LANE3_RESULTS))/place_detail.guide
+	@$(LANE3_FLOW) congestion CHECK_STAGE=$(LANE3_STAGE) GUIDES_OUT=$(abspath $(LANE3_RESULTS))/$(LANE3_STAGE).guide
 
 lane3_congestion_map:
-	$(PYTHON) scripts/congestion_map.py $(LANE3_REPORTS)/place_detail_congestion.rpt $(LANE3_REPORTS)/floorplan.txt \
-	    $(LANE3_REPORTS)/place_detail_congestion.png
+	$(PYTHON) scripts/congestion_map.py $(LANE3_REPORTS)/$(LANE3_STAGE)_congestion.rpt $(LANE3_REPORTS)/floorplan.txt \
+	    $(LANE3_REPORTS)/$(LANE3_STAGE)_congestion.png
 
 # Route crossings of the column channels, the row channel and the band, from the guides.
 lane3_channel_demand:
-	$(PYTHON) scripts/channel_demand.py --lef $(LANE3_BUILD)/kit/$(SRAM).lef --guides $(LANE3_RESULTS)/place_detail.guide \
-	    $(LANE3_RESULTS)/place_detail.def
+	$(PYTHON) scripts/channel_demand.py --lef $(LANE3_BUILD)/kit/$(SRAM).lef --guides $(LANE3_RESULTS)/$(LANE3_STAGE).guide \
+	    $(LANE3_RESULTS)/$(LANE3_STAGE).def
 
 # GATES
 lane3_place_gate:
@@ -61,3 +63,8 @@ lane3_units:
 
 lane3_units_fast:
 	$(PYTHON) scripts/unit_cells.py --lib $(LIB_SLOW) --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(FAST_RESULTS)/synth.v
+
+# Placed cells coloured by unit.
+lane3_unit_map:
+	$(PYTHON) scripts/unit_map.py --lib $(LIB_SLOW) --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib \
+	    $(LANE3_RESULTS)/$(LANE3_STAGE).v $(LANE3_RESULTS)/$(LANE3_STAGE).def $(LANE3_REPORTS)/$(LANE3_STAGE)_units.png

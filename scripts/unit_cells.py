@@ -4,9 +4,10 @@ import sys
 from collections import Counter, defaultdict
 
 # Cells, registers and area of a flat netlist by unit of the design. Registers and instantiated
-# cells keep their hierarchical names. A cell that synthesis named afresh (_123_) counts to the unit
-# that most of its loads belong to, so logic between two units goes to the one that takes its
-# result. Outputs that reach only ports go to the unit of the cell's drivers.
+# cells keep their hierarchical names. A cell whose name lies under no unit (_123_ from synthesis,
+# the layout's buffers) counts to the unit that most of its loads belong to, so logic between two
+# units goes to the one that takes its result. Outputs that reach only ports go to the unit of the
+# cell's drivers. Tap cells have no Liberty view and are left out.
 
 UNITS = (
     ("input stage", r"u_input"),
@@ -21,8 +22,8 @@ UNITS = (
     ("reset synchronizers", r"u_\w+_reset"),
 )
 UNIT_PATTERNS = [(name, re.compile(rf"(?:{pattern})(?:\.|$)")) for name, pattern in UNITS]
-FRESH_NAME = re.compile(r"_\d+_$")
 TOP = "top level"
+PHYSICAL_ONLY = re.compile(r"__tapvpwrvgnd_")
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*(?:\[\d+(?::\d+)?\])?)\s*\)")
@@ -104,6 +105,8 @@ def read_netlist(path, cells):
         if not match or not text.rstrip().endswith(");"):
             raise Unreadable(f"{path}:{number}: statement not understood: {text[:100]}")
         master, name, rest = match.groups()
+        if master not in cells and PHYSICAL_ONLY.search(master):
+            continue
         if master not in cells:
             raise Unreadable(f"{path}:{number}: no Liberty describes {master} ({name})")
         pins = {}
@@ -120,12 +123,10 @@ def read_netlist(path, cells):
 
 
 def named_unit(name):
-    if FRESH_NAME.fullmatch(name):
-        return None
     for unit, pattern in UNIT_PATTERNS:
         if pattern.match(name):
             return unit
-    return TOP
+    return None
 
 
 def attribute(instances, cells):
@@ -211,7 +212,7 @@ def main():
         entry[0] += 1
         entry[1] += cells[master]["sequential"]
         entry[2] += cells[master]["area"]
-        entry[3] += FRESH_NAME.fullmatch(name) is not None
+        entry[3] += named_unit(name) is None
     order = [unit for unit, _ in UNITS] + [TOP]
     print(f"netlist {args.netlist}")
     print(f"{'unit':<30} {'cells':>7} {'registers':>9} {'area um2':>12} {'by loads':>8}")
