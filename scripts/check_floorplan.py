@@ -6,11 +6,12 @@ from facts import Verdicts, run, stage_at_least
 MARGIN = 40.0
 ROW_CHANNEL = 100.0
 COLUMN_CHANNEL = 60.0   # at least
-COMPACT_CHANNELS = (76.0, 68.0, 72.0)
+# Derivatives plan their column channels in um, and their row channel is 80 um.
+PLANNED_CHANNELS = {"compact": (76.0, 68.0, 72.0), "lane3": (52.0, 44.0, 36.0)}
 COMPACT_ROW_CHANNEL = 80.0
 GRID_STEP = 6.9
 TOP_EDGE_SPAN = (0.8, 1.5)
-MACROS = {
+RELEASE_MACROS = {
     "u_pmem0.u_macro": (0, 0, "MY"),
     "u_pmem1.u_macro": (0, 1, "MY"),
     "u_pmem2.u_macro": (1, 0, "R0"),
@@ -19,6 +20,17 @@ MACROS = {
     "u_cmem2.u_macro": (2, 1, "MX"),
     "u_cmem1.u_macro": (3, 0, "R180"),
     "u_cmem3.u_macro": (3, 1, "R180"),
+}
+# The three-lane derivative leaves the lower slot of the second column to the input stage and the
+# assigner.
+LANE3_MACROS = {
+    "u_pmem0.u_macro": (0, 0, "MY"),
+    "u_pmem1.u_macro": (0, 1, "MY"),
+    "u_pmem2.u_macro": (1, 1, "MY"),
+    "u_pmem3.u_macro": (2, 1, "R0"),
+    "u_cmem0.u_macro": (2, 0, "MX"),
+    "u_cmem1.u_macro": (3, 0, "R180"),
+    "u_cmem2.u_macro": (3, 1, "R180"),
 }
 CHANNEL_DENSITY_LIMIT = 0.40
 DRIVER_REACH = 40.0
@@ -40,7 +52,7 @@ def bus_bit(name):
 def check_settings(facts, verdicts):
     settings = facts["settings"]
     targets = dict(SETTINGS)
-    if settings.get("OUTLINE") == "compact":
+    if settings.get("OUTLINE") in PLANNED_CHANNELS:
         targets["MACRO_ROW_CHANNEL"] = f"{COMPACT_ROW_CHANNEL:.0f}"
     for name, wanted in targets.items():
         verdicts.rule(settings.get(name) == wanted, f"setting {name} is {wanted} (flow has {settings.get(name)})")
@@ -52,17 +64,19 @@ def check_settings(facts, verdicts):
 
 def check_macros(facts, verdicts):
     core = facts["core"][0]
+    outline = facts["settings"].get("OUTLINE")
+    plan = LANE3_MACROS if outline == "lane3" else RELEASE_MACROS
     macros = {}
     for macro in facts["macro"]:
-        names = [name for name in MACROS if macro["name"] == name or macro["name"].endswith("." + name)]
+        names = [name for name in plan if macro["name"] == name or macro["name"].endswith("." + name)]
         verdicts.rule(len(names) == 1, f"macro {macro['name']} has a place in the floorplan")
         if len(names) == 1:
             macros[names[0]] = macro
-    verdicts.rule(set(macros) == set(MACROS) and len(facts["macro"]) == len(MACROS),
-                  f"the macros are exactly {', '.join(sorted(MACROS))}")
+    verdicts.rule(set(macros) == set(plan) and len(facts["macro"]) == len(plan),
+                  f"the macros are exactly {', '.join(sorted(plan))}")
     placed = macros
     for name, macro in sorted(placed.items()):
-        column, row, orient = MACROS[name]
+        column, row, orient = plan[name]
         verdicts.rule(macro["orient"] == orient, f"macro {name} is {orient} (layout has {macro['orient']})")
         verdicts.rule(macro["status"] in ("FIRM", "LOCKED", "COVER"), f"macro {name} is fixed ({macro['status']})")
         inside = (macro["x0"] >= core["x0"] - EPSILON and macro["y0"] >= core["y0"] - EPSILON
@@ -72,23 +86,27 @@ def check_macros(facts, verdicts):
         verdicts.rule(TOP_EDGE_SPAN[0] - EPSILON <= offset <= TOP_EDGE_SPAN[1] + EPSILON,
                       f"macro {name} has its top edge {offset:.2f} um above a {GRID_STEP} um grid line "
                       f"({TOP_EDGE_SPAN[0]} to {TOP_EDGE_SPAN[1]})")
-    if len(placed) != len(MACROS):
+    if len(placed) != len(plan):
         return
 
-    # The compact outline has column channels of planned widths, which its settings give as shares.
+    # A derivative's outline has column channels of planned widths, which its settings give as shares.
     compact = None
-    if facts["settings"].get("OUTLINE") == "compact":
+    if outline in PLANNED_CHANNELS:
+        planned = PLANNED_CHANNELS[outline]
         compact = [float(width) for width in facts["settings"].get("MACRO_CHANNEL_SHARES", "").split()]
-        verdicts.rule(compact == list(COMPACT_CHANNELS), f"column channels are planned at {COMPACT_CHANNELS} um ({compact})")
-        if compact != list(COMPACT_CHANNELS):
+        verdicts.rule(compact == list(planned), f"column channels are planned at {planned} um ({compact})")
+        if compact != list(planned):
             return
-    columns = max(column for column, _, _ in MACROS.values()) + 1
-    rows = max(row for _, row, _ in MACROS.values()) + 1
-    grid = {(column, row): dict(placed[name], name=name) for name, (column, row, _) in MACROS.items()}
+    columns = max(column for column, _, _ in plan.values()) + 1
+    rows = max(row for _, row, _ in plan.values()) + 1
+    grid = {(column, row): dict(placed[name], name=name) for name, (column, row, _) in plan.items()}
+    # A slot without a macro is judged through the macros of its column and row.
     for column in range(columns):
         for row in range(rows):
-            macro = grid[column, row]
-            if column + 1 < columns:
+            macro = grid.get((column, row))
+            if macro is None:
+                continue
+            if column + 1 < columns and (column + 1, row) in grid:
                 gap = grid[column + 1, row]["x0"] - macro["x1"]
                 if compact:
                     planned = compact[column]
@@ -97,15 +115,17 @@ def check_macros(facts, verdicts):
                 else:
                     verdicts.rule(gap >= COLUMN_CHANNEL - EPSILON,
                                   f"channel of {gap:.2f} um east of {macro['name']} is at least {COLUMN_CHANNEL} um")
-            if row + 1 < rows:
+            if row + 1 < rows and (column, row + 1) in grid:
                 gap = grid[column, row + 1]["y0"] - macro["y1"]
                 row_channel = COMPACT_ROW_CHANNEL if compact else ROW_CHANNEL
                 verdicts.rule(row_channel - EPSILON <= gap <= row_channel + GRID_STEP + EPSILON,
                               f"channel of {gap:.2f} um north of {macro['name']} is {row_channel} um to a grid step more")
-            if row > 0:
-                verdicts.rule(abs(macro["x0"] - grid[column, 0]["x0"]) <= EPSILON, f"{macro['name']} stands in its column")
-            if column > 0:
-                verdicts.rule(abs(macro["y0"] - grid[0, row]["y0"]) <= EPSILON, f"{macro['name']} stands in its row")
+            first = min(other for other in grid if other[0] == column)
+            if first != (column, row):
+                verdicts.rule(abs(macro["x0"] - grid[first]["x0"]) <= EPSILON, f"{macro['name']} stands in its column")
+            first = min(other for other in grid if other[1] == row)
+            if first != (column, row):
+                verdicts.rule(abs(macro["y0"] - grid[first]["y0"]) <= EPSILON, f"{macro['name']} stands in its row")
 
     site = facts["site"][0]
     west = min(macro["x0"] for macro in placed.values()) - core["x0"]

@@ -5,10 +5,10 @@ TARGET = (44.0, 46.0)
 ASPECT = (1.95, 2.05)
 PLACED_LIMIT = 50.0
 
-# The compact derivative bounds the die, not the utilization, which is printed with the spare
-# cells counted in.
+# The compact and three-lane derivatives bound the die, not the utilization, which is printed with
+# the spare cells counted in.
 COMPACT_ASPECT = (2.0, 2.5)
-COMPACT_DIE_AREA = 4100000.0
+DIE_AREA = {"compact": 4100000.0, "lane3": 3640000.0}
 
 
 def main(facts):
@@ -23,9 +23,10 @@ def main(facts):
         return verdicts.finish()
 
     core_area = width * height
-    compact = facts["settings"].get("OUTLINE") == "compact"
+    outline = facts["settings"].get("OUTLINE")
+    bounded = outline in DIE_AREA
     spares_to_come = 0.0
-    if compact and area.get("spares", 0.0) == 0.0:
+    if bounded and area.get("spares", 0.0) == 0.0:
         spares_to_come = float(facts["settings"].get("SPARE_SHARE", "nan")) * area["std"]
     utilization = 100 * (area["std"] + area["pending_scan"] + spares_to_come + area["taps"] + area["macros"]) / core_area
     rows = 100 * (area["std"] + area["pending_scan"] + area["taps"]) / (core_area - area["macros"])
@@ -36,7 +37,7 @@ def main(facts):
           f"area {(die['x1'] - die['x0']) * (die['y1'] - die['y0']):.0f} um2")
     print(f"cells {area['std']:.0f} um2, taps {area['taps']:.0f} um2, macros {area['macros']:.0f} um2, "
           f"scan growth to come {area['pending_scan']:.0f} um2")
-    if compact:
+    if bounded:
         die_area = (die['x1'] - die['x0']) * (die['y1'] - die['y0'])
         print(f"spare cells {area.get('spares', 0.0):.0f} um2, to come {spares_to_come:.0f} um2")
         print(f"utilization (cells, spares, taps and macros over the core) {utilization:.2f}% "
@@ -44,7 +45,7 @@ def main(facts):
         verdicts.rule(utilization == utilization, "the spare share is known")
         verdicts.rule(COMPACT_ASPECT[0] <= aspect <= COMPACT_ASPECT[1],
                       f"aspect {aspect:.3f} lies between {COMPACT_ASPECT[0]} and {COMPACT_ASPECT[1]}")
-        verdicts.rule(die_area <= COMPACT_DIE_AREA, f"die area {die_area:.0f} um2 is at most {COMPACT_DIE_AREA:.0f} um2")
+        verdicts.rule(die_area <= DIE_AREA[outline], f"die area {die_area:.0f} um2 is at most {DIE_AREA[outline]:.0f} um2")
         verdicts.rule(die['x1'] - die['x0'] > die['y1'] - die['y0'], "the long edge lies south")
         return verdicts.finish()
     print(f"utilization (cells, taps and macros over the core) {utilization:.2f}%")
