@@ -40,7 +40,8 @@ LOCKUP_LATCH = re.compile(r"__dl(x|rt)\w*_[0-9]+$")
 FLOP_OUTPUTS = ("Q", "Q_N")
 
 # PORTS
-CLOCK_PORT = "clk_core"
+# Spare flops take their clock from clk_core unless --clock names the clock ports allowed.
+CLOCK_PORTS = ("clk_core",)
 SCAN_ENABLE_PORT = "scan_en"
 SCAN_IN_PORT = re.compile(r"scan_in(\[[0-9]+\])?$")
 SCAN_OUT_PORT = re.compile(r"scan_out(\[([0-9]+)\])?$")
@@ -469,6 +470,8 @@ def main():
     parser.add_argument("--share-max", type=float, default=0.025)
     parser.add_argument("--island-radius", type=float, default=25.0)
     parser.add_argument("--used", help="change list (tab-separated) whose connect rows name the spare pins in use")
+    parser.add_argument("--clock", action="append",
+                        help="clock port from which a spare flop may be clocked (repeat); default clk_core")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
@@ -614,6 +617,10 @@ def main():
 
     # FLOPS
     flop_faults = []
+    clock_ports = tuple(args.clock or CLOCK_PORTS)
+    clock_pins = {("PIN", port) for port in clock_ports}
+    clock_names = " or ".join(clock_ports)
+    flop_clocks = defaultdict(int)
     flops = {members[FLOP]: island for island, members in islands.items()
              if FLOP in members and layout.components[members[FLOP]][0] == MIX[FLOP]}
     for flop, island in sorted(flops.items()):
@@ -646,10 +653,12 @@ def main():
             if pin == "CLK":
                 if CLOCK_GATE.search(master) or CLOCK_GATE.search(origin_master):
                     flop_faults.append(f"{flop} CLK is gated, driven by {path}")
-                elif driver != ("PIN", CLOCK_PORT) and not CLOCK_DRIVER.search(master):
-                    flop_faults.append(f"{flop} CLK is driven by {netlist.describe(driver)}, not a clock buffer or {CLOCK_PORT}")
-                elif origin != ("PIN", CLOCK_PORT) or inversions % 2:
-                    flop_faults.append(f"{flop} CLK does not come from {CLOCK_PORT} uninverted, driven by {path}")
+                elif driver not in clock_pins and not CLOCK_DRIVER.search(master):
+                    flop_faults.append(f"{flop} CLK is driven by {netlist.describe(driver)}, not a clock buffer or {clock_names}")
+                elif origin not in clock_pins or inversions % 2:
+                    flop_faults.append(f"{flop} CLK does not come from {clock_names} uninverted, driven by {path}")
+                else:
+                    flop_clocks[origin[1]] += 1
 
             elif pin == "SCE":
                 if driver != ("PIN", SCAN_ENABLE_PORT) and not REPEATER.search(master):
@@ -671,9 +680,10 @@ def main():
         net = netlist.net(flop, "Q")
         if net is None or not netlist.loads(net):
             flop_faults.append(f"{flop} Q has no load, so the flop is not in a chain")
+    clocked = ", ".join(f"{count} on {port}" for port, count in sorted(flop_clocks.items()))
     results.append(verdict("flops", flop_faults, f"flops, {plural(len(flops), 'spare flop')} with D and RESET_B tied "
                                                  "or as the change list connects them, CLK, SCE and SCD on clock and "
-                                                 "scan nets, Q loaded"))
+                                                 f"scan nets, Q loaded ({clocked})"))
 
     # CHAIN ENDS
     # A chain's last flop is found from its scan_out port back through buffers, inverters and delay
