@@ -21,7 +21,8 @@ LANE3_ALLOWANCE := 0.48
 
 LANE3_STAGES := synth $(filter-out spares,$(STAGES)) spares
 .PHONY: $(addprefix lane3_,$(LANE3_STAGES)) lane3_times lane3_check_floorplan lane3_utilization lane3_pictures \
-    lane3_congestion lane3_congestion_map lane3_channel_demand lane3_place_gate lane3_units lane3_units_fast lane3_unit_map
+    lane3_congestion lane3_congestion_map lane3_channel_demand lane3_place_gate lane3_units lane3_units_fast lane3_unit_map \
+    lane3_synth_four lane3_units_four lane3_spare_check
 
 # FLOW
 LANE3_FLOW = $(MAKE) --no-print-directory BUILD=$(LANE3_BUILD) RTL_FILES="$(LANE3_RTL_FILES)" SDC=$(LANE3_SDC) \
@@ -58,6 +59,16 @@ lane3_place_gate:
 	$(PYTHON) scripts/slack_gate.py placement $(LANE3_REPORTS)/place_detail_timing.txt
 
 # SYNTHESIS BY UNIT
+# The derivative's RTL is also synthesized at four lanes, in its own folder, so that the lane count
+# is compared on one RTL and one set of constraints.
+LANE3_FOUR := $(LANE3)/four
+
+lane3_synth_four: $(LANE3_DESIGN) $(ECO_KIT)/kit.txt
+	@$(LANE3_FLOW) BUILD=$(LANE3_FOUR) LANES=4 synth
+
+lane3_units_four:
+	$(PYTHON) scripts/unit_cells.py --lib $(LIB_SLOW) --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(LANE3_FOUR)/results/synth.v
+
 lane3_units:
 	$(PYTHON) scripts/unit_cells.py --lib $(LIB_SLOW) --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(LANE3_RESULTS)/synth.v
 
@@ -68,3 +79,11 @@ lane3_units_fast:
 lane3_unit_map:
 	$(PYTHON) scripts/unit_map.py --lib $(LIB_SLOW) --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib \
 	    $(LANE3_RESULTS)/$(LANE3_STAGE).v $(LANE3_RESULTS)/$(LANE3_STAGE).def $(LANE3_REPORTS)/$(LANE3_STAGE)_units.png
+
+# CHECKS
+# Spare cells of the placed layout, on either clock. Legalization moves cells by up to 140 um in
+# the channels, so the compact's 250 um serves here as well.
+lane3_spare_check:
+	@test -f $(LANE3_RESULTS)/$(LANE3_STAGE).def || { echo "FAIL  lane3_spare_check: no layout $(LANE3_RESULTS)/$(LANE3_STAGE).def"; exit 1; }
+	$(PYTHON) scripts/check_spares.py --lef $(SC_LEF) --lef $(LANE3_BUILD)/kit/$(SRAM).lef --distance $(COMPACT_SPARE_DISTANCE) \
+	    --clock clk_core --clock clk_cfg --chains $(LANE3_REPORTS)/scan_chains.txt $(LANE3_RESULTS)/$(LANE3_STAGE).def

@@ -62,7 +62,8 @@ def read_liberty(path, cells):
         for bus in re.finditer(r"\n\s*bus\s*\(\s*\"?(\w+)\"?\s*\)\s*\{\s*bus_type[^;]*;\s*direction\s*:\s*\"?output", body):
             outputs.add(bus[1])
         sequential = bool(re.search(r"\n\s*(ff|latch|ff_bank|latch_bank)\s*\(", body))
-        cells[name] = {"area": float(area[1]), "outputs": outputs, "sequential": sequential}
+        memory = bool(re.search(r"\n\s*memory\s*\(", body))
+        cells[name] = {"area": float(area[1]), "outputs": outputs, "sequential": sequential, "memory": memory}
         found += 1
     if not found:
         raise Unreadable(f"{path}: no cell found")
@@ -206,13 +207,19 @@ def main():
         return 1
     units = attribute(instances, cells)
 
+    # Memories count as cells but their area stands apart, so that the area is the logic's.
     totals = defaultdict(lambda: [0, 0, 0.0, 0])
+    memories = [0, 0.0]
     for name, (master, _) in instances.items():
         entry = totals[units[name]]
         entry[0] += 1
         entry[1] += cells[master]["sequential"]
-        entry[2] += cells[master]["area"]
         entry[3] += named_unit(name) is None
+        if cells[master]["memory"]:
+            memories[0] += 1
+            memories[1] += cells[master]["area"]
+        else:
+            entry[2] += cells[master]["area"]
     order = [unit for unit, _ in UNITS] + [TOP]
     print(f"netlist {args.netlist}")
     print(f"{'unit':<30} {'cells':>7} {'registers':>9} {'area um2':>12} {'by loads':>8}")
@@ -222,6 +229,7 @@ def main():
             print(f"{unit:<30} {count:>7} {registers:>9} {area:>12.1f} {fresh:>8}")
     count, registers, area = (sum(entry[index] for entry in totals.values()) for index in range(3))
     print(f"{'total':<30} {count:>7} {registers:>9} {area:>12.1f}")
+    print(f"{'memories (in the cells above)':<30} {memories[0]:>7} {'':>9} {memories[1]:>12.1f}")
     return 0
 
 
