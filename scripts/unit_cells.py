@@ -229,7 +229,7 @@ def main():
             print(f"{unit:<30} {count:>7} {registers:>9} {area:>12.1f} {fresh:>8}")
     count, registers, area = (sum(entry[index] for entry in totals.values()) for index in range(3))
     print(f"{'total':<30} {count:>7} {registers:>9} {area:>12.1f}")
-    print(f"{'memories (in the cells above)':<30} {memories[0]:>7} {'':>9} {memories[1]:>12.1f}")
+    print(f"macros {memories[0]}, {memories[1]:.1f} um2, counted in the cells and left out of the area")
     return 0
 
 
