@@ -12,6 +12,7 @@ LANE3_PATCH := lane3/rtl.patch
 LANE3_FIXES := $(sort $(wildcard lane3/fix_*.patch))
 LANE3_DESIGN := $(LANE3)/design.json
 LANE3_RTL_FILES := $(addprefix $(LANE3_RTL)/,$(notdir $(RTL_FILES)))
+LANE3_FUNC_SDC := constraints/lane3/lpe_func.sdc
 
 # The bench and the model take the lane count from this define at elaboration, four when it is not
 # given. The DUT takes it from the copy's parameter default, so the two are set apart here and in
@@ -23,7 +24,7 @@ LANE3_BENCH_DEFINES := LPE_LANES=3
 $(LANE3)/stamps/rtl: $(FAST_DESIGN) FORCE
 	@mkdir -p $(LANE3)/stamps
 	$(call write_stamp,$(FAST_RTL_FILES) model/lpe_model.sv $(METAL_PATCH) $(METAL_MODEL_PATCH) $(LANE3_PATCH) \
-	    $(LANE3_FIXES) design.json,$(LANE3_RTL) $(LANE3_BENCH_DEFINES))
+	    $(LANE3_FIXES) design.json,$(LANE3_RTL) $(LANE3_BENCH_DEFINES) $(LANE3_FUNC_SDC))
 
 $(LANE3_DESIGN): $(LANE3)/stamps/rtl
 	@rm -rf $(LANE3)/patched && mkdir -p $(LANE3)/patched/rtl $(LANE3)/patched/model
@@ -39,7 +40,7 @@ $(LANE3_DESIGN): $(LANE3)/stamps/rtl
 	    d['files'] = [f.replace('rtl/', '$(LANE3_RTL)/', 1) for f in d['files']]; \
 	    d['bench']['files'] = [f.replace('model/lpe_model.sv', '$(LANE3_MODEL)') for f in d['bench']['files']]; \
 	    d['bench']['defines'] = '$(LANE3_BENCH_DEFINES)'.split(); \
-	    d['model'] = '$(LANE3_MODEL)'; d['flow']['sdc'] = ['$(COMPACT_SDC)']; \
+	    d['model'] = '$(LANE3_MODEL)'; d['flow']['sdc'] = ['$(LANE3_FUNC_SDC)']; \
 	    d['goal']['claimed'] = 3072; \
 	    json.dump(d, sys.stdout, indent=2)" > $@
 

@@ -5,7 +5,7 @@
 # placement allowance (constraints/lane3/lpe_func.sdc), and lane3/settings.tcl holds what the
 # derivative sets beyond the flow's settings.
 LANE3_BUILD := $(LANE3)/synth
-LANE3_SDC := constraints/lane3/lpe_func.sdc
+LANE3_SDC := $(LANE3_FUNC_SDC)
 LANE3_SDC_FILES := $(LANE3_SDC) $(SDC_FILES)
 LANE3_SETTINGS := lane3/settings.tcl
 LANE3_RESULTS := $(LANE3_BUILD)/results
