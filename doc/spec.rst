@@ -574,3 +574,92 @@ The RTL change is the smallest logic that spare cells can carry: the register wi
 - The fix changes the masks of li1, mcon and met1 to met4 with their vias, since a spare pin is reached from li1.
 
 ``make metal`` builds the fix into ``build/metal``, and ``signoff/lpe_metal.toml`` judges it against the compact's layout with ``[frozen]`` keeping ports, pins, pin order, outline, placement, base layers and clock tree, and the layers met5 and via4.
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative is the speed grade's RTL with the metal ECO's patch at ``LANES = 3``, at 76.8 MHz (13.02 ns), for a smaller chip.
+It has three fit lanes, three calibration lanes and seven macros, ``u_pmem0`` to ``u_pmem3`` and ``u_cmem0`` to ``u_cmem2``.
+It keeps the ports, the pin edges and the pin order of the other configurations.
+The flow builds it from synthesis on, in ``build/lane3/synth``, on the kit update's banned list, wire model and extraction rules, with spare cells.
+Its functional constraints are the 76.8 MHz grade's with the placement allowance of the compact (``constraints/lane3/lpe_func.sdc``), and ``lane3/settings.tcl`` holds what it sets beyond the flow's settings.
+
+Three-lane floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The arrangement follows the data flow from the column pins to the profile pins.
+The column stream enters between 25% and 48% of the south edge, under the second macro column, so the input stage and the assigner are placed there.
+The lower slot of that column holds no macro, and the four prediction memories stand round it, so the assigner fills this bay and the band below it.
+The calibration copies stand east of the bay, two in the lower row above the lanes and the packer.
+
+=========== ======== ====== ====== ============================ ================= ============================
+macro       column   row    orient port-0 address, select       port-0 data       port-1 address, ``dout1``
+=========== ======== ====== ====== ============================ ================= ============================
+``u_pmem0`` 1        lower  MY     channel 1                    band              tied
+``u_pmem1`` 1        upper  MY     channel 1                    row channel       tied
+``u_pmem2`` 2        upper  MY     channel 2                    bay               tied
+``u_pmem3`` 3        upper  R0     channel 2                    row channel       tied
+``u_cmem0`` 3        lower  MX     channel 2                    row channel       channel 3, band
+``u_cmem1`` 4        lower  R180   east margin                  row channel       channel 3, band
+``u_cmem2`` 4        upper  R180   east margin                  north margin      channel 3, row channel
+=========== ======== ====== ====== ============================ ================= ============================
+
+The compact's own arrangement without ``u_cmem3`` was tried first and failed at global route.
+The placer filled the empty upper slot with logic whose routes ran down channels 2 and 3 and the east margin, and the band under the prediction memories was short of horizontal tracks.
+With the bay, the same outline went from 12,273 gcell edges over the adjusted capacity to 45.
+
+We sized each channel from the routes that cross it at the lower or upper macro row, counted on the guides of a global route of the placement (``scripts/channel_demand.py --guides``).
+On the compact's released placement the guides gave 128, 110 and 118 crossings against 112, 116 and 126 routed wires, and 1,152 against 927 at the band's busiest cut.
+The channels were sized for about 60% of their free tracks, as the compact's were:
+
+=========== ===================================== ============= ============= ============= ==========
+channel     faces                                 76, 68, 72 um 56, 40, 40 um width at 60%  chosen
+=========== ===================================== ============= ============= ============= ==========
+1           port 0 of ``u_pmem0`` and ``u_pmem1`` 91 (43%)      85 (55%)      51.6 um       52 um
+2           port 0 of ``u_pmem2``, ``u_pmem3``    49 (26%)      31 (28%)      18.8 um       44 um
+            and ``u_cmem0``
+3           port 1 of the three calibration       47 (24%)      62 (53%)      35.7 um       36 um
+            memories
+=========== ===================================== ============= ============= ============= ==========
+
+Channel 2 is wider than its count asks, because with the band lowered to 217 and 224 um the routes that the band could not carry went up channel 2 between the upper prediction memories (84 to 105 crossings, 68% to 83% of its tracks at 36 to 48 um).
+On the chosen outline the channels carry 65, 36 and 56 routes, 46%, 29% and 54% of their tracks.
+The row channel stays at 80 um, and the margins at 40 um for the address driver pairs.
+
+The rest is band height, and the aspect bounds it from below.
+The width of 2,953.66 um needs a die at least 1,181.5 um high for 2.5:1, which leaves a band of about 220 um.
+A band of 216.94 um put its busiest cut at 93% of the free tracks with 325 gcell edges over the adjusted capacity, and two placements with a band of 223.84 um put it at 80% and 89% with 145 and 544.
+A band of 244.54 um brought the cut to 77% and the edges to 72, against 319 on the compact's released placement.
+
+=============================== ======================== =========================================
+item                            value                    derivation
+=============================== ======================== =========================================
+core width                      2,944.46 um              40 + 4 x 683.1 + 52 + 44 + 36 + 40 um,
+                                                         on the 0.46 um site (6,401 sites)
+core height                     1,202.24 um              442 rows of 2.72 um, for the band below
+die                             2,953.66 x 1,207.68 um   the core inset by 4.6 um and 2.72 um
+die area                        3,567,076 um2            held to at most 3.64 mm2
+aspect                          2.446:1                  2.0 to 2.5:1, long edge south
+row channel                     80.195 um                as the compact's
+band height                     244.54 um                the busiest band cut at 77% of its free
+                                                         tracks by the guides
+north margin                    44.43 um                 what the grid leaves over
+=============================== ======================== =========================================
+
+The derivative is held to a die of at most 3.64 mm2, which leaves one band step of 8 rows (21.76 um, 64,272 um2) above this outline at the same width, and 2.402:1.
+At the placement density of 0.50 such a step holds about 32,000 um2 of cells, 7% of the placed cell area.
+The margin is kept for the fixes still to come in the derivative's RTL and for what the trial did not reach, namely repair at global route, detailed routing and the ECO.
+Utilization is 67.39% at the floorplan with the spare cells still to come, and 69.93% placed.
+``make lane3_check_floorplan`` holds the macros, the planned channel widths, the margins, the die area, the aspect and the pins.
+
+Three-lane spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The islands are those of the compact, except that a fix in the configuration slave must find a register on ``clk_cfg``.
+The flop of every island within 130 um of a ``clk_cfg`` register is therefore clocked from ``clk_cfg`` before the tree (``SPARE_CFG_REACH``), and at least two islands must qualify.
+Since every logic cell has an island within 130 um, every ``clk_cfg`` register then has such a flop within 130 um.
+Scan stitching puts each of these flops into the ``clk_cfg`` stretch of its chain, where each clock keeps one stretch, or behind a lockup latch where its chain has no other ``clk_cfg`` flop.
+``make lane3_spare_check`` checks the islands with both clocks allowed.
+
+Before the tree the stages add the compact's setup allowance of 0.48 ns, a tenth of an insertion delay of 4.8 ns at ss.
+The trial's tree reached the ``clk_core`` registers at 4.34 to 4.71 ns at ss by the tree builder's figures, so the allowance covers it.
