@@ -39,6 +39,9 @@ compact trial, aim 0.20     6dce068+  finish         +0.113    0         +0.088 
 compact 68/58/62, row 80    4740398+  ECO            -0.237*   n/a       +0.070*   none       0     not kept
 compact trial, last flow    4740398+  ECO            +0.022*   0         +0.067*   none       0     not kept
 compact, released           ced2a06   ECO            +0.133    0         +0.082    none       0     583,822
+3 lanes, compact's slots    d60a1e7   detailed place +0.464    0         n/a       15% > 115% n/a   not kept
+3 lanes, bay, 3.57 mm2      3ceb481   detailed place +0.907    0         n/a       none       n/a   483,891
+3 lanes, bay, 3.57 mm2      3ceb481   clock tree     +0.617    0         +0.098    none       n/a   n/a
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Figures marked * are the flow's own on its scaled extraction, for layouts that had no sign-off run.
@@ -66,3 +69,4 @@ Records of the runs that decided something:
 - *Release 1.3*, on the clean run of ``make signoff`` that released the compact derivative;
 - *Metal ECO*, on the address of ``PREDICT``, the change list in spare cells, the routing below met5 and the whole sign-off of the fix;
 - *Release 1.4*, on the clean run of ``make signoff`` that released the metal ECO, and the schedule of its sign-off runs by measured memory.
+- *Three-lane trial layout*, on the derivative's synthesis by unit against four lanes, its seven-macro floorplan with the assigner's bay, the channels and band sized at global route, its clock spare flops and the outline to hold it to.
