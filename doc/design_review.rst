@@ -345,8 +345,8 @@ The figures in the last column come from the compact's record (*Compact derivati
    * - D5
      - Every spare flop is on ``clk_core``, so a fix in the ``clk_cfg`` slave must move a spare's clock to a ``clk_cfg`` leaf in metal and leaves it in a ``clk_core`` stretch of its chain without a lockup latch.
      - moderate
-     - None in this release. It stands as an open item in the README.
-     - not covered
+     - None in this release. It stands as an open item in the README. The three-lane derivative clocks the spare flop of every island within 130 um of a ``clk_cfg`` register from ``clk_cfg``, stitched into a ``clk_cfg`` stretch or behind a lockup latch (*Three-lane spare cells*).
+     - not covered in the compact; ``make lane3_spare_check`` and ``lane3_check_floorplan`` on the three-lane trial's placement (13 of 88 flops on ``clk_cfg``)
    * - D6
      - The figures that the plan relies on (tree depth and insertion at both skew bounds) had no run record.
      - moderate

@@ -7,7 +7,7 @@ The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A w
 ![Placed block](doc/images/lpe_placed.png)
 
 The picture shows the placed block (`make readme_picture`): prediction memories in the west, calibration tables in the east, and the logic band along the south edge, where both streams are pinned.
-The routed layout is drawn in `runs/images/routed.png`, the speed grade's in `runs/images/fast_routed.png`, and the compact derivative's in `runs/images/compact_routed.png`, with its congestion map in `runs/images/compact_congestion.png` (red horizontal, blue vertical gcell edges over the adjusted capacity, brighter for more tracks over). `runs/images/metal_change.png` draws the shapes that the metal ECO changes.
+The routed layout is drawn in `runs/images/routed.png`, the speed grade's in `runs/images/fast_routed.png`, and the compact derivative's in `runs/images/compact_routed.png`, with its congestion map in `runs/images/compact_congestion.png` (red horizontal, blue vertical gcell edges over the adjusted capacity, brighter for more tracks over). `runs/images/metal_change.png` draws the shapes that the metal ECO changes. The three-lane derivative's trial placement is drawn by unit in `runs/images/lane3_units.png`, with its congestion map in `runs/images/lane3_congestion.png`.
 
 ## Targets at 76.8 MHz
 
@@ -180,6 +180,9 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make metal_test metal_bench          # the locked bench and the ECO bench on the ECO's patched RTL, both simulators
     make metal              # the metal ECO on the compact's finished database, in build/metal
     make metal_views metal_model_check metal_spare_check metal_wires metal_equiv   # its views and checks
+    make lane3_rtl lane3_test          # the three-lane derivative's RTL copy and the locked bench on it at three lanes
+    make lane3_place_detail lane3_congestion   # its trial layout through detailed placement and a global route, in build/lane3/synth
+    make lane3_check_floorplan lane3_spare_check lane3_place_gate lane3_channel_demand lane3_units   # its outline, spares, gate, channel crossings and units
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
     make scan_flush reset_check reset_check_netlist hold_share clock_report banned_cells
@@ -211,4 +214,5 @@ The open tools (OpenROAD for pictures, KLayout for the GDS, Verilator, Yosys) co
 - `eco/power/rtl.patch`, the RTL change of the power ECO, described in the specification under *SRAM port clocks*;
 - `fast/rtl.patch`, the speed grade's change to release 1.1's RTL, which is empty;
 - `compact/settings.tcl` and `compact/eco_settings.tcl`, what the compact derivative sets beyond the flow's settings, described in the specification under *Compact derivative*;
+- `lane3/settings.tcl`, what the three-lane trial sets beyond the flow's settings, described in the specification under *Three-lane derivative*;
 - `flow/README.rst`, the stages of the flow.
