@@ -16,7 +16,7 @@ LANE3_LOGS := $(LANE3_BUILD)/logs
 LANE3_CORE := 2944.46 1202.24
 
 # Setup uncertainty added before the tree, in ns: the derate's 5% early and late on an insertion
-# delay of 4.8 ns at ss, the compact's figure on a longer trunk.
+# delay of 4.8 ns at ss, as the compact's.
 LANE3_ALLOWANCE := 0.48
 
 LANE3_STAGES := synth $(filter-out spares,$(STAGES)) spares
@@ -81,8 +81,7 @@ lane3_unit_map:
 	    $(LANE3_RESULTS)/$(LANE3_STAGE).v $(LANE3_RESULTS)/$(LANE3_STAGE).def $(LANE3_REPORTS)/$(LANE3_STAGE)_units.png
 
 # CHECKS
-# Spare cells of the placed layout, on either clock. Legalization moves cells by up to 140 um in
-# the channels, so the compact's 250 um serves here as well.
+# Spare cells of the placed layout, on either clock, within the compact's distance.
 lane3_spare_check:
 	@test -f $(LANE3_RESULTS)/$(LANE3_STAGE).def || { echo "FAIL  lane3_spare_check: no layout $(LANE3_RESULTS)/$(LANE3_STAGE).def"; exit 1; }
 	$(PYTHON) scripts/check_spares.py --lef $(SC_LEF) --lef $(LANE3_BUILD)/kit/$(SRAM).lef --distance $(COMPACT_SPARE_DISTANCE) \
