@@ -21,7 +21,7 @@ COLOURS = {
     "reset synchronizers": (160, 160, 160),
     TOP: (120, 120, 120),
 }
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
 def read_placement(path):
@@ -92,12 +92,12 @@ def main():
 
     macro_width, macro_height = args.macro_size
     for name, (master, x, y, orient) in places.items():
-        if "sram" in master:
+        if master in cells and cells[master]["memory"]:
             x0, y0 = (x - die[0]) / dbu, (y - die[1]) / dbu
             fill(x0, y0, x0 + macro_width, y0 + macro_height, (70, 90, 70))
     counts = {}
     for name, unit in units.items():
-        if cells[instances[name][0]]["area"] > 10000:
+        if cells[instances[name][0]]["memory"]:
             continue
         master, x, y, orient = places[name]
         column = int((x - die[0]) / dbu / args.step)
