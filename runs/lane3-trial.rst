@@ -95,8 +95,9 @@ Its legend is the compact's (*Compact derivative*), and the map of run 1 above i
 The picture (``scripts/unit_map.py``, ``make lane3_unit_map``, commit 3ceb481) draws run 7's placed cells by unit: the assigner in red, the input stage white, the fit lanes green, the join yellow, the calibration lanes blue, the packer pink, the configuration cyan and the SRAM wrappers' cells orange and violet, over the macros in grey.
 The assigner fills the west of the bay and the band below it, and spills under ``u_pmem0``.
 The configuration unit sits in the east of the bay between the assigner and the lanes.
-The join lies under ``u_cmem0`` and the three calibration lanes under ``u_cmem1`` and channel 3 (register medians at x = 2,334, 2,654 and 2,479 um for lanes 0 to 2), each with part of its registers in the bay beside the configuration unit.
-So only ``u_cmem1`` and ``u_cmem2`` stand beside their lanes, and lane 0 reads ``u_cmem0`` over 150 to 800 um.
+The join lies under ``u_cmem0``, and the three calibration lanes gather round the mouth of channel 3, into which all three copies turn their port-1 address pins (register medians at x = 2,334, 2,654 and 2,479 um for lanes 0 to 2), each with part of its registers in the bay beside the configuration unit.
+Lanes 1 and 2 lie under the ``dout1`` pins of ``u_cmem1`` (x = 2,378 to 2,765 um), and ``u_cmem2``'s ``dout1`` reaches lane 2 down channel 3.
+Lane 0 lies about 300 um east of ``u_cmem0``'s ``dout1`` pins (x = 1,651 to 2,037 um) and 150 um from its port-1 address face.
 
 Outline
 -------
@@ -157,6 +158,6 @@ Not run
 - The placement's worst setup over all modes is -0.132 ns on recovery paths from ``test_mode``, which sign-off does not time; the functional figure is the gated one.
 - Channel and band counts come from the guides of a global route, whose calibration on the compact rests on one layout.
 - Each outline was placed once. Runs 5 and 6 show how far one placement can move another's congestion, and no outline was placed with other seeds.
-- The calibration lanes are not each placed beside their copy, and no placement region was tried to hold them there.
+- Lane 0 is not placed under its copy, and no placement region was tried to hold it there.
 - The locked bench was not run on the derivative's copy in this work, and equivalence of its netlists was not checked.
 - The tools' README does not yet list the trial's steps.
