@@ -22,7 +22,7 @@ LANE3_ALLOWANCE := 0.48
 LANE3_STAGES := synth $(filter-out spares,$(STAGES)) spares
 .PHONY: $(addprefix lane3_,$(LANE3_STAGES)) lane3_times lane3_check_floorplan lane3_utilization lane3_pictures \
     lane3_congestion lane3_congestion_map lane3_channel_demand lane3_place_gate lane3_units lane3_units_fast lane3_unit_map \
-    lane3_synth_four lane3_units_four lane3_spare_check
+    lane3_synth_four lane3_units_four lane3_spare_check lane3_route_global
 
 # FLOW
 LANE3_FLOW = $(MAKE) --no-print-directory BUILD=$(LANE3_BUILD) RTL_FILES="$(LANE3_RTL_FILES)" SDC=$(LANE3_SDC) \
@@ -53,6 +53,30 @@ lane3_congestion_map:
 lane3_channel_demand:
 	$(PYTHON) scripts/channel_demand.py --lef $(LANE3_BUILD)/kit/$(SRAM).lef --guides $(LANE3_RESULTS)/$(LANE3_STAGE).guide \
 	    $(LANE3_RESULTS)/$(LANE3_STAGE).def
+
+# The flow's global route of the tree's database, with its repair and antenna repair, stopping
+# before detailed routing. Its database, guides and timing stay in the trial's folder.
+LANE3_ROUTE_INPUTS := lane3/route_global.tcl flow/settings/route.tcl flow/scripts/legalize.tcl flow/scripts/report_timing.tcl \
+    flow/settings/design.tcl flow/scripts/load.tcl flow/scripts/save.tcl $(LANE3_SDC_FILES) $(LANE3_SETTINGS) $(ECO_KIT_FILES) \
+    $(LAYOUT_OPTIONS)
+
+$(LANE3_BUILD)/stamps/route_global: $(LANE3_RESULTS)/cts.odb FORCE
+	$(call write_stamp,$(LANE3_RESULTS)/cts.odb $(LANE3_ROUTE_INPUTS),$(THREADS))
+
+$(LANE3_RESULTS)/route_global.odb: $(LANE3_BUILD)/stamps/route_global
+	@echo "== lane3 route_global"
+	@start=$$(date +%s); \
+	STAGE=route_global DB_IN=$(LANE3_RESULTS)/cts.odb DB_OUT=$@.new DEF_OUT=$(LANE3_RESULTS)/route_global.def \
+	NETLIST_OUT=$(LANE3_RESULTS)/route_global.v GUIDES_OUT=$(LANE3_RESULTS)/route_global.guide RESULTS=$(LANE3_RESULTS) \
+	REPORTS=$(LANE3_REPORTS) SDC=$(LANE3_SDC) RC_RULES=$(abspath $(ECO_RULES)) WIRE_RC_DIR=$(abspath $(ECO_KIT)) \
+	DONT_USE="$(DONT_USE) $(FAST_BANNED)" GRADE_SETTINGS=$(LANE3_SETTINGS) SRAM_LEF=$(LANE3_BUILD)/kit/$(SRAM).lef \
+	SRAM_LIB=$(LANE3_BUILD)/kit/$(SRAM).lib $(LAYOUT) lane3/route_global.tcl > $(LANE3_LOGS)/route_global.log 2>&1 \
+	    || { tail -n 30 $(LANE3_LOGS)/route_global.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(LANE3_LOGS)/route_global.seconds
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(LANE3_LOGS)/route_global.log; then echo "a constraint matches nothing"; exit 1; fi
+	@mv $@.new $@
+
+lane3_route_global: $(LANE3_RESULTS)/route_global.odb
 
 # GATES
 lane3_place_gate:

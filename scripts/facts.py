@@ -1,6 +1,6 @@
 import sys
 
-STAGES = ["floorplan", "pdn", "scan_swap", "place_global", "scan_stitch", "place_detail", "cts", "route", "finish"]
+STAGES = ["floorplan", "pdn", "scan_swap", "place_global", "scan_stitch", "place_detail", "cts", "route_global", "route", "finish"]
 
 # Fields of each kind of line after its first word. None takes the rest of the line.
 FIELDS = {
