@@ -648,7 +648,7 @@ north margin                    44.43 um                 what the grid leaves ov
 
 The derivative is held to a die of at most 3.64 mm2, which leaves one band step of 8 rows (21.76 um, 64,272 um2) above this outline at the same width, and 2.402:1.
 At the placement density of 0.50 such a step holds about 32,000 um2 of cells, 7% of the placed cell area.
-The margin is kept for the fixes still to come in the derivative's RTL and for what the trial did not reach, namely repair at global route, detailed routing and the ECO.
+The margin is kept for the fixes still to come in the derivative's RTL and for what the trial did not reach, namely detailed routing, its repair and the ECO.
 Utilization is 67.39% at the floorplan with the spare cells still to come, and 69.93% placed.
 ``make lane3_check_floorplan`` holds the macros, the planned channel widths, the margins, the die area, the aspect and the pins.
 

@@ -1,13 +1,14 @@
 Three-lane trial layout
 =======================
 
-The three-lane derivative's RTL copy (``make lane3_rtl``) went through the flow on the updated kit at 13.02 ns, with spare cells, to a global route of the placement and of the clock tree.
-Seven outlines were placed, and the last is the one that the specification derives (*Three-lane floorplan*): a die of 2,953.66 x 1,207.68 um (3,567,076 um2, 2.446:1), to be held to at most 3.64 mm2.
-Its placement meets setup by +0.907 ns with the tree's derate allowed for, its global route leaves 72 gcell edges over the adjusted capacity and none over the full capacity, and utilization is 69.93% placed.
+The three-lane derivative's RTL copy (``make lane3_rtl``) went through the flow on the updated kit at 13.02 ns, with spare cells, to a global route of the clock tree's database with the flow's repair.
+Seven outlines were placed, and the last is the die of 2,953.66 x 1,207.68 um (3,567,076 um2, 2.446:1) that the specification derives (*Three-lane floorplan*), to be held to at most 3.64 mm2.
+Its placement meets setup by +0.907 ns with the tree's derate allowed for.
+After the tree, the global route with repair meets setup by +0.211 ns at ss and hold by +0.114 ns at ff, and leaves 118 gcell edges over the adjusted capacity and none over the full capacity, at 70.94% utilization.
 Every layout figure comes from ``build/lane3/synth`` at the commit named, with 8 threads.
 The final outline was rebuilt from an empty folder at commit 1fb2f5f (``make lane3_place_detail lane3_place_gate lane3_congestion lane3_cts``, then ``make lane3_congestion LANE3_STAGE=cts``), and its reports and placed DEF came out byte for byte as before.
 No later commit changes an input of its stages.
-Synthesis took 9 s and the stages to the tree 29 s.
+Synthesis took 9 s, the stages to the tree 29 s and the global route 13 s.
 
 Synthesis
 ---------
@@ -143,7 +144,26 @@ Clock tree
 The tree is 14 levels deep.
 A tenth of its mean insertion delay is 0.45 ns, within the allowance of 0.48 ns, and placement lost 0.29 ns to the tree.
 Hold after the tree is +0.098 ns at ff.
-A global route of the tree's database left 97 gcell edges over the adjusted capacity, with the band's busiest cut at 617 routes (76%) and the channels at 48%, 34% and 55%.
+A trial global route of the tree's database left 97 gcell edges over the adjusted capacity, with the band's busiest cut at 617 routes (76%) and the channels at 48%, 34% and 55%.
+
+Global route
+------------
+
+``make lane3_route_global`` (``lane3/route_global.tcl``, commit 544cb4f) routes the tree's database globally with the route stage's repair and antenna repair, and stops before detailed routing::
+
+    [INFO GRT-9010] 118 gcell edges exceed the adjusted capacity by 123 tracks; all have free tracks.
+    corner ss_100C_1v60 setup 0.211 ns, TNS 0.00 ns, hold 0.502 ns, TNS 0.00 ns
+    corner ff_n40C_1v95 setup 3.922 ns, TNS 0.00 ns, hold 0.114 ns, TNS 0.00 ns
+    antenna violations on global routes 0
+
+Setup lost 0.41 ns from the tree to the global routes, and its worst path runs from ``u_input.col_use_memory`` into the assigner's distances.
+Repair upsized 12,223 cells and added 861 hold buffers, and the 136 antenna violations of the first route were mended.
+Utilization is 70.94%, the band's busiest cut carries 622 routes (77%) and the channels 50%, 35% and 55% of their tracks.
+The spare check passes on this layout with a worst distance of 193.4 um.
+
+.. image:: images/lane3_route_congestion.png
+
+The map of this route (``make lane3_congestion_map LANE3_STAGE=route_global``) has the same short column under the east end of ``u_pmem0`` and a few more vertical spots inside the bay.
 
 Sign-off
 --------
@@ -154,7 +174,7 @@ The configuration and the copy's design record named the compact's 84.48 MHz con
 Not run
 -------
 
-- No repair at global route, detailed routing, ECO, GDS or whole sign-off, so slack on extracted wires, hold at the finish, antennas and DRC are unknown.
+- No detailed routing, ECO, GDS or whole sign-off, so slack on extracted wires, hold at the finish, antennas after detailed routing and DRC are unknown.
 - The placement's worst setup over all modes is -0.132 ns on recovery paths from ``test_mode``, which sign-off does not time; the functional figure is the gated one.
 - Channel and band counts come from the guides of a global route, whose calibration on the compact rests on one layout.
 - Each outline was placed once. Runs 5 and 6 show how far one placement can move another's congestion, and no outline was placed with other seeds.

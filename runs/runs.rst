@@ -42,6 +42,7 @@ compact, released           ced2a06   ECO            +0.133    0         +0.082 
 3 lanes, compact's slots    d60a1e7   detailed place +0.464    0         n/a       15% > 115% n/a   not kept
 3 lanes, bay, 3.57 mm2      3ceb481   detailed place +0.907    0         n/a       none       n/a   483,891
 3 lanes, bay, 3.57 mm2      3ceb481   clock tree     +0.617    0         +0.098    none       n/a   n/a
+3 lanes, bay, 3.57 mm2      544cb4f   global route   +0.211    0         +0.114    none       n/a   519,400
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Figures marked * are the flow's own on its scaled extraction, for layouts that had no sign-off run.
