@@ -76,7 +76,9 @@ $(LANE3_RESULTS)/route_global.odb: $(LANE3_BUILD)/stamps/route_global
 	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(LANE3_LOGS)/route_global.log; then echo "a constraint matches nothing"; exit 1; fi
 	@mv $@.new $@
 
-lane3_route_global: $(LANE3_RESULTS)/route_global.odb
+lane3_route_global: $(LANE3_DESIGN) $(ECO_KIT)/kit.txt
+	@$(LANE3_FLOW) cts
+	@$(MAKE) --no-print-directory $(LANE3_RESULTS)/route_global.odb
 
 # GATES
 lane3_place_gate:

@@ -181,7 +181,7 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make metal              # the metal ECO on the compact's finished database, in build/metal
     make metal_views metal_model_check metal_spare_check metal_wires metal_equiv   # its views and checks
     make lane3_rtl lane3_test          # the three-lane derivative's RTL copy and the locked bench on it at three lanes
-    make lane3_place_detail lane3_congestion   # its trial layout through detailed placement and a global route, in build/lane3/synth
+    make lane3_route_global # its trial layout through the tree to a global route with repair, in build/lane3/synth
     make lane3_check_floorplan lane3_spare_check lane3_place_gate lane3_channel_demand lane3_units   # its outline, spares, gate, channel crossings and units
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
