@@ -128,7 +128,7 @@ The islands follow the compact's plan, and every island within 130 um of a ``clk
     PASS  spares: worst distance 157.3 um Euclidean, load_slew15640 to island 73, limit 250 um over 53,369 logic cells
 
 The spare stage put every one of the 86 ``clk_cfg`` registers within 104.9 um of a ``clk_cfg`` spare flop.
-Six of the eight chains change clock once, each behind one lockup latch, and ``make lane3_check_floorplan`` passed its rule that every change of clock has a latch.
+Five of the eight chains change clock once, each behind one lockup latch, and ``make lane3_check_floorplan`` passed its rule that every change of clock has a latch.
 The spare check now takes the clocks that spare flops may use (``--clock``) and fails a flop on ``clk_cfg`` without it (``tests/cases/spare_flop_cfg_clock.def``).
 With ``SPARE_CFG_REACH`` at its default of 0 the spare stage is unchanged: the compact's ``spares.odb`` and ``spares.def``, rebuilt with the changed stage (``make compact_spares``), are byte for byte those of the signed-off build.
 
