@@ -22,7 +22,7 @@ LANE3_ALLOWANCE := 0.48
 LANE3_STAGES := synth $(filter-out spares,$(STAGES)) spares
 .PHONY: $(addprefix lane3_,$(LANE3_STAGES)) lane3_times lane3_check_floorplan lane3_utilization lane3_pictures \
     lane3_congestion lane3_congestion_map lane3_channel_demand lane3_place_gate lane3_units lane3_units_fast lane3_unit_map \
-    lane3_synth_four lane3_units_four lane3_spare_check lane3_route_global
+    lane3_synth_four lane3_units_four lane3_spare_check lane3_route_global lane3_hold_share
 
 # FLOW
 LANE3_FLOW = $(MAKE) --no-print-directory BUILD=$(LANE3_BUILD) RTL_FILES="$(LANE3_RTL_FILES)" SDC=$(LANE3_SDC) \
@@ -112,3 +112,6 @@ lane3_spare_check:
 	@test -f $(LANE3_RESULTS)/$(LANE3_STAGE).def || { echo "FAIL  lane3_spare_check: no layout $(LANE3_RESULTS)/$(LANE3_STAGE).def"; exit 1; }
 	$(PYTHON) scripts/check_spares.py --lef $(SC_LEF) --lef $(LANE3_BUILD)/kit/$(SRAM).lef --distance $(COMPACT_SPARE_DISTANCE) \
 	    --clock clk_core --clock clk_cfg --chains $(LANE3_REPORTS)/scan_chains.txt $(LANE3_RESULTS)/$(LANE3_STAGE).def
+
+lane3_hold_share:
+	$(PYTHON) scripts/hold_share.py --lef $(SC_LEF) --lef $(LANE3_BUILD)/kit/$(SRAM).lef $(LANE3_RESULTS)/$(LANE3_STAGE).def

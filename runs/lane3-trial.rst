@@ -159,7 +159,7 @@ Global route
 Setup lost 0.41 ns from the tree to the global routes, and its worst path runs from ``u_input.col_use_memory`` into the assigner's distances.
 Repair upsized 12,223 cells and added 861 hold buffers, and the 136 antenna violations of the first route were mended.
 Utilization is 70.94%, the band's busiest cut carries 622 routes (77%) and the channels 50%, 35% and 55% of their tracks.
-The spare check passes on this layout with a worst distance of 193.4 um.
+The spare check passes on this layout with a worst distance of 193.4 um, and hold buffers take 1.32% of the cell area (``make lane3_spare_check lane3_hold_share LANE3_STAGE=route_global``).
 
 .. image:: images/lane3_route_congestion.png
 
