@@ -583,6 +583,7 @@ It has three fit lanes, three calibration lanes and seven macros, ``u_pmem0`` to
 It keeps the ports, the pin edges and the pin order of the other configurations.
 The flow builds it from synthesis on, in ``build/lane3/synth``, on the kit update's banned list, wire model and extraction rules, with spare cells.
 Its functional constraints are the 76.8 MHz grade's with the placement allowance of the compact (``constraints/lane3/lpe_func.sdc``), and ``lane3/settings.tcl`` holds what it sets beyond the flow's settings.
+The stages before the tree add the compact's setup allowance of 0.48 ns, a tenth of an insertion delay of 4.8 ns at ss, which covers the trial's tree at 4.34 to 4.71 ns.
 
 Three-lane floorplan
 ~~~~~~~~~~~~~~~~~~~~
@@ -646,7 +647,7 @@ band height                     244.54 um                the busiest band cut at
 north margin                    44.43 um                 what the grid leaves over
 =============================== ======================== =========================================
 
-The derivative is held to a die of at most 3.64 mm2, which leaves one band step of 8 rows (21.76 um, 64,272 um2) above this outline at the same width, and 2.402:1.
+The derivative is held to a die of at most 3.64 mm2, which leaves one band step of 8 rows (21.76 um, 64,272 um2) above this outline at the same width, where the aspect is 2.402:1.
 At the placement density of 0.50 such a step holds about 32,000 um2 of cells, 7% of the placed cell area.
 The margin is kept for the fixes still to come in the derivative's RTL and for what the trial did not reach, namely detailed routing, its repair and the ECO.
 Utilization is 67.39% at the floorplan with the spare cells still to come, and 69.93% placed.
@@ -661,5 +662,3 @@ Since every logic cell has an island within 130 um, every ``clk_cfg`` register t
 Scan stitching puts each of these flops into the ``clk_cfg`` stretch of its chain, where each clock keeps one stretch, or behind a lockup latch where its chain has no other ``clk_cfg`` flop.
 ``make lane3_spare_check`` checks the islands with both clocks allowed.
 
-Before the tree the stages add the compact's setup allowance of 0.48 ns, a tenth of an insertion delay of 4.8 ns at ss.
-The trial's tree reached the ``clk_core`` registers at 4.34 to 4.71 ns at ss by the tree builder's figures, so the allowance covers it.
