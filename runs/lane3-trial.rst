@@ -46,10 +46,8 @@ Floorplan
 ---------
 
 The first outline was the compact's arrangement without ``u_cmem3``, on a core of 3,029.56 x 1,253.92 um.
-Its global route ended with congestion::
-
-    [WARNING GRT-9012] 15% of the die asks for more than detailed routing can fill, up to 302% near (2967.0, 303.6) um.
-    With 17776 tracks over 115% and 10953 gcell edges short of free tracks (1.5 tracks a crowded gcell), it is unlikely to close
+Its global route ended with congestion.
+By the router's summary 15% of the die asked for more than detailed routing can fill, up to 302% near (2,967, 304) um, and 10,953 gcell edges were short of free tracks.
 
 .. image:: images/lane3_first_congestion.png
 
@@ -65,7 +63,7 @@ We then sized the channels from their crossings and took the rest out of the ban
 ======= ========= ============= ========= ============ ======= ========== ============== ============ ===============
 run     commit    channels um   band um   die um2      aspect  placed WNS edges over     band cut     channels used
 ======= ========= ============= ========= ============ ======= ========== ============== ============ ===============
-1       d60a1e7   76, 68, 72    299.74    3,826,893    2.413   +0.464 ns  GRT-9012       1,157 (116%) 51, 97, 135%
+1       d60a1e7   76, 68, 72    299.74    3,826,893    2.413   +0.464 ns  12,273 (1)     1,157 (116%) 51, 97, 135%
                   (compact)
 2       a3cf84d   76, 68, 72    299.74    3,826,893    2.413   +0.978 ns  45             690 (63%)    43, 26, 24%
 3       8b50350   56, 40, 40    244.54    3,572,076    2.449   +0.845 ns  91             632 (78%)    55, 28, 53%
@@ -76,7 +74,7 @@ run     commit    channels um   band um   die um2      aspect  placed WNS edges 
 ======= ========= ============= ========= ============ ======= ========== ============== ============ ===============
 
 Placed WNS is the functional worst setup slack at ss with the allowance of 0.48 ns (``make lane3_place_gate``).
-Edges over are the router's own count (GRT-9010) of gcell edges over the capacity with a fifth of each layer held back; every run from 2 on had free tracks on all of them.
+Edges over are the router's own count of gcell edges over the capacity with a fifth of each layer held back, and every run from 2 on had free tracks on all of them. (1) The count of the congestion report, since run 1 ended with congestion.
 Crossings are counted on the guides (``scripts/channel_demand.py --guides``), at the busier macro row of each channel.
 On the compact's released placement the same count gave 128, 110 and 118 crossings against 112, 116 and 126 routed wires, and 1,152 against 927 at the band's busiest cut, with 319 edges over.
 
@@ -137,11 +135,10 @@ Clock tree
 
 ``make lane3_cts`` built the tree on run 7's placement with the compact's tree settings::
 
-    [INFO CTS-0901]  Latency 4339.9 - 4714.6 ps, skew 374.7 ps, largest slew at a register 196.9 ps, wire 120727 um
     clk_cfg delayed by 12 buffers from 2.143 to 4.604 ns, clk_core at 4.603 ns
     functional worst setup slack 0.617 ns
 
-The tree is 14 levels deep.
+By the tree builder's own figures ``clk_core`` reaches its registers at 4.34 to 4.71 ns at ss, with a skew of 0.375 ns, a slew of 0.197 ns at most and 14 levels.
 A tenth of its mean insertion delay is 0.45 ns, within the allowance of 0.48 ns, and placement lost 0.29 ns to the tree.
 Hold after the tree is +0.098 ns at ff.
 A trial global route of the tree's database left 97 gcell edges over the adjusted capacity, with the band's busiest cut at 617 routes (76%) and the channels at 48%, 34% and 55%.
@@ -149,9 +146,10 @@ A trial global route of the tree's database left 97 gcell edges over the adjuste
 Global route
 ------------
 
-``make lane3_route_global`` (``lane3/route_global.tcl``, commit 544cb4f) routes the tree's database globally with the route stage's repair and antenna repair, and stops before detailed routing::
+``make lane3_route_global`` (``lane3/route_global.tcl``, commit 544cb4f) routes the tree's database globally with the route stage's repair and antenna repair, and stops before detailed routing.
+By the router, 118 gcell edges exceed the adjusted capacity by 123 tracks, and all have free tracks.
+Its timing report reads::
 
-    [INFO GRT-9010] 118 gcell edges exceed the adjusted capacity by 123 tracks; all have free tracks.
     corner ss_100C_1v60 setup 0.211 ns, TNS 0.00 ns, hold 0.502 ns, TNS 0.00 ns
     corner ff_n40C_1v95 setup 3.922 ns, TNS 0.00 ns, hold 0.114 ns, TNS 0.00 ns
     antenna violations on global routes 0
