@@ -7,7 +7,7 @@ Its placement meets setup by +0.907 ns with the tree's derate allowed for.
 After the tree, the global route with repair meets setup by +0.211 ns at ss and hold by +0.114 ns at ff, and leaves 118 gcell edges over the adjusted capacity and none over the full capacity, at 70.94% utilization.
 Every layout figure comes from ``build/lane3/synth`` at the commit named, with 8 threads.
 The final outline was rebuilt from an empty folder at commit 1fb2f5f (``make lane3_place_detail lane3_place_gate lane3_congestion lane3_cts``, then ``make lane3_congestion LANE3_STAGE=cts``), and its reports and placed DEF came out byte for byte as before.
-No later commit changes an input of its stages.
+No later commit changes an input of its stages, and a clean clone of commit 8258a07 (``make eco_kit lane3_rtl lane3_place_detail lane3_place_gate lane3_check_floorplan lane3_spare_check lane3_route_global``, 54 s) gave the same placed DEF and the same timing at global route.
 Synthesis took 9 s, the stages to the tree 29 s and the global route 13 s.
 
 Synthesis
