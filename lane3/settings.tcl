@@ -11,7 +11,7 @@ set MACRO_PLACEMENT {
     u_pmem1.u_macro 0 1 MY
     u_pmem2.u_macro 1 1 MY
     u_pmem3.u_macro 2 1 R0
-    u_cmem0.u_macro 2 0 R180
+    u_cmem0.u_macro 2 0 MX
     u_cmem1.u_macro 3 0 R180
     u_cmem2.u_macro 3 1 R180
 }
