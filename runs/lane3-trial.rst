@@ -2,12 +2,12 @@ Three-lane trial layout
 =======================
 
 The three-lane derivative's RTL copy (``make lane3_rtl``) went through the flow on the updated kit at 13.02 ns, with spare cells, to a global route of the clock tree's database with the flow's repair.
-Seven outlines were placed, and the last is the die of 2,953.66 x 1,207.68 um (3,567,076 um2, 2.446:1) that the specification derives (*Three-lane floorplan*), to be held to at most 3.64 mm2.
+Eight floorplans were placed, and the seventh is the die of 2,953.66 x 1,207.68 um (3,567,076 um2, 2.446:1) that the specification derives (*Three-lane floorplan*), to be held to at most 3.64 mm2.
 Its placement meets setup by +0.907 ns with the tree's derate allowed for.
 After the tree, the global route with repair meets setup by +0.211 ns at ss and hold by +0.114 ns at ff, and leaves 118 gcell edges over the adjusted capacity and none over the full capacity, at 70.94% utilization.
 Every layout figure comes from ``build/lane3/synth`` at the commit named, with 8 threads.
 The final outline was rebuilt from an empty folder at commit 1fb2f5f (``make lane3_place_detail lane3_place_gate lane3_congestion lane3_cts``, then ``make lane3_congestion LANE3_STAGE=cts``), and its reports and placed DEF came out byte for byte as before.
-No later commit changes an input of its stages, and a clean clone of commit 8258a07 (``make eco_kit lane3_rtl lane3_place_detail lane3_place_gate lane3_check_floorplan lane3_spare_check lane3_route_global``, 54 s) gave the same placed DEF and the same timing at global route.
+The inputs of its stages are the same at every later commit but run 8's, whose change the next commit undid, and a clean clone of commit 8258a07 (``make eco_kit lane3_rtl lane3_place_detail lane3_place_gate lane3_check_floorplan lane3_spare_check lane3_route_global``, 54 s) gave the same placed DEF and the same timing at global route.
 Synthesis took 9 s, the stages to the tree 29 s and the global route 13 s.
 
 Synthesis
@@ -71,10 +71,12 @@ run     commit    channels um   band um   die um2      aspect  placed WNS edges 
 5       4f3f5a5   52, 44, 36    223.84    3,510,838    2.485   +0.803 ns  145            658 (80%)    46, 68, 57%
 6       ea57f20   48, 48, 36    223.84    3,510,838    2.485   +0.577 ns  544            655 (89%)    53, 77, 61%
 7       3ceb481   52, 44, 36    244.54    3,567,076    2.446   +0.907 ns  72             623 (77%)    46, 29, 54%
+8       3a2fa35   52, 44, 36    244.54    3,567,076    2.446   +0.930 ns  159            667 (82%)    50, 40, 44%
+                  (2)
 ======= ========= ============= ========= ============ ======= ========== ============== ============ ===============
 
 Placed WNS is the functional worst setup slack at ss with the allowance of 0.48 ns (``make lane3_place_gate``).
-Edges over are the router's own count of gcell edges over the capacity with a fifth of each layer held back, and every run from 2 on had free tracks on all of them. (1) The count of the congestion report, since run 1 ended with congestion.
+Edges over are the router's own count of gcell edges over the capacity with a fifth of each layer held back, and every run from 2 on had free tracks on all of them. (1) The count of the congestion report, since run 1 ended with congestion. (2) ``u_cmem0`` at R180.
 Crossings are counted on the guides (``scripts/channel_demand.py --guides``), at the busier macro row of each channel.
 On the compact's released placement the same count gave 128, 110 and 118 crossings against 112, 116 and 126 routed wires, and 1,152 against 927 at the band's busiest cut, with 319 edges over.
 
@@ -97,6 +99,8 @@ The configuration unit sits in the east of the bay between the assigner and the 
 The join lies under ``u_cmem0``, and the three calibration lanes gather round the mouth of channel 3, into which all three copies turn their port-1 address pins (register medians at x = 2,334, 2,654 and 2,479 um for lanes 0 to 2), each with part of its registers in the bay beside the configuration unit.
 Lanes 1 and 2 lie under the ``dout1`` pins of ``u_cmem1`` (x = 2,378 to 2,765 um), and ``u_cmem2``'s ``dout1`` reaches lane 2 down channel 3.
 Lane 0 lies about 300 um east of ``u_cmem0``'s ``dout1`` pins (x = 1,651 to 2,037 um) and 150 um from its port-1 address face.
+Run 8 turned ``u_cmem0`` to R180, so that its port-1 address pins face channel 2, to draw lane 0 under it.
+Lane 0 stayed beside the other lanes and the join (x = 2,271 um), which hold it more than its copy's pins do, and the edges over rose to 159, so the outline keeps MX.
 
 Outline
 -------
