@@ -802,6 +802,64 @@ package lpe_model_pkg;
       return 1'b0;
     endfunction
 
+    // Every value that a read of a sampled register in this window accepts, found by asking the
+    // check itself over the span of the whole history, for the bench's trace.
+    function string accepted_values(bit [11:0] address, int handshake_stamp, int response_stamp);
+      bit [11:0] word;
+      int drops_low;
+      int drops_high;
+      int beats_low;
+      int beats_high;
+      int frames_low;
+      int frames_high;
+      string text;
+      string unused;
+      word = {address[11:2], 2'b00};
+      drops_low = COUNT_LIMIT;
+      drops_high = 0;
+      beats_low = COUNT_LIMIT;
+      beats_high = 0;
+      frames_low = 65535;
+      frames_high = 0;
+      foreach (history[n]) begin
+        if (history[n].drops < drops_low) drops_low = history[n].drops;
+        if (history[n].drops + history[n].drops_extra > drops_high) drops_high = history[n].drops + history[n].drops_extra;
+        if (history[n].beats < beats_low) beats_low = history[n].beats;
+        if (history[n].beats + history[n].beats_extra > beats_high) beats_high = history[n].beats + history[n].beats_extra;
+        if (history[n].frames < frames_low) frames_low = history[n].frames;
+        if (history[n].frames + history[n].frames_extra > frames_high) frames_high = history[n].frames + history[n].frames_extra;
+      end
+      drops_low = int'(clamp(drops_low - 1, 0, COUNT_LIMIT));
+      drops_high = int'(clamp(drops_high + 1, 0, COUNT_LIMIT));
+      beats_low = int'(clamp(beats_low - 1, 0, COUNT_LIMIT));
+      beats_high = int'(clamp(beats_high + 1, 0, COUNT_LIMIT));
+      text = "";
+      if (word == ADDR_STATUS) begin
+        for (int value = 0; value < 4; value++) begin
+          if (read_sampled_ok(address, handshake_stamp, response_stamp, 32'(value), unused)) text = {text, $sformatf(" %0d", value)};
+        end
+      end else if (word == ADDR_COUNT) begin
+        for (int d = drops_low; d <= drops_high; d++) begin
+          int first;
+          first = -1;
+          for (int b = beats_low; b <= beats_high + 1; b++) begin
+            bit accepted;
+            accepted = (b <= beats_high) && read_sampled_ok(address, handshake_stamp, response_stamp, {16'(b), 16'(d)}, unused);
+            if (accepted && first < 0) first = b;
+            if (!accepted && first >= 0) begin
+              text = {text, $sformatf(" %0d:%0d-%0d", d, first, b - 1)};
+              first = -1;
+            end
+          end
+        end
+      end else begin
+        for (int value = frames_low - 1; value <= frames_high + 1; value++) begin
+          if (read_sampled_ok(address, handshake_stamp, response_stamp, 32'(16'(value)), unused)) text = {text, $sformatf(" %0d", 16'(value))};
+        end
+      end
+      return text;
+    endfunction
+
     // RESETS
     function void core_reset(int stamp);
       now = stamp;

@@ -90,6 +90,7 @@ module lpe_tb;
   int        frame_columns_seen;
   bit        keep_checked;
   lpe_expect checked [$];
+  bit        trace;              // TRACE lines of stimulus and expectations, for comparing benches
 
   // column stream
   bit [160:0] stream [$];
@@ -151,11 +152,32 @@ module lpe_tb;
     return text;
   endfunction
 
+  // Every profile beat that the check accepts, as header, peak and the z and x choices of each line.
+  function automatic string describe_choices(lpe_expect entry, int beat);
+    string text;
+    text = $sformatf("fs %0d beat %0d col %0d optional %0d |", entry.frame_start, beat, entry.column, entry.optional);
+    for (int k = 0; k < 4; k++) begin
+      int j;
+      j = 4 * beat + k;
+      if (!entry.assignment.found[j]) begin
+        text = {text, " [-]"};
+      end else begin
+        text = {text, $sformatf(" [p%0d z", entry.peak[j])};
+        for (int n = 0; n < entry.z_count[j]; n++) text = {text, $sformatf("%s%0d", n ? "," : "", entry.z_choices[j][n])};
+        text = {text, " x"};
+        for (int n = 0; n < entry.x_count[j]; n++) text = {text, $sformatf("%s%0d", n ? "," : "", entry.x_choices[j][n])};
+        text = {text, "]"};
+      end
+    end
+    return text;
+  endfunction
+
   // PROFILE CHECK
   // A due beat must match the model, and every other cycle must be idle with zero data.
   function automatic void check_beat(lpe_expect entry, int beat);
     profile_beat_t actual;
     string why;
+    if (trace) $display("TRACE profile %0d in %0d %s", cycle, entry.stamp, describe_choices(entry, beat));
     entry.due[beat] = 1'b0;
     entry.seen_cycle[beat] = cycle;
     if (prof_valid !== 1'b1) begin
@@ -248,6 +270,7 @@ module lpe_tb;
     if (!item[160]) data = {junk.next(), junk.next(), junk.next(), junk.next(), junk.next()};
     col_valid = item[160];
     col_data = data;
+    if (trace && item[160]) $display("TRACE column %0d %h", cycle, data);
     if (item[160]) begin
       driven_column = int'(data.column);
       driven_beats++;
@@ -454,6 +477,8 @@ module lpe_tb;
       commands_since_cfg_reset++;
       last_served = 1;
       if (write_cmd.check) write_cmd.expect_resp = model.write_begin(cycle, write_cmd.address, write_cmd.data, write_cmd.strobe);
+      if (trace) $display("TRACE write %0d %h %h %h check %0d wants %0d", cycle, write_cmd.address, write_cmd.data,
+                          write_cmd.strobe, write_cmd.check, write_cmd.expect_resp);
     end
     if (read_shake) begin
       read_cmd.taken = 1'b1;
@@ -462,6 +487,7 @@ module lpe_tb;
       commands_since_cfg_reset++;
       last_served = 0;
       if (read_cmd.check) read_cmd.expect_resp = model.read_plain(read_cmd.address, read_cmd.expect_data);
+      if (trace) $display("TRACE read %0d %h check %0d", cycle, read_cmd.address, read_cmd.check);
     end
 
     // core reset while an access waits
@@ -479,6 +505,7 @@ module lpe_tb;
           write_cmd.answered = 1'b1;
           write_cmd.response_cfg = cfg_cycle;
           write_cmd.resp = s_axil_bresp;
+          if (trace) $display("TRACE write_response %0d %0d", cycle, s_axil_bresp);
           if (write_cmd.check) model.write_end(cycle);
           if (!rst_core_n && cfg_cycle > write_cmd.handshake_cfg + 8) report("write answered late while the core is in reset");
           if (cfg_cycle > response_limit(write_cmd))
@@ -509,6 +536,7 @@ module lpe_tb;
           read_cmd.response_cfg = cfg_cycle;
           read_cmd.resp = s_axil_rresp;
           read_cmd.read_data = s_axil_rdata;
+          if (trace) $display("TRACE read_response %0d %0d %h", cycle, s_axil_rresp, s_axil_rdata);
           if (!rst_core_n && cfg_cycle > read_cmd.handshake_cfg + 8) report("read answered late while the core is in reset");
           if (cfg_cycle > response_limit(read_cmd))
             report($sformatf("read response %0d clk_cfg cycles after the handshake", cfg_cycle - read_cmd.handshake_cfg));
@@ -545,6 +573,13 @@ module lpe_tb;
     if ($isunknown({s_axil_rresp, s_axil_rdata})) begin
       report($sformatf("read of %h returned unknown bits", command.address));
       return;
+    end
+    if (trace) begin
+      if (model.is_sampled(command.address))
+        $display("TRACE read_accepts %h OKAY with%s", command.address,
+                 model.accepted_values(command.address, command.handshake_stamp, cycle));
+      else
+        $display("TRACE read_accepts %h %0d with %h", command.address, command.expect_resp, command.expect_data);
     end
     if (model.is_sampled(command.address)) begin
       string wanted;
@@ -592,6 +627,7 @@ module lpe_tb;
   endtask
 
   function automatic void assert_core_reset();
+    if (trace) $display("TRACE rst_core_n %0d 0", cycle);
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     core_assert_cfg = cfg_cycle;
@@ -600,6 +636,7 @@ module lpe_tb;
   endfunction
 
   function automatic void release_core_reset();
+    if (trace) $display("TRACE rst_core_n %0d 1 test_mode %0d", cycle, test_mode);
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
     core_release_cfg = cfg_cycle;
@@ -607,6 +644,7 @@ module lpe_tb;
   endfunction
 
   function automatic void assert_cfg_reset();
+    if (trace) $display("TRACE rst_cfg_n %0d 0", cycle);
     rst_cfg_n = 1'b0;
     cfg_in_reset = 1'b1;
     if (is_waiting(write_cmd) || is_waiting(read_cmd))
@@ -618,6 +656,7 @@ module lpe_tb;
   endfunction
 
   function automatic void release_cfg_reset();
+    if (trace) $display("TRACE rst_cfg_n %0d 1", cycle);
     rst_cfg_n = 1'b1;
     cfg_in_reset = 1'b0;
     cfg_release_cfg = cfg_cycle;
@@ -738,6 +777,7 @@ module lpe_tb;
   task automatic expect_register(bit [11:0] address, bit [31:0] mask, bit [31:0] wanted, string what);
     bit [31:0] value;
     axi_read(address, value);
+    if (trace) $display("TRACE register_accepts %h mask %h with %h", address, mask, wanted);
     if ((value & mask) !== wanted) report($sformatf("%s: read %h, expected %h", what, value & mask, wanted));
   endtask
 
@@ -871,6 +911,7 @@ module lpe_tb;
     push_idle(6);
     push_scene_frame(scene, 4, 0, 63, 1'b1);
     wait_done(command);
+    if (trace) $display("TRACE register_accepts %h mask ffffffff with 00000000", command.address);
     if (command.read_data !== 32'h0) report($sformatf("COUNT read across a core reset gave %h", command.read_data));
     settle();
 
@@ -1966,6 +2007,7 @@ module lpe_tb;
   initial begin
     test_name = "workload";
     seed = 1;
+    trace = $test$plusargs("trace");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     model = new();
