@@ -1,7 +1,12 @@
 // Untimed reference model of the laser profile engine.
+`ifndef LPE_LANES
+`define LPE_LANES 4
+`endif
+
 package lpe_model_pkg;
 
   // SIZES
+  localparam int LANES = `LPE_LANES;    // fit and calibration lanes, 3 or 4
   localparam int LINES = 8;
   localparam int COLUMNS = 1024;
   localparam int TABLE_WORDS = 512;
@@ -27,8 +32,9 @@ package lpe_model_pkg;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
 
   // PORT TIMING IN CORE CYCLES
-  localparam int PROFILE_DELAY = 19;    // profile beat 0 after column beat 0
-  localparam int FLIGHT_CYCLES = 20;    // profile beat 1 after column beat 0
+  localparam int PROFILE_DELAY = (LANES == 3) ? 21 : 19;   // profile beat 0 after column beat 0
+  localparam int FLIGHT_CYCLES = PROFILE_DELAY + 1;        // profile beat 1 after column beat 0
+  localparam int COLUMN_CYCLES = (LANES == 3) ? 3 : 2;     // least spacing of accepted beat 0s
   localparam int RUN_WINDOW = 3;        // a beat 0 may see run this late
   localparam int STATUS_LAG = 12;       // counters and status trail the model by at most this
   localparam int RESTART_WINDOW = 4;    // idle cycles the bench leaves after a core reset release
@@ -139,7 +145,7 @@ package lpe_model_pkg;
     bit [10:0] gate;
     bit [10:0] line_row [LINES];
     bit [31:0] xmap [LINES];
-    bit [31:0] coef [TABLE_WORDS];
+    bit [31:0] coef [LANES][TABLE_WORDS];   // one copy a calibration lane
     bit        coef_loaded [TABLE_WORDS];
     int        begin_stamp;
     int        end_stamp;
@@ -148,7 +154,7 @@ package lpe_model_pkg;
     function new();
       reset_registers();
       for (int a = 0; a < TABLE_WORDS; a++) begin
-        coef[a] = '0;
+        for (int k = 0; k < LANES; k++) coef[k][a] = '0;
         coef_loaded[a] = 1'b0;
       end
       begin_stamp = -1000000;
@@ -177,7 +183,7 @@ package lpe_model_pkg;
         other.xmap[j] = xmap[j];
       end
       for (int a = 0; a < TABLE_WORDS; a++) begin
-        other.coef[a] = coef[a];
+        for (int k = 0; k < LANES; k++) other.coef[k][a] = coef[k][a];
         other.coef_loaded[a] = coef_loaded[a];
       end
       return other;
@@ -388,7 +394,7 @@ package lpe_model_pkg;
           bit present;
           address = j * 64 + int'(column >> 4);
           if (!cfg.coef_loaded[address]) loaded = 1'b0;
-          z = 16'(calibrate_z(cfg.coef[address], fine[j]));
+          z = 16'(calibrate_z(cfg.coef[j % LANES][address], fine[j]));
           x = 16'(calibrate_x(cfg.xmap[j], int'(column)));
           present = 1'b0;
           for (int n = 0; n < z_count[j]; n++) if (z_choices[j][n] == z) present = 1'b1;
@@ -510,6 +516,7 @@ package lpe_model_pkg;
     bit           active;
     bit           frame_ok;
     int           last_column;
+    int           last_accepted_stamp;    // beat 0 of the last accepted column
     bit           core_held;
     int           release_stamp;
     int           release_edges;
@@ -562,6 +569,7 @@ package lpe_model_pkg;
 
     function void clear_core();
       pending = 1'b0;
+      last_accepted_stamp = -1000000;
       waiting = 1'b1;
       active = 1'b0;
       frame_ok = 1'b0;
@@ -697,7 +705,7 @@ package lpe_model_pkg;
       else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) next.line_row[(word - ADDR_LINE_ROW) >> 2] = data[10:0];
       else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) next.xmap[(word - ADDR_XMAP) >> 2] = data;
       else if (word >= ADDR_COEF) begin
-        next.coef[(word - ADDR_COEF) >> 2] = data;
+        for (int k = 0; k < LANES; k++) next.coef[k][(word - ADDR_COEF) >> 2] = data;
         next.coef_loaded[(word - ADDR_COEF) >> 2] = 1'b1;
       end
       else return RESP_SLVERR;
@@ -743,7 +751,7 @@ package lpe_model_pkg;
       else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) data = {21'b0, cfg.line_row[(word - ADDR_LINE_ROW) >> 2]};
       else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) data = cfg.xmap[(word - ADDR_XMAP) >> 2];
       else if (word >= ADDR_COEF) begin
-        data = cfg.coef[(word - ADDR_COEF) >> 2];
+        data = cfg.coef[0][(word - ADDR_COEF) >> 2];
         if (!cfg.coef_loaded[(word - ADDR_COEF) >> 2]) fault($sformatf("read of coefficient word %0d before it was loaded", (word - ADDR_COEF) >> 2));
       end
       else if (word == ADDR_STATUS || word == ADDR_COUNT || word == ADDR_FRAMES) data = '0;
@@ -1015,6 +1023,15 @@ package lpe_model_pkg;
         return;
       end
 
+      // At three lanes a column needs three cycles, so a beat 0 sooner after the last accepted one
+      // is dropped with its beat 1. At four lanes no pair can come sooner than two cycles.
+      if (stamp - last_accepted_stamp < COLUMN_CYCLES) begin
+        count_beats(stamp, 2, counted);
+        dropped_columns++;
+        note_event(stamp, 1'b0, start_column, was_waiting, counted, null);
+        return;
+      end
+
       // column index rules
       if (first.frame_start) accept = (first.column == 0);
       else accept = (last_column >= 0 && int'(first.column) == last_column + 1);
@@ -1027,6 +1044,7 @@ package lpe_model_pkg;
 
       begin
         lpe_expect entry;
+        last_accepted_stamp = stamp;
         entry = assign_column(stamp, first, second, unsure);
         note_event(stamp, 1'b1, start_column, was_waiting, 0, entry);
         if (unsure) begin

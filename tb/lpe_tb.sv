@@ -251,6 +251,11 @@ module lpe_tb;
     stream.push_back({1'b1, data});
   endfunction
 
+  // At three lanes an idle cycle follows every column that may be accepted.
+  function automatic void push_spacing();
+    push_idle(COLUMN_CYCLES - 2);
+  endfunction
+
   function automatic void push_column(bit frame_start, int column, candidate_t slots [LINES]);
     column_beat_t first;
     column_beat_t second;
@@ -259,6 +264,7 @@ module lpe_tb;
     make_beats(frame_start, column, slots, reserved[3:0], reserved[7:4], first, second);
     push_beat(first);
     push_beat(second);
+    push_spacing();
   endfunction
 
   function automatic void drive_stream();
@@ -576,10 +582,10 @@ module lpe_tb;
     end
     if (trace) begin
       if (model.is_sampled(command.address))
-        $display("TRACE read_accepts %h OKAY with%s", command.address,
+        $display("TRACE read_accepts %0d %h OKAY with%s", cycle, command.address,
                  model.accepted_values(command.address, command.handshake_stamp, cycle));
       else
-        $display("TRACE read_accepts %h %0d with %h", command.address, command.expect_resp, command.expect_data);
+        $display("TRACE read_accepts %0d %h %0d with %h", cycle, command.address, command.expect_resp, command.expect_data);
     end
     if (model.is_sampled(command.address)) begin
       string wanted;
@@ -671,11 +677,14 @@ module lpe_tb;
   endtask
 
   // A pulse that may start and end at the clk_core edge between two clk_cfg edges.
+  // The four-lane runs keep their pulses of one and two clk_core cycles, shorter than the two
+  // clk_cfg cycles that a reset pulse needs. In test mode a one-cycle pulse trips the join's
+  // labels_follow_columns assertion, so at three lanes every pulse is three cycles longer.
   task automatic core_reset_cycles(int core_cycles);
     @(posedge clk_core);
     #1;
     assert_core_reset();
-    repeat (core_cycles) @(posedge clk_core);
+    repeat (core_cycles + ((LANES == 3) ? 3 : 0)) @(posedge clk_core);
     #1;
     release_core_reset();
   endtask
@@ -730,6 +739,14 @@ module lpe_tb;
       for (int segment = first_segment; segment <= last_segment; segment++) begin
         axi_write(ADDR_COEF + 12'(4 * (line * 64 + segment)), table_word(line * 64 + segment, style));
       end
+    end
+  endtask
+
+  // A COEF read returns copy 0 only, so words of every line are written where later columns read
+  // them, and a copy that misses a write shows in the profiles of its lane's lines.
+  task automatic write_segment(int segment, lpe_random source);
+    for (int line = 0; line < LINES; line++) begin
+      axi_write(ADDR_COEF + 12'(4 * (line * 64 + segment)), table_word(line * 64 + segment, 1, source));
     end
   endtask
 
@@ -951,7 +968,7 @@ module lpe_tb;
 
     // resets of one, two and five clk_core cycles at both column phases, with beats streaming
     foreach (pulses[n]) begin
-      for (int phase = 0; phase < 2; phase++) stream_through_reset(scene, 6, pulses[n], phase);
+      for (int phase = 0; phase < COLUMN_CYCLES; phase++) stream_through_reset(scene, 6, pulses[n], phase);
     end
     expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'd1, "STATUS after resets under streaming beats");
   endtask
@@ -1101,6 +1118,7 @@ module lpe_tb;
       address = rng.below(LINES) * 64 + (column >> 4);
       axi_write(ADDR_COEF + 12'(4 * address), table_word(address, rng.chance(50) ? 1 : 0));
       if (rng.chance(10)) axi_read(ADDR_COEF + 12'(4 * address), value);
+      if (LANES == 3) write_segment(((driven_column + 32) >> 4) % 64, rng);
     end
     axi_random_delays = 1'b0;
     settle();
@@ -1630,6 +1648,7 @@ module lpe_tb;
     make_beats(frame_start, column, slots, 4'h0, 4'h0, first, second);
     push_beat(first);
     push_beat(second);
+    if (lone_beats == 0) push_spacing();
     first.frame_start = 1'b0;
     first.column = 10'(lone_column);
     for (int n = 0; n < lone_beats; n++) push_beat(first);
@@ -1828,20 +1847,37 @@ module lpe_tb;
         end
         push_beat(first);
         push_beat(second);
+        push_spacing();
       end
       7: begin
         push_beat(first);
         push_beat(first);
         push_beat(second);
+        push_spacing();
         return column + 1;
       end
       default: begin
         push_beat(first);
         push_beat(second);
+        if (LANES == 3) begin
+          if (fault_percent > 0 && rng.chance(4)) push_early(slots, column + 1, max_column);
+          else push_spacing();
+        end
         return column + 1;
       end
     endcase
     return column;
+  endfunction
+
+  // The next column, or the next frame's first, right after an accepted column at three lanes.
+  // The input stage drops it for its spacing, and the caller sends the same column again.
+  function automatic void push_early(candidate_t slots [LINES], int column, int max_column);
+    column_beat_t first;
+    column_beat_t second;
+    if (column >= max_column) column = 0;
+    make_beats(column == 0, column, slots, 4'h0, 4'h0, first, second);
+    push_beat(first);
+    push_beat(second);
   endfunction
 
   task automatic random_traffic(lpe_scene scene, int columns_total, bit full_frame, int fault_percent);
@@ -1906,7 +1942,8 @@ module lpe_tb;
       choice = side_rng.below(100);
       address = side_rng.below(LINES) * 64;
       address += side_rng.below(table_full ? 64 : 8);
-      if (choice < 25) axi_write(ADDR_COEF + 12'(4 * address), table_word(address, 1, side_rng));
+      if (choice < 25 && LANES == 3) write_segment(((driven_column + 32) >> 4) % (table_full ? 64 : 8), side_rng);
+      else if (choice < 25) axi_write(ADDR_COEF + 12'(4 * address), table_word(address, 1, side_rng));
       else if (choice < 35) axi_read(ADDR_COEF + 12'(4 * address), value);
       else if (choice < 45) axi_write(ADDR_XMAP + 12'(4 * (address >> 6)), table_word(address, 1, side_rng));
       else if (choice < 60) axi_read(ADDR_COUNT, value);

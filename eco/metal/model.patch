@@ -1,7 +1,7 @@
 diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
 --- a/model/lpe_model.sv
 +++ b/model/lpe_model.sv
-@@ -21,6 +21,7 @@
+@@ -26,6 +26,7 @@
    localparam bit [11:0] ADDR_FRAMES = 12'h018;
    localparam bit [11:0] ADDR_LINE_ROW = 12'h040;
    localparam bit [11:0] ADDR_XMAP = 12'h060;
@@ -9,15 +9,15 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
    localparam bit [11:0] ADDR_COEF = 12'h800;
    localparam bit [31:0] ID_VALUE = 32'h4C50_4531;
    localparam bit [1:0] RESP_OKAY = 2'd0;
-@@ -139,6 +140,7 @@
+@@ -145,6 +146,7 @@
      bit [10:0] gate;
      bit [10:0] line_row [LINES];
      bit [31:0] xmap [LINES];
 +    bit        predict;
-     bit [31:0] coef [TABLE_WORDS];
+     bit [31:0] coef [LANES][TABLE_WORDS];   // one copy a calibration lane
      bit        coef_loaded [TABLE_WORDS];
      int        begin_stamp;
-@@ -160,6 +162,7 @@
+@@ -166,6 +168,7 @@
        run = 1'b0;
        thresh = 8'h10;
        gate = 11'h40;
@@ -25,7 +25,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        for (int j = 0; j < LINES; j++) begin
          line_row[j] = 11'(128 + 256 * j);
          xmap[j] = 32'h0100_0000;
-@@ -172,6 +175,7 @@
+@@ -178,6 +181,7 @@
        other.run = run;
        other.thresh = thresh;
        other.gate = gate;
@@ -33,7 +33,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        for (int j = 0; j < LINES; j++) begin
          other.line_row[j] = line_row[j];
          other.xmap[j] = xmap[j];
-@@ -362,8 +366,10 @@
+@@ -368,8 +372,10 @@
      int            map_count [LINES];
      bit            due [2];
      int            seen_cycle [2];
@@ -44,7 +44,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        optional = 1'b0;
        due[0] = 1'b1;
        due[1] = 1'b1;
-@@ -410,6 +416,7 @@
+@@ -416,6 +422,7 @@
            end
          end
        end
@@ -52,7 +52,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        return loaded;
      endfunction
  
-@@ -435,6 +442,7 @@
+@@ -441,6 +448,7 @@
      // Checks one beat; returns an empty string on a match.
      function string compare(int beat, profile_beat_t actual);
        profile_beat_t wanted;
@@ -60,7 +60,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        wanted = first_choice(beat);
        if (actual.frame_start != wanted.frame_start || actual.beat != wanted.beat || actual.column != wanted.column)
          return "header";
-@@ -518,6 +526,14 @@
+@@ -525,6 +533,14 @@
      int           correction [LINES];
      bit [7:0]     memory [COLUMNS][LINES];
      bit           memory_written [COLUMNS];
@@ -75,7 +75,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
      // counters
      int           drops;
-@@ -531,6 +547,7 @@
+@@ -538,6 +554,7 @@
      // statistics for the bench
      int           accepted_columns;
      int           dropped_columns;
@@ -83,7 +83,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
      function new();
        lpe_config first;
-@@ -542,12 +559,14 @@
+@@ -549,12 +566,14 @@
          memory_written[c] = 1'b0;
          for (int j = 0; j < LINES; j++) memory[c][j] = '0;
        end
@@ -98,7 +98,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        record_history();
      endfunction
  
-@@ -566,7 +585,12 @@
+@@ -574,7 +593,12 @@
        active = 1'b0;
        frame_ok = 1'b0;
        last_column = -1;
@@ -112,23 +112,23 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        drops = 0;
        drops_extra = 0;
        beats = 0;
-@@ -696,6 +720,7 @@
+@@ -704,6 +728,7 @@
        else if (word == ADDR_GATE) next.gate = data[10:0];
        else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) next.line_row[(word - ADDR_LINE_ROW) >> 2] = data[10:0];
        else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) next.xmap[(word - ADDR_XMAP) >> 2] = data;
 +      else if (word == ADDR_PREDICT) next.predict = data[0];
        else if (word >= ADDR_COEF) begin
-         next.coef[(word - ADDR_COEF) >> 2] = data;
+         for (int k = 0; k < LANES; k++) next.coef[k][(word - ADDR_COEF) >> 2] = data;
          next.coef_loaded[(word - ADDR_COEF) >> 2] = 1'b1;
-@@ -742,6 +767,7 @@
+@@ -750,6 +775,7 @@
        else if (word == ADDR_GATE) data = {21'b0, cfg.gate};
        else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) data = {21'b0, cfg.line_row[(word - ADDR_LINE_ROW) >> 2]};
        else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) data = cfg.xmap[(word - ADDR_XMAP) >> 2];
 +      else if (word == ADDR_PREDICT) data = {31'b0, cfg.predict};
        else if (word >= ADDR_COEF) begin
-         data = cfg.coef[(word - ADDR_COEF) >> 2];
+         data = cfg.coef[0][(word - ADDR_COEF) >> 2];
          if (!cfg.coef_loaded[(word - ADDR_COEF) >> 2]) fault($sformatf("read of coefficient word %0d before it was loaded", (word - ADDR_COEF) >> 2));
-@@ -979,8 +1005,103 @@
+@@ -1055,8 +1081,103 @@
        end
      endfunction
  
@@ -232,7 +232,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        lpe_config cfg;
        int k;
        int column;
-@@ -995,19 +1116,12 @@
+@@ -1071,19 +1192,12 @@
          entry.candidates[4 + i] = second.candidates[i];
        end
  
@@ -256,7 +256,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
        // assignment under every version the column may see
        k = first_version(stamp);
-@@ -1026,12 +1140,15 @@
+@@ -1102,12 +1216,15 @@
  
        // corrections and write-back
        for (int j = 0; j < LINES; j++) begin
@@ -277,7 +277,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
        // fit
        for (int j = 0; j < LINES; j++) begin
-@@ -1050,18 +1167,6 @@
+@@ -1126,18 +1243,6 @@
          if (!entry.add_output(versions[n]))
            fault($sformatf("column %0d uses a coefficient word that was never loaded", column));
        end
