@@ -275,5 +275,6 @@ include compact/compact.mk
 include eco/metal/metal.mk
 include eco/metal/bench.mk
 include lane3/lane3.mk
+include tests/bench_compare.mk
 include flow/views.mk
 include signoff/signoff.mk
