@@ -40,6 +40,12 @@ package lpe_model_pkg;
   localparam int RESTART_WINDOW = 4;    // idle cycles the bench leaves after a core reset release
   localparam int RELEASE_EDGES = 2;     // clk_core edges that the core reset synchronizer adds
 
+  // COUNT takes a column's candidate drops in cycle 7 of the column, and a dropped beat 0 five and
+  // a dropped beat 1 four cycles after the beat. Counted from the tick that decides the step (the
+  // column's beat 1, or the cycle after a lone beat 0), both are fixed delays.
+  localparam int DROPS_DELAY = 6;
+  localparam int BEATS_DELAY = 4;
+
   // BEAT LAYOUTS
   typedef struct packed {
     bit        valid;
@@ -482,8 +488,23 @@ package lpe_model_pkg;
     bit        start_column;
     bit        waiting;
     int        beats_counted;
+    int        decided;         // tick that counted the event
     lpe_expect entry;
   } input_event_t;
+
+  // COUNTER STEPS
+  typedef struct {
+    int drops;
+    int drops_extra;
+    int beats;
+    int beats_extra;
+  } count_t;
+
+  typedef struct {
+    int     decided;
+    int     due;                // first cycle in which COUNT shows it
+    count_t change;
+  } count_step_t;
 
   // COUNTER AND STATUS HISTORY
   typedef struct {
@@ -535,6 +556,11 @@ package lpe_model_pkg;
     int           frames_extra;
     bit           status_unsure;
 
+    // COUNT as the register shows it, behind the counters above
+    count_t       shown;
+    count_t       queued;                 // counts already in steps or shown
+    count_step_t  steps [$];
+
     // statistics for the bench
     int           accepted_columns;
     int           dropped_columns;
@@ -582,18 +608,86 @@ package lpe_model_pkg;
       frames = 0;
       frames_extra = 0;
       status_unsure = 1'b0;
+      shown = '{0, 0, 0, 0};
+      queued = '{0, 0, 0, 0};
+      steps.delete();
+    endfunction
+
+    // COUNT STEPS
+    function void queue_steps();
+      count_step_t step;
+      step.decided = now;
+      step.due = now + DROPS_DELAY;
+      step.change = '{drops - queued.drops, drops_extra - queued.drops_extra, 0, 0};
+      if (step.change.drops != 0 || step.change.drops_extra != 0) steps.push_back(step);
+      step.due = now + BEATS_DELAY;
+      step.change = '{0, 0, beats - queued.beats, beats_extra - queued.beats_extra};
+      if (step.change.beats != 0 || step.change.beats_extra != 0) steps.push_back(step);
+      queued = '{drops, drops_extra, beats, beats_extra};
+    endfunction
+
+    function void apply_steps();
+      int n;
+      n = 0;
+      while (n < steps.size()) begin
+        if (steps[n].due <= now) begin
+          shown.drops += steps[n].change.drops;
+          shown.drops_extra += steps[n].change.drops_extra;
+          shown.beats += steps[n].change.beats;
+          shown.beats_extra += steps[n].change.beats_extra;
+          steps.delete(n);
+        end else begin
+          n++;
+        end
+      end
+    endfunction
+
+    // A run change makes counts of an earlier tick unsure. They move to the extra counts in the
+    // step that holds them, or in COUNT when the step is shown already. A tick's own counts are
+    // queued at its end and need no move.
+    function void move_to_extra(int decided, int drops_moved, int beats_moved);
+      bit drops_done;
+      bit beats_done;
+      if (decided >= now) return;
+      queued.drops -= drops_moved;
+      queued.drops_extra += drops_moved;
+      queued.beats -= beats_moved;
+      queued.beats_extra += beats_moved;
+      drops_done = (drops_moved == 0);
+      beats_done = (beats_moved == 0);
+      foreach (steps[n]) begin
+        if (steps[n].decided == decided && !drops_done && steps[n].due == decided + DROPS_DELAY) begin
+          steps[n].change.drops -= drops_moved;
+          steps[n].change.drops_extra += drops_moved;
+          drops_done = 1'b1;
+        end else if (steps[n].decided == decided && !beats_done && steps[n].due == decided + BEATS_DELAY) begin
+          steps[n].change.beats -= beats_moved;
+          steps[n].change.beats_extra += beats_moved;
+          beats_done = 1'b1;
+        end
+      end
+      if (!drops_done) begin
+        shown.drops -= drops_moved;
+        shown.drops_extra += drops_moved;
+      end
+      if (!beats_done) begin
+        shown.beats -= beats_moved;
+        shown.beats_extra += beats_moved;
+      end
     endfunction
 
     // HISTORY
     function void record_history();
       history_t entry;
+      queue_steps();
+      apply_steps();
       entry.stamp = now;
       entry.status = {frame_ok, active};
       entry.status_unsure = status_unsure;
-      entry.drops = drops;
-      entry.drops_extra = drops_extra;
-      entry.beats = beats;
-      entry.beats_extra = beats_extra;
+      entry.drops = shown.drops;
+      entry.drops_extra = shown.drops_extra;
+      entry.beats = shown.beats;
+      entry.beats_extra = shown.beats_extra;
       entry.frames = frames;
       entry.frames_extra = frames_extra;
       if (history.size() > 0) begin
@@ -681,12 +775,14 @@ package lpe_model_pkg;
           entry.optional = 1'b1;
           drops -= entry.assignment.drops;
           drops_extra += entry.assignment.drops;
+          move_to_extra(events[n].decided, entry.assignment.drops, 0);
           if (entry.column == 10'd1023) fault("run is cleared while column 1023 is in flight");
         end
       end
       if (events[n].beats_counted > 0) begin
         beats -= events[n].beats_counted;
         beats_extra += events[n].beats_counted;
+        move_to_extra(events[n].decided, 0, events[n].beats_counted);
         events[n].beats_counted = 0;
       end
     endfunction
@@ -930,6 +1026,7 @@ package lpe_model_pkg;
       event_record.start_column = start_column;
       event_record.waiting = was_waiting;
       event_record.beats_counted = counted;
+      event_record.decided = now;
       event_record.entry = entry;
       events.push_back(event_record);
       while (events.size() > 0 && events[0].stamp < now - 4 * FLIGHT_CYCLES) void'(events.pop_front());

@@ -21,7 +21,7 @@ def normal_profile(text):
     def sort_list(match):
         values = sorted(match.group(2).split(","), key=int)
         return match.group(1) + ",".join(values)
-    return re.sub(r"([zx])(\d+(?:,\d+)*)", sort_list, text)
+    return re.sub(r"([zx] )(\d+(?:,\d+)*)", sort_list, text)
 
 
 def read_log(path):
@@ -58,6 +58,28 @@ def count_read(line):
     return None
 
 
+# Pairs of drops and beats in an accepted set written as 'DROPS:LOW-HIGH ...'.
+def count_pairs(text):
+    pairs = []
+    for item in text.split():
+        match = re.fullmatch(r"(\d+):(\d+)-(\d+)", item)
+        if not match:
+            raise ValueError(f"unparsed COUNT set item '{item}'")
+        drops, low, high = (int(value) for value in match.groups())
+        pairs += [(drops, beats) for beats in range(low, high + 1)]
+    if not pairs:
+        raise ValueError("empty COUNT set")
+    return pairs
+
+
+# E8 moves COUNT's steps later and never earlier, so a read's new set may not run ahead of its old one.
+def e8_shaped(old_text, new_text):
+    old = count_pairs(old_text)
+    new = count_pairs(new_text)
+    return (max(d for d, b in new) <= max(d for d, b in old) and max(b for d, b in new) <= max(b for d, b in old)
+            and min(d for d, b in new) <= min(d for d, b in old) and min(b for d, b in new) <= min(b for d, b in old))
+
+
 def read_allowed(path):
     allowed = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -66,6 +88,8 @@ def read_allowed(path):
         fields = line.split("\t")
         if len(fields) != 4:
             raise ValueError(f"{path}:{number}: expected run, cycle, old set and new set between tabs")
+        if not e8_shaped(fields[2], fields[3]):
+            raise ValueError(f"{path}:{number}: the new set runs ahead of the old, which E8 cannot explain")
         allowed[(fields[0], fields[1])] = (fields[2], fields[3])
     return allowed
 

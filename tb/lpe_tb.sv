@@ -163,9 +163,9 @@ module lpe_tb;
         text = {text, " [-]"};
       end else begin
         text = {text, $sformatf(" [p%0d z", entry.peak[j])};
-        for (int n = 0; n < entry.z_count[j]; n++) text = {text, $sformatf("%s%0d", n ? "," : "", entry.z_choices[j][n])};
+        for (int n = 0; n < entry.z_count[j]; n++) text = {text, (n > 0) ? "," : " ", $sformatf("%0d", entry.z_choices[j][n])};
         text = {text, " x"};
-        for (int n = 0; n < entry.x_count[j]; n++) text = {text, $sformatf("%s%0d", n ? "," : "", entry.x_choices[j][n])};
+        for (int n = 0; n < entry.x_count[j]; n++) text = {text, (n > 0) ? "," : " ", $sformatf("%0d", entry.x_choices[j][n])};
         text = {text, "]"};
       end
     end
@@ -2040,13 +2040,11 @@ module lpe_tb;
     read_registers();
   endtask
 
-  // MAIN
-  initial begin
-    test_name = "workload";
-    seed = 1;
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // SEED RANGES
+  // +seed=A:B runs the random test for seeds A to B in one simulation. Each seed starts from both
+  // resets with a fresh model, half a core period before a clk_cfg rising edge as a run of its own
+  // does, and a seed that fails is named in its own line.
+  function automatic void clear_state();
     model = new();
     rng = new(seed);
     side_rng = new(seed + 3000);
@@ -2075,6 +2073,60 @@ module lpe_tb;
     random_done = 1'b0;
     write_cmd = null;
     read_cmd = null;
+    stream.delete();
+    write_queue.delete();
+    read_queue.delete();
+    checked.delete();
+  endfunction
+
+  task automatic finish_seed(ref int failed_seeds);
+    axi_idle();
+    settle();
+    foreach (model.expected[n]) begin
+      if (model.expected[n].due[0] || model.expected[n].due[1])
+        report($sformatf("profile of column %0d never checked", model.expected[n].column));
+    end
+    if (mismatches == 0 && model.error_count == 0) begin
+      $display("seed %0d PASS, columns accepted %0d, dropped %0d", seed, model.accepted_columns, model.dropped_columns);
+    end else begin
+      $display("seed %0d FAIL: %0d mismatches, %0d model faults", seed, mismatches, model.error_count);
+      failed_seeds++;
+    end
+  endtask
+
+  task automatic run_seed_range(int first_seed, int last_seed);
+    int failed_seeds;
+    failed_seeds = 0;
+    for (seed = first_seed; seed <= last_seed; seed++) begin
+      if (seed != first_seed) begin
+        @(posedge clk_cfg);
+        @(negedge clk_core);
+        @(negedge clk_core);
+        #1;
+        clear_state();
+        watchdog_cycles = cycle + 120000;
+      end
+      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+      start_bench();
+      test_random();
+      finish_seed(failed_seeds);
+    end
+    if (failed_seeds == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d of %0d seeds failed", failed_seeds, last_seed - first_seed + 1);
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    string seed_text;
+    int first_seed;
+    int last_seed;
+    test_name = "workload";
+    seed = 1;
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    clear_state();
 
     col_valid = 1'b0;
     col_data = '0;
@@ -2090,6 +2142,13 @@ module lpe_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+
+    if (test_name == "random" && $value$plusargs("seed=%s", seed_text)
+        && $sscanf(seed_text, "%d:%d", first_seed, last_seed) == 2) begin
+      seed = first_seed;
+      clear_state();
+      run_seed_range(first_seed, last_seed);
+    end
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     if (test_name == "second_review") begin

@@ -57,7 +57,7 @@ bench_compare_cases:
 	    > $(COMPARE)/cases/profile.log 2>&1; then cat $(COMPARE)/cases/profile.log; echo "FAIL  a changed profile expectation passed"; exit 1; fi
 	@grep -q '^test_workload: 1 differences' $(COMPARE)/cases/profile.log && grep -q '^BENCH COMPARE FAIL' $(COMPARE)/cases/profile.log \
 	    || { cat $(COMPARE)/cases/profile.log; echo "FAIL  the changed profile expectation was not the one difference"; exit 1; }
-	@echo "PASS  bench_compare_profile: $$(grep -A2 '^test_workload' $(COMPARE)/cases/profile.log | tail -2 | head -1)"
+	@echo "PASS  bench_compare_profile: the changed line is the one difference"; grep -A3 '^test_workload' $(COMPARE)/cases/profile.log | tail -2 | cut -c1-140
 	@mkdir -p $(COMPARE)/cases/loose/tree
 	cp -r tb model $(COMPARE)/cases/loose/tree/
 	patch -s -d $(COMPARE)/cases/loose/tree -p1 < tests/cases/bench_compare_loose_count.patch

@@ -9,7 +9,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
    localparam bit [11:0] ADDR_COEF = 12'h800;
    localparam bit [31:0] ID_VALUE = 32'h4C50_4531;
    localparam bit [1:0] RESP_OKAY = 2'd0;
-@@ -145,6 +146,7 @@
+@@ -151,6 +152,7 @@
      bit [10:0] gate;
      bit [10:0] line_row [LINES];
      bit [31:0] xmap [LINES];
@@ -17,7 +17,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
      bit [31:0] coef [LANES][TABLE_WORDS];   // one copy a calibration lane
      bit        coef_loaded [TABLE_WORDS];
      int        begin_stamp;
-@@ -166,6 +168,7 @@
+@@ -172,6 +174,7 @@
        run = 1'b0;
        thresh = 8'h10;
        gate = 11'h40;
@@ -25,7 +25,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        for (int j = 0; j < LINES; j++) begin
          line_row[j] = 11'(128 + 256 * j);
          xmap[j] = 32'h0100_0000;
-@@ -178,6 +181,7 @@
+@@ -184,6 +187,7 @@
        other.run = run;
        other.thresh = thresh;
        other.gate = gate;
@@ -33,7 +33,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        for (int j = 0; j < LINES; j++) begin
          other.line_row[j] = line_row[j];
          other.xmap[j] = xmap[j];
-@@ -368,8 +372,10 @@
+@@ -374,8 +378,10 @@
      int            map_count [LINES];
      bit            due [2];
      int            seen_cycle [2];
@@ -44,7 +44,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        optional = 1'b0;
        due[0] = 1'b1;
        due[1] = 1'b1;
-@@ -416,6 +422,7 @@
+@@ -422,6 +428,7 @@
            end
          end
        end
@@ -52,7 +52,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        return loaded;
      endfunction
  
-@@ -441,6 +448,7 @@
+@@ -447,6 +454,7 @@
      // Checks one beat; returns an empty string on a match.
      function string compare(int beat, profile_beat_t actual);
        profile_beat_t wanted;
@@ -60,7 +60,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        wanted = first_choice(beat);
        if (actual.frame_start != wanted.frame_start || actual.beat != wanted.beat || actual.column != wanted.column)
          return "header";
-@@ -525,6 +533,14 @@
+@@ -546,6 +554,14 @@
      int           correction [LINES];
      bit [7:0]     memory [COLUMNS][LINES];
      bit           memory_written [COLUMNS];
@@ -75,7 +75,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
      // counters
      int           drops;
-@@ -538,6 +554,7 @@
+@@ -564,6 +580,7 @@
      // statistics for the bench
      int           accepted_columns;
      int           dropped_columns;
@@ -83,7 +83,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
      function new();
        lpe_config first;
-@@ -549,12 +566,14 @@
+@@ -575,12 +592,14 @@
          memory_written[c] = 1'b0;
          for (int j = 0; j < LINES; j++) memory[c][j] = '0;
        end
@@ -98,7 +98,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        record_history();
      endfunction
  
-@@ -574,7 +593,12 @@
+@@ -600,7 +619,12 @@
        active = 1'b0;
        frame_ok = 1'b0;
        last_column = -1;
@@ -112,7 +112,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        drops = 0;
        drops_extra = 0;
        beats = 0;
-@@ -704,6 +728,7 @@
+@@ -800,6 +824,7 @@
        else if (word == ADDR_GATE) next.gate = data[10:0];
        else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) next.line_row[(word - ADDR_LINE_ROW) >> 2] = data[10:0];
        else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) next.xmap[(word - ADDR_XMAP) >> 2] = data;
@@ -120,7 +120,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        else if (word >= ADDR_COEF) begin
          for (int k = 0; k < LANES; k++) next.coef[k][(word - ADDR_COEF) >> 2] = data;
          next.coef_loaded[(word - ADDR_COEF) >> 2] = 1'b1;
-@@ -750,6 +775,7 @@
+@@ -846,6 +871,7 @@
        else if (word == ADDR_GATE) data = {21'b0, cfg.gate};
        else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) data = {21'b0, cfg.line_row[(word - ADDR_LINE_ROW) >> 2]};
        else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) data = cfg.xmap[(word - ADDR_XMAP) >> 2];
@@ -128,7 +128,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        else if (word >= ADDR_COEF) begin
          data = cfg.coef[0][(word - ADDR_COEF) >> 2];
          if (!cfg.coef_loaded[(word - ADDR_COEF) >> 2]) fault($sformatf("read of coefficient word %0d before it was loaded", (word - ADDR_COEF) >> 2));
-@@ -1055,8 +1081,103 @@
+@@ -1152,8 +1178,103 @@
        end
      endfunction
  
@@ -232,7 +232,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        lpe_config cfg;
        int k;
        int column;
-@@ -1071,19 +1192,12 @@
+@@ -1168,19 +1289,12 @@
          entry.candidates[4 + i] = second.candidates[i];
        end
  
@@ -256,7 +256,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
        // assignment under every version the column may see
        k = first_version(stamp);
-@@ -1102,12 +1216,15 @@
+@@ -1199,12 +1313,15 @@
  
        // corrections and write-back
        for (int j = 0; j < LINES; j++) begin
@@ -277,7 +277,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
        // fit
        for (int j = 0; j < LINES; j++) begin
-@@ -1126,18 +1243,6 @@
+@@ -1223,18 +1340,6 @@
          if (!entry.add_output(versions[n]))
            fault($sformatf("column %0d uses a coefficient word that was never loaded", column));
        end
