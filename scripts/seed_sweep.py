@@ -41,6 +41,9 @@ def run_chunk(command, first, last, folder):
         with open(log, "w") as handle:
             status = subprocess.run(command + [f"+seed={seed}:{last}"], stdout=handle, stderr=subprocess.STDOUT).returncode
         verdicts, current, reasons = parse(log.read_text(errors="replace"))
+        verdicts = {number: verdict for number, verdict in verdicts.items() if first <= number <= last}
+        if current is not None and not first <= current <= last:
+            current = None
         results.update(verdicts)
         if current is not None:
             results[current] = (False, reasons[0] if reasons else f"simulation ended in this seed, exit {status}")

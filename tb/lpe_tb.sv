@@ -2116,40 +2116,7 @@ module lpe_tb;
     $finish;
   endtask
 
-  // MAIN
-  initial begin
-    string seed_text;
-    int first_seed;
-    int last_seed;
-    test_name = "workload";
-    seed = 1;
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    clear_state();
-
-    col_valid = 1'b0;
-    col_data = '0;
-    s_axil_awvalid = 1'b0;
-    s_axil_awaddr = '0;
-    s_axil_wvalid = 1'b0;
-    s_axil_wdata = '0;
-    s_axil_wstrb = '0;
-    s_axil_bready = 1'b0;
-    s_axil_arvalid = 1'b0;
-    s_axil_araddr = '0;
-    s_axil_rready = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
-
-    if (test_name == "random" && $value$plusargs("seed=%s", seed_text)
-        && $sscanf(seed_text, "%d:%d", first_seed, last_seed) == 2) begin
-      seed = first_seed;
-      clear_state();
-      run_seed_range(first_seed, last_seed);
-    end
-
+  task automatic run_single();
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     if (test_name == "second_review") begin
       rst_core_n = 1'b0;
@@ -2192,6 +2159,43 @@ module lpe_tb;
       $display("BENCH FAIL: %0d mismatches, %0d model faults", mismatches, model.error_count);
     end
     $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    string seed_text;
+    int first_seed;
+    int last_seed;
+    test_name = "workload";
+    seed = 1;
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    clear_state();
+
+    col_valid = 1'b0;
+    col_data = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    if (test_name == "random" && $value$plusargs("seed=%s", seed_text)
+        && $sscanf(seed_text, "%d:%d", first_seed, last_seed) == 2) begin
+      seed = first_seed;
+      clear_state();
+      run_seed_range(first_seed, last_seed);
+    end else begin
+      run_single();
+    end
   end
 
 endmodule
