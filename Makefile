@@ -280,5 +280,6 @@ include eco/metal/metal.mk
 include eco/metal/bench.mk
 include lane3/lane3.mk
 include lane3/trial.mk
+include tests/bench_compare.mk
 include flow/views.mk
 include signoff/signoff.mk

@@ -1,7 +1,12 @@
 // Untimed reference model of the laser profile engine.
+`ifndef LPE_LANES
+`define LPE_LANES 4
+`endif
+
 package lpe_model_pkg;
 
   // SIZES
+  localparam int LANES = `LPE_LANES;    // fit and calibration lanes, 3 or 4
   localparam int LINES = 8;
   localparam int COLUMNS = 1024;
   localparam int TABLE_WORDS = 512;
@@ -27,12 +32,19 @@ package lpe_model_pkg;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
 
   // PORT TIMING IN CORE CYCLES
-  localparam int PROFILE_DELAY = 19;    // profile beat 0 after column beat 0
-  localparam int FLIGHT_CYCLES = 20;    // profile beat 1 after column beat 0
+  localparam int PROFILE_DELAY = (LANES == 3) ? 21 : 19;   // profile beat 0 after column beat 0
+  localparam int FLIGHT_CYCLES = PROFILE_DELAY + 1;        // profile beat 1 after column beat 0
+  localparam int COLUMN_CYCLES = (LANES == 3) ? 3 : 2;     // least spacing of accepted beat 0s
   localparam int RUN_WINDOW = 3;        // a beat 0 may see run this late
   localparam int STATUS_LAG = 12;       // counters and status trail the model by at most this
   localparam int RESTART_WINDOW = 4;    // idle cycles the bench leaves after a core reset release
   localparam int RELEASE_EDGES = 2;     // clk_core edges that the core reset synchronizer adds
+
+  // COUNT takes a column's candidate drops in cycle 7 of the column, and a dropped beat 0 five and
+  // a dropped beat 1 four cycles after the beat. Counted from the tick that decides the step (the
+  // column's beat 1, or the cycle after a lone beat 0), both are fixed delays.
+  localparam int DROPS_DELAY = 6;
+  localparam int BEATS_DELAY = 4;
 
   // BEAT LAYOUTS
   typedef struct packed {
@@ -139,7 +151,7 @@ package lpe_model_pkg;
     bit [10:0] gate;
     bit [10:0] line_row [LINES];
     bit [31:0] xmap [LINES];
-    bit [31:0] coef [TABLE_WORDS];
+    bit [31:0] coef [LANES][TABLE_WORDS];   // one copy a calibration lane
     bit        coef_loaded [TABLE_WORDS];
     int        begin_stamp;
     int        end_stamp;
@@ -148,7 +160,7 @@ package lpe_model_pkg;
     function new();
       reset_registers();
       for (int a = 0; a < TABLE_WORDS; a++) begin
-        coef[a] = '0;
+        for (int k = 0; k < LANES; k++) coef[k][a] = '0;
         coef_loaded[a] = 1'b0;
       end
       begin_stamp = -1000000;
@@ -177,7 +189,7 @@ package lpe_model_pkg;
         other.xmap[j] = xmap[j];
       end
       for (int a = 0; a < TABLE_WORDS; a++) begin
-        other.coef[a] = coef[a];
+        for (int k = 0; k < LANES; k++) other.coef[k][a] = coef[k][a];
         other.coef_loaded[a] = coef_loaded[a];
       end
       return other;
@@ -388,7 +400,7 @@ package lpe_model_pkg;
           bit present;
           address = j * 64 + int'(column >> 4);
           if (!cfg.coef_loaded[address]) loaded = 1'b0;
-          z = 16'(calibrate_z(cfg.coef[address], fine[j]));
+          z = 16'(calibrate_z(cfg.coef[j % LANES][address], fine[j]));
           x = 16'(calibrate_x(cfg.xmap[j], int'(column)));
           present = 1'b0;
           for (int n = 0; n < z_count[j]; n++) if (z_choices[j][n] == z) present = 1'b1;
@@ -476,8 +488,23 @@ package lpe_model_pkg;
     bit        start_column;
     bit        waiting;
     int        beats_counted;
+    int        decided;         // tick that counted the event
     lpe_expect entry;
   } input_event_t;
+
+  // COUNTER STEPS
+  typedef struct {
+    int drops;
+    int drops_extra;
+    int beats;
+    int beats_extra;
+  } count_t;
+
+  typedef struct {
+    int     decided;
+    int     due;                // first cycle in which COUNT shows it
+    count_t change;
+  } count_step_t;
 
   // COUNTER AND STATUS HISTORY
   typedef struct {
@@ -510,6 +537,7 @@ package lpe_model_pkg;
     bit           active;
     bit           frame_ok;
     int           last_column;
+    int           last_accepted_stamp;    // beat 0 of the last accepted column
     bit           core_held;
     int           release_stamp;
     int           release_edges;
@@ -527,6 +555,11 @@ package lpe_model_pkg;
     int           frames;
     int           frames_extra;
     bit           status_unsure;
+
+    // COUNT as the register shows it, behind the counters above
+    count_t       shown;
+    count_t       queued;                 // counts already in steps or shown
+    count_step_t  steps [$];
 
     // statistics for the bench
     int           accepted_columns;
@@ -562,6 +595,7 @@ package lpe_model_pkg;
 
     function void clear_core();
       pending = 1'b0;
+      last_accepted_stamp = -1000000;
       waiting = 1'b1;
       active = 1'b0;
       frame_ok = 1'b0;
@@ -574,18 +608,86 @@ package lpe_model_pkg;
       frames = 0;
       frames_extra = 0;
       status_unsure = 1'b0;
+      shown = '{0, 0, 0, 0};
+      queued = '{0, 0, 0, 0};
+      steps.delete();
+    endfunction
+
+    // COUNT STEPS
+    function void queue_steps();
+      count_step_t step;
+      step.decided = now;
+      step.due = now + DROPS_DELAY;
+      step.change = '{drops - queued.drops, drops_extra - queued.drops_extra, 0, 0};
+      if (step.change.drops != 0 || step.change.drops_extra != 0) steps.push_back(step);
+      step.due = now + BEATS_DELAY;
+      step.change = '{0, 0, beats - queued.beats, beats_extra - queued.beats_extra};
+      if (step.change.beats != 0 || step.change.beats_extra != 0) steps.push_back(step);
+      queued = '{drops, drops_extra, beats, beats_extra};
+    endfunction
+
+    function void apply_steps();
+      int n;
+      n = 0;
+      while (n < steps.size()) begin
+        if (steps[n].due <= now) begin
+          shown.drops += steps[n].change.drops;
+          shown.drops_extra += steps[n].change.drops_extra;
+          shown.beats += steps[n].change.beats;
+          shown.beats_extra += steps[n].change.beats_extra;
+          steps.delete(n);
+        end else begin
+          n++;
+        end
+      end
+    endfunction
+
+    // A run change makes counts of an earlier tick unsure. They move to the extra counts in the
+    // step that holds them, or in COUNT when the step is shown already. A tick's own counts are
+    // queued at its end and need no move.
+    function void move_to_extra(int decided, int drops_moved, int beats_moved);
+      bit drops_done;
+      bit beats_done;
+      if (decided >= now) return;
+      queued.drops -= drops_moved;
+      queued.drops_extra += drops_moved;
+      queued.beats -= beats_moved;
+      queued.beats_extra += beats_moved;
+      drops_done = (drops_moved == 0);
+      beats_done = (beats_moved == 0);
+      foreach (steps[n]) begin
+        if (steps[n].decided == decided && !drops_done && steps[n].due == decided + DROPS_DELAY) begin
+          steps[n].change.drops -= drops_moved;
+          steps[n].change.drops_extra += drops_moved;
+          drops_done = 1'b1;
+        end else if (steps[n].decided == decided && !beats_done && steps[n].due == decided + BEATS_DELAY) begin
+          steps[n].change.beats -= beats_moved;
+          steps[n].change.beats_extra += beats_moved;
+          beats_done = 1'b1;
+        end
+      end
+      if (!drops_done) begin
+        shown.drops -= drops_moved;
+        shown.drops_extra += drops_moved;
+      end
+      if (!beats_done) begin
+        shown.beats -= beats_moved;
+        shown.beats_extra += beats_moved;
+      end
     endfunction
 
     // HISTORY
     function void record_history();
       history_t entry;
+      queue_steps();
+      apply_steps();
       entry.stamp = now;
       entry.status = {frame_ok, active};
       entry.status_unsure = status_unsure;
-      entry.drops = drops;
-      entry.drops_extra = drops_extra;
-      entry.beats = beats;
-      entry.beats_extra = beats_extra;
+      entry.drops = shown.drops;
+      entry.drops_extra = shown.drops_extra;
+      entry.beats = shown.beats;
+      entry.beats_extra = shown.beats_extra;
       entry.frames = frames;
       entry.frames_extra = frames_extra;
       if (history.size() > 0) begin
@@ -673,12 +775,14 @@ package lpe_model_pkg;
           entry.optional = 1'b1;
           drops -= entry.assignment.drops;
           drops_extra += entry.assignment.drops;
+          move_to_extra(events[n].decided, entry.assignment.drops, 0);
           if (entry.column == 10'd1023) fault("run is cleared while column 1023 is in flight");
         end
       end
       if (events[n].beats_counted > 0) begin
         beats -= events[n].beats_counted;
         beats_extra += events[n].beats_counted;
+        move_to_extra(events[n].decided, 0, events[n].beats_counted);
         events[n].beats_counted = 0;
       end
     endfunction
@@ -697,7 +801,7 @@ package lpe_model_pkg;
       else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) next.line_row[(word - ADDR_LINE_ROW) >> 2] = data[10:0];
       else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) next.xmap[(word - ADDR_XMAP) >> 2] = data;
       else if (word >= ADDR_COEF) begin
-        next.coef[(word - ADDR_COEF) >> 2] = data;
+        for (int k = 0; k < LANES; k++) next.coef[k][(word - ADDR_COEF) >> 2] = data;
         next.coef_loaded[(word - ADDR_COEF) >> 2] = 1'b1;
       end
       else return RESP_SLVERR;
@@ -743,7 +847,7 @@ package lpe_model_pkg;
       else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) data = {21'b0, cfg.line_row[(word - ADDR_LINE_ROW) >> 2]};
       else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) data = cfg.xmap[(word - ADDR_XMAP) >> 2];
       else if (word >= ADDR_COEF) begin
-        data = cfg.coef[(word - ADDR_COEF) >> 2];
+        data = cfg.coef[0][(word - ADDR_COEF) >> 2];
         if (!cfg.coef_loaded[(word - ADDR_COEF) >> 2]) fault($sformatf("read of coefficient word %0d before it was loaded", (word - ADDR_COEF) >> 2));
       end
       else if (word == ADDR_STATUS || word == ADDR_COUNT || word == ADDR_FRAMES) data = '0;
@@ -800,6 +904,64 @@ package lpe_model_pkg;
         end
       end
       return 1'b0;
+    endfunction
+
+    // Every value that a read of a sampled register in this window accepts, found by asking the
+    // check itself over the span of the whole history, for the bench's trace.
+    function string accepted_values(bit [11:0] address, int handshake_stamp, int response_stamp);
+      bit [11:0] word;
+      int drops_low;
+      int drops_high;
+      int beats_low;
+      int beats_high;
+      int frames_low;
+      int frames_high;
+      string text;
+      string unused;
+      word = {address[11:2], 2'b00};
+      drops_low = COUNT_LIMIT;
+      drops_high = 0;
+      beats_low = COUNT_LIMIT;
+      beats_high = 0;
+      frames_low = 65535;
+      frames_high = 0;
+      foreach (history[n]) begin
+        if (history[n].drops < drops_low) drops_low = history[n].drops;
+        if (history[n].drops + history[n].drops_extra > drops_high) drops_high = history[n].drops + history[n].drops_extra;
+        if (history[n].beats < beats_low) beats_low = history[n].beats;
+        if (history[n].beats + history[n].beats_extra > beats_high) beats_high = history[n].beats + history[n].beats_extra;
+        if (history[n].frames < frames_low) frames_low = history[n].frames;
+        if (history[n].frames + history[n].frames_extra > frames_high) frames_high = history[n].frames + history[n].frames_extra;
+      end
+      drops_low = int'(clamp(drops_low - 1, 0, COUNT_LIMIT));
+      drops_high = int'(clamp(drops_high + 1, 0, COUNT_LIMIT));
+      beats_low = int'(clamp(beats_low - 1, 0, COUNT_LIMIT));
+      beats_high = int'(clamp(beats_high + 1, 0, COUNT_LIMIT));
+      text = "";
+      if (word == ADDR_STATUS) begin
+        for (int value = 0; value < 4; value++) begin
+          if (read_sampled_ok(address, handshake_stamp, response_stamp, 32'(value), unused)) text = {text, $sformatf(" %0d", value)};
+        end
+      end else if (word == ADDR_COUNT) begin
+        for (int d = drops_low; d <= drops_high; d++) begin
+          int first;
+          first = -1;
+          for (int b = beats_low; b <= beats_high + 1; b++) begin
+            bit accepted;
+            accepted = (b <= beats_high) && read_sampled_ok(address, handshake_stamp, response_stamp, {16'(b), 16'(d)}, unused);
+            if (accepted && first < 0) first = b;
+            if (!accepted && first >= 0) begin
+              text = {text, $sformatf(" %0d:%0d-%0d", d, first, b - 1)};
+              first = -1;
+            end
+          end
+        end
+      end else begin
+        for (int value = frames_low - 1; value <= frames_high + 1; value++) begin
+          if (read_sampled_ok(address, handshake_stamp, response_stamp, 32'(16'(value)), unused)) text = {text, $sformatf(" %0d", 16'(value))};
+        end
+      end
+      return text;
     endfunction
 
     // RESETS
@@ -864,6 +1026,7 @@ package lpe_model_pkg;
       event_record.start_column = start_column;
       event_record.waiting = was_waiting;
       event_record.beats_counted = counted;
+      event_record.decided = now;
       event_record.entry = entry;
       events.push_back(event_record);
       while (events.size() > 0 && events[0].stamp < now - 4 * FLIGHT_CYCLES) void'(events.pop_front());
@@ -957,6 +1120,15 @@ package lpe_model_pkg;
         return;
       end
 
+      // At three lanes a column needs three cycles, so a beat 0 sooner after the last accepted one
+      // is dropped with its beat 1. At four lanes no pair can come sooner than two cycles.
+      if (stamp - last_accepted_stamp < COLUMN_CYCLES) begin
+        count_beats(stamp, 2, counted);
+        dropped_columns++;
+        note_event(stamp, 1'b0, start_column, was_waiting, counted, null);
+        return;
+      end
+
       // column index rules
       if (first.frame_start) accept = (first.column == 0);
       else accept = (last_column >= 0 && int'(first.column) == last_column + 1);
@@ -969,6 +1141,7 @@ package lpe_model_pkg;
 
       begin
         lpe_expect entry;
+        last_accepted_stamp = stamp;
         entry = assign_column(stamp, first, second, unsure);
         note_event(stamp, 1'b1, start_column, was_waiting, 0, entry);
         if (unsure) begin
