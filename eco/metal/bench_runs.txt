@@ -5,6 +5,7 @@
 +test=jump
 +test=stray
 +test=line_row
++test=meet
 +test=random +seed=1:2
 +test=random +seed=3:9
 +test=random +seed=29:47

@@ -249,7 +249,7 @@ module lpe_metal_tb;
     if (why != "") begin
       report($sformatf("profile beat %0d of column %0d (in at cycle %0d): %s", beat, entry.column, entry.stamp, why));
       if (mismatches <= 25) begin
-        $display("  expected %s", describe_beat(entry.first_choice(beat)));
+        $display("  expected %s", describe_beat(entry.live_choice().first_choice(beat)));
         $display("  actual   %s", describe_beat(actual));
       end
     end
@@ -960,7 +960,8 @@ module lpe_metal_tb;
   endtask
 
   // RANDOM FRAMES AND MODE CHANGES
-  // PREDICT writes land anywhere, frame starts included, where the model accepts either mode.
+  // PREDICT writes land anywhere, frame starts included. There the model follows both modes until a
+  // beat tells them apart, and the frame must keep the mode that it matched.
   // With +broken_percent a broken frame_start column comes ahead of that share of the columns.
   task automatic test_random();
     int frames;
@@ -1091,6 +1092,50 @@ module lpe_metal_tb;
     read_registers();
   endtask
 
+  // WRITES THAT MEET FRAME STARTS
+  // After one complete frame, short frames come in pairs. The first of a pair runs in nominal
+  // prediction with the sheets 30 rows below LINE_ROW and stores their rows. PREDICT is cleared
+  // early in that frame and set again so late that the write may be in flight at the second
+  // frame's frame_start column, whose sheets lie 30 rows above LINE_ROW. Tracking from the stored
+  // rows loses every line there and nominal prediction keeps them, so the first beat tells the
+  // two modes apart, and a frame that changes to nominal prediction after its first column loses
+  // its lines in the first column and finds them in the next. The late write moves by one cycle
+  // against the columns from pair to pair, so that some pair sees the update between the frame's
+  // first two columns.
+  task automatic test_meet();
+    int pairs;
+    int columns;
+    pairs = 18;
+    columns = 48;
+    for (int f = 0; f <= 2 * pairs; f++) frame_shift[f] = (f % 2 == 0) ? 30 : -30;
+    frame_shift[0] = -30;
+    configure(20, 40);
+    set_predict(1'b1);
+    axi_write(ADDR_CTRL, 32'h1);
+
+    push_frame(0, 0, COLUMNS - 1);
+    for (int p = 0; p < pairs; p++) begin
+      push_idle(p % 3);
+      push_frame(2 * p + 1, 0, columns - 1);
+      push_frame(2 * p + 2, 0, columns - 1);
+      wait_column(2 * p + 2, 8);
+      set_predict(1'b0);
+      wait_column(2 * p + 2, columns - 1 - p / 3);
+      set_predict(1'b1);
+    end
+    settle();
+
+    model.prune_sides();
+    $display("frame starts that met the write %0d, of which a beat told the modes apart %0d", model.split_frames,
+             model.ruled_out_sides);
+    if (model.ruled_out_sides == 0) report("no write met a frame start where a beat told the modes apart");
+    expect_found(0, 1'b1, "complete nominal frame");
+    for (int p = 0; p < pairs; p++) expect_found(2 * p + 1, 1'b1, "nominal, with writes inside");
+    expect_register(ADDR_FRAMES, 32'h1, "FRAMES after one complete frame and short ones");
+    expect_register(ADDR_STATUS, 32'h3, "STATUS after the short frames");
+    read_registers();
+  endtask
+
   // SESSIONS
   // A run may list several tests and seeds, separated by colons (+seed=1:2), because the run lists
   // of the make flow turn commas into spaces. Each pair runs from both resets with a fresh model,
@@ -1134,8 +1179,10 @@ module lpe_metal_tb;
       if (model.expected[n].due[0] || model.expected[n].due[1])
         report($sformatf("profile of column %0d never checked", model.expected[n].column));
     end
-    $display("columns accepted %0d, dropped %0d, broken %0d, frame starts with either mode %0d, cycles %0d",
-             model.accepted_columns, model.dropped_columns, broken_columns, model.split_frames, cycle - session_cycle);
+    model.prune_sides();
+    $display("columns accepted %0d, dropped %0d, broken %0d, frame starts with either mode %0d, modes ruled out %0d, cycles %0d",
+             model.accepted_columns, model.dropped_columns, broken_columns, model.split_frames, model.ruled_out_sides,
+             cycle - session_cycle);
   endtask
 
   task automatic restart_bench();
@@ -1206,6 +1253,7 @@ module lpe_metal_tb;
           "jump": test_jump();
           "stray": test_stray();
           "line_row": test_line_row();
+          "meet": test_meet();
           "random": test_random();
           default: begin
             $display("BENCH FAIL: unknown test %s", test_name);

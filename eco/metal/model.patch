@@ -1,7 +1,15 @@
 diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
 --- a/model/lpe_model.sv
 +++ b/model/lpe_model.sv
-@@ -21,6 +21,7 @@
+@@ -10,6 +10,7 @@
+   localparam int OUTPUT_LIMIT = 65535;
+   localparam int COUNT_LIMIT = 65535;
+   localparam int MAX_CHOICES = 16;
++  localparam int MAX_SIDES = 8;
+ 
+   // REGISTER MAP
+   localparam bit [11:0] ADDR_ID = 12'h000;
+@@ -21,6 +22,7 @@
    localparam bit [11:0] ADDR_FRAMES = 12'h018;
    localparam bit [11:0] ADDR_LINE_ROW = 12'h040;
    localparam bit [11:0] ADDR_XMAP = 12'h060;
@@ -9,7 +17,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
    localparam bit [11:0] ADDR_COEF = 12'h800;
    localparam bit [31:0] ID_VALUE = 32'h4C50_4531;
    localparam bit [1:0] RESP_OKAY = 2'd0;
-@@ -139,6 +140,7 @@
+@@ -139,6 +141,7 @@
      bit [10:0] gate;
      bit [10:0] line_row [LINES];
      bit [31:0] xmap [LINES];
@@ -17,7 +25,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
      bit [31:0] coef [TABLE_WORDS];
      bit        coef_loaded [TABLE_WORDS];
      int        begin_stamp;
-@@ -160,6 +162,7 @@
+@@ -160,6 +163,7 @@
        run = 1'b0;
        thresh = 8'h10;
        gate = 11'h40;
@@ -25,7 +33,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        for (int j = 0; j < LINES; j++) begin
          line_row[j] = 11'(128 + 256 * j);
          xmap[j] = 32'h0100_0000;
-@@ -172,6 +175,7 @@
+@@ -172,6 +176,7 @@
        other.run = run;
        other.thresh = thresh;
        other.gate = gate;
@@ -33,61 +41,189 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        for (int j = 0; j < LINES; j++) begin
          other.line_row[j] = line_row[j];
          other.xmap[j] = xmap[j];
-@@ -362,8 +366,10 @@
+@@ -341,6 +346,74 @@
+     endfunction
+   endclass
+ 
++  // PREDICT HISTORY
++  // One history of the value of PREDICT.nominal that each frame took, with the rows and corrections
++  // that it leaves. A frame start that meets a PREDICT write may take either value, so every live
++  // history forks there. A beat that fits some histories and not others rules the others out, and
++  // with them every history forked from them. Histories whose state has become equal are joined.
++  class lpe_side;
++    bit        nominal;                   // as the running frame took it
++    int        correction [LINES];
++    bit [7:0]  memory [COLUMNS][LINES];
++    lpe_side   parents [$];
++    bit        ruled_out;
++    int        ruled_out_column;
++
++    function new();
++      nominal = 1'b0;
++      ruled_out = 1'b0;
++      ruled_out_column = -1;
++      for (int j = 0; j < LINES; j++) correction[j] = 0;
++      for (int c = 0; c < COLUMNS; c++) begin
++        for (int j = 0; j < LINES; j++) memory[c][j] = '0;
++      end
++    endfunction
++
++    function lpe_side child(bit value);
++      lpe_side next;
++      next = new();
++      next.nominal = value;
++      for (int j = 0; j < LINES; j++) next.correction[j] = correction[j];
++      for (int c = 0; c < COLUMNS; c++) begin
++        for (int j = 0; j < LINES; j++) next.memory[c][j] = memory[c][j];
++      end
++      next.parents.push_back(this);
++      return next;
++    endfunction
++
++    function bit alive();
++      if (ruled_out) return 1'b0;
++      if (parents.size() == 0) return 1'b1;
++      foreach (parents[n]) begin
++        if (parents[n].alive()) return 1'b1;
++      end
++      return 1'b0;
++    endfunction
++
++    function int ruled_out_at();
++      int at;
++      if (ruled_out) return ruled_out_column;
++      at = -1;
++      foreach (parents[n]) begin
++        if (!parents[n].alive() && parents[n].ruled_out_at() > at) at = parents[n].ruled_out_at();
++      end
++      return at;
++    endfunction
++
++    function bit same_state(lpe_side other);
++      if (nominal != other.nominal) return 1'b0;
++      for (int j = 0; j < LINES; j++) begin
++        if (correction[j] != other.correction[j]) return 1'b0;
++      end
++      for (int c = 0; c < COLUMNS; c++) begin
++        for (int j = 0; j < LINES; j++) begin
++          if (memory[c][j] != other.memory[c][j]) return 1'b0;
++        end
++      end
++      return 1'b1;
++    endfunction
++  endclass
++
+   // EXPECTED PROFILE OF ONE ACCEPTED COLUMN
+   class lpe_expect;
+     int            stamp;
+@@ -362,8 +435,12 @@
      int            map_count [LINES];
      bit            due [2];
      int            seen_cycle [2];
-+    lpe_expect     other;           // the same column under the other PREDICT choice
++    lpe_side       side;                  // PREDICT history that this expectation follows
++    bit            nominal;
++    lpe_expect     alternatives [$];      // the same column under the other live histories
  
      function new();
-+      other = null;
++      side = null;
        optional = 1'b0;
        due[0] = 1'b1;
        due[1] = 1'b1;
-@@ -410,6 +416,7 @@
+@@ -410,6 +487,9 @@
            end
          end
        end
-+      if (other != null && !other.add_output(cfg)) loaded = 1'b0;
++      foreach (alternatives[n]) begin
++        if (!alternatives[n].add_output(cfg)) loaded = 1'b0;
++      end
        return loaded;
      endfunction
  
-@@ -435,6 +442,7 @@
-     // Checks one beat; returns an empty string on a match.
+@@ -432,8 +512,52 @@
+       return value;
+     endfunction
+ 
+-    // Checks one beat; returns an empty string on a match.
++    // The expectation of the first history that no beat has ruled out yet.
++    function lpe_expect live_choice();
++      if (side.alive()) return this;
++      foreach (alternatives[n]) begin
++        if (alternatives[n].side.alive()) return alternatives[n];
++      end
++      return this;
++    endfunction
++
++    // Checks one beat against every live history; returns an empty string on a match. A beat that
++    // fits only some of them rules out the rest. A beat that fits only a history that an earlier
++    // beat ruled out shows a frame that changed its PREDICT value.
      function string compare(int beat, profile_beat_t actual);
++      lpe_expect options [$];
++      string     reasons [$];
++      bit        any_fit;
++      options.push_back(this);
++      foreach (alternatives[n]) options.push_back(alternatives[n]);
++      any_fit = 1'b0;
++      foreach (options[n]) begin
++        reasons.push_back(options[n].compare_side(beat, actual));
++        if (reasons[n] == "" && options[n].side.alive()) any_fit = 1'b1;
++      end
++
++      if (any_fit) begin
++        foreach (options[n]) begin
++          if (reasons[n] != "" && options[n].side.alive()) begin
++            options[n].side.ruled_out = 1'b1;
++            options[n].side.ruled_out_column = int'(column);
++          end
++        end
++        return "";
++      end
++      foreach (options[n]) begin
++        if (reasons[n] == "")
++          return $sformatf("the frame changed its PREDICT value: the beat fits nominal %0d, which column %0d ruled out",
++                           options[n].nominal, options[n].side.ruled_out_at());
++      end
++      foreach (options[n]) begin
++        if (options[n].side.alive()) return reasons[n];
++      end
++      return reasons[0];
++    endfunction
++
++    // One beat under this history alone.
++    function string compare_side(int beat, profile_beat_t actual);
        profile_beat_t wanted;
-+      if (other != null && other.compare(beat, actual) == "") return "";
        wanted = first_choice(beat);
        if (actual.frame_start != wanted.frame_start || actual.beat != wanted.beat || actual.column != wanted.column)
-         return "header";
-@@ -518,6 +526,14 @@
-     int           correction [LINES];
-     bit [7:0]     memory [COLUMNS][LINES];
+@@ -515,8 +639,7 @@
+     int           release_edges;
+ 
+     // assigner
+-    int           correction [LINES];
+-    bit [7:0]     memory [COLUMNS][LINES];
++    lpe_side      sides [$];              // live PREDICT histories
      bit           memory_written [COLUMNS];
-+    bit           frame_nominal;          // PREDICT.nominal as the running frame took it
-+
-+    // A PREDICT write in flight at a frame start leaves the frame free to take either value. The
-+    // model then follows both until their rows and corrections agree again.
-+    bit           split;
-+    bit           other_nominal;
-+    int           other_correction [LINES];
-+    bit [7:0]     other_memory [COLUMNS][LINES];
  
      // counters
-     int           drops;
-@@ -531,6 +547,7 @@
+@@ -531,23 +654,27 @@
      // statistics for the bench
      int           accepted_columns;
      int           dropped_columns;
 +    int           split_frames;           // frame starts that met a PREDICT write
++    int           ruled_out_sides;        // histories that a beat ruled out
  
      function new();
        lpe_config first;
-@@ -542,12 +559,14 @@
-         memory_written[c] = 1'b0;
-         for (int j = 0; j < LINES; j++) memory[c][j] = '0;
-       end
-+      split = 1'b0;
++      lpe_side root;
+       first = new();
+       versions.push_back(first);
+       error_count = 0;
+       now = 0;
+-      for (int c = 0; c < COLUMNS; c++) begin
+-        memory_written[c] = 1'b0;
+-        for (int j = 0; j < LINES; j++) memory[c][j] = '0;
+-      end
++      for (int c = 0; c < COLUMNS; c++) memory_written[c] = 1'b0;
++      root = new();
++      sides.push_back(root);
        core_held = 1'b1;
        release_stamp = -1000000;
        release_edges = RELEASE_EDGES;
@@ -95,24 +231,23 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        accepted_columns = 0;
        dropped_columns = 0;
 +      split_frames = 0;
++      ruled_out_sides = 0;
        record_history();
      endfunction
  
-@@ -566,7 +585,12 @@
+@@ -566,7 +693,10 @@
        active = 1'b0;
        frame_ok = 1'b0;
        last_column = -1;
 -      for (int j = 0; j < LINES; j++) correction[j] = 0;
-+      frame_nominal = 1'b0;
-+      other_nominal = 1'b0;
-+      for (int j = 0; j < LINES; j++) begin
-+        correction[j] = 0;
-+        other_correction[j] = 0;
++      foreach (sides[n]) begin
++        sides[n].nominal = 1'b0;
++        for (int j = 0; j < LINES; j++) sides[n].correction[j] = 0;
 +      end
        drops = 0;
        drops_extra = 0;
        beats = 0;
-@@ -696,6 +720,7 @@
+@@ -696,6 +826,7 @@
        else if (word == ADDR_GATE) next.gate = data[10:0];
        else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) next.line_row[(word - ADDR_LINE_ROW) >> 2] = data[10:0];
        else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) next.xmap[(word - ADDR_XMAP) >> 2] = data;
@@ -120,7 +255,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        else if (word >= ADDR_COEF) begin
          next.coef[(word - ADDR_COEF) >> 2] = data;
          next.coef_loaded[(word - ADDR_COEF) >> 2] = 1'b1;
-@@ -742,6 +767,7 @@
+@@ -742,6 +873,7 @@
        else if (word == ADDR_GATE) data = {21'b0, cfg.gate};
        else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) data = {21'b0, cfg.line_row[(word - ADDR_LINE_ROW) >> 2]};
        else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) data = cfg.xmap[(word - ADDR_XMAP) >> 2];
@@ -128,14 +263,15 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        else if (word >= ADDR_COEF) begin
          data = cfg.coef[(word - ADDR_COEF) >> 2];
          if (!cfg.coef_loaded[(word - ADDR_COEF) >> 2]) fault($sformatf("read of coefficient word %0d before it was loaded", (word - ADDR_COEF) >> 2));
-@@ -979,8 +1005,103 @@
+@@ -979,8 +1111,129 @@
        end
      endfunction
  
-+    // PREDICT.nominal at a frame start, from the last write answered before the column and any
-+    // write already taken by then.
-+    function void choose_nominal(int stamp);
++    // PREDICT.nominal at a frame start is the value of the last write answered before the column,
++    // or that of any write taken by then.
++    function void take_predict(int stamp);
 +      int k;
++      int count;
 +      bit settled;
 +      bit either;
 +      k = first_version(stamp);
@@ -144,73 +280,98 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
 +      for (int n = k + 1; n < versions.size(); n++) begin
 +        if (versions[n].begin_stamp <= stamp && versions[n].predict != settled) either = 1'b1;
 +      end
-+      frame_nominal = settled;
-+      other_nominal = settled;
-+
-+      // Without a complete frame both choices read LINE_ROW.
-+      if (!either || !frame_ok) return;
-+      if (split) begin
-+        fault("a PREDICT write meets a frame start while an earlier one is still unresolved");
-+      end else begin
-+        split = 1'b1;
-+        split_frames++;
-+        for (int c = 0; c < COLUMNS; c++) begin
-+          for (int j = 0; j < LINES; j++) other_memory[c][j] = memory[c][j];
-+        end
-+        for (int j = 0; j < LINES; j++) other_correction[j] = correction[j];
++      foreach (sides[n]) begin
++        sides[n].nominal = settled;
++        for (int j = 0; j < LINES; j++) sides[n].correction[j] = 0;
 +      end
-+      other_nominal = !settled;
++      join_sides();
++
++      // Before a complete frame both values read LINE_ROW.
++      if (!either || !frame_ok) return;
++      split_frames++;
++      count = sides.size();
++      if (2 * count > MAX_SIDES) begin
++        fault($sformatf("a PREDICT write meets a frame start while %0d histories are live", count));
++        return;
++      end
++      for (int n = 0; n < count; n++) begin
++        lpe_side parent;
++        parent = sides[n];
++        sides[n] = parent.child(settled);
++        sides.push_back(parent.child(!settled));
++      end
 +    endfunction
 +
-+    function bit sides_agree();
-+      if (frame_nominal != other_nominal) return 1'b0;
-+      for (int j = 0; j < LINES; j++) begin
-+        if (correction[j] != other_correction[j]) return 1'b0;
-+      end
-+      for (int c = 0; c < COLUMNS; c++) begin
-+        for (int j = 0; j < LINES; j++) begin
-+          if (memory[c][j] != other_memory[c][j]) return 1'b0;
++    function void join_sides();
++      for (int a = 0; a < sides.size(); a++) begin
++        for (int b = sides.size() - 1; b > a; b--) begin
++          if (sides[a].same_state(sides[b])) begin
++            lpe_side joined;
++            joined = sides[a].child(sides[a].nominal);
++            joined.parents.push_back(sides[b]);
++            sides[a] = joined;
++            sides.delete(b);
++          end
 +        end
 +      end
-+      return 1'b1;
++    endfunction
++
++    // Drops the histories that a beat has ruled out. A single history left takes no parents, since
++    // no beat can rule it out then.
++    function void prune_sides();
++      int live;
++      live = 0;
++      foreach (sides[n]) live += int'(sides[n].alive());
++      if (live == 0) begin
++        fault("every PREDICT history has been ruled out");
++        return;
++      end
++      for (int n = sides.size() - 1; n >= 0; n--) begin
++        if (!sides[n].alive()) begin
++          sides.delete(n);
++          ruled_out_sides++;
++        end
++      end
++      if (sides.size() == 1) sides[0].parents.delete();
 +    endfunction
 +
      function lpe_expect assign_column(int stamp, column_beat_t first, column_beat_t second, bit unsure);
        lpe_expect entry;
 +      int column;
++      int low;
++      int high;
 +
 +      column = int'(first.column);
++      prune_sides();
 +
 +      // frame state
 +      if (first.frame_start) begin
 +        waiting = 1'b0;
 +        active = 1'b1;
-+        for (int j = 0; j < LINES; j++) begin
-+          correction[j] = 0;
-+          other_correction[j] = 0;
-+        end
-+        choose_nominal(stamp);
++        take_predict(stamp);
 +      end
 +      last_column = column;
 +      if (frame_ok && !memory_written[column]) fault($sformatf("column %0d reads rows that were never written", column));
 +
-+      entry = column_entry(stamp, first, second, 1'b0);
-+      drops += entry.assignment.drops;
-+      if (split) begin
-+        int low;
-+        int high;
-+        entry.other = column_entry(stamp, first, second, 1'b1);
-+        low = entry.assignment.drops;
-+        high = entry.other.assignment.drops;
-+        if (high < low) begin
-+          low = high;
-+          high = entry.assignment.drops;
++      // one expectation for each live history
++      entry = null;
++      foreach (sides[n]) begin
++        lpe_expect option;
++        option = column_entry(stamp, first, second, sides[n]);
++        if (entry == null) begin
++          entry = option;
++          low = option.assignment.drops;
++          high = low;
++        end else begin
++          entry.alternatives.push_back(option);
++          if (option.assignment.drops < low) low = option.assignment.drops;
++          if (option.assignment.drops > high) high = option.assignment.drops;
 +        end
-+        drops += low - entry.assignment.drops;
-+        drops_extra += high - low;
-+        if (sides_agree()) split = 1'b0;
 +      end
++      drops += low;
++      drops_extra += high - low;
 +      memory_written[column] = 1'b1;
++      if (sides.size() > 1) join_sides();
 +
 +      // frame end
 +      if (column == COLUMNS - 1) begin
@@ -226,13 +387,20 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
 +      return entry;
 +    endfunction
 +
-+    // One column on one side: the main one, or the other PREDICT choice while the model is split.
-+    function lpe_expect column_entry(int stamp, column_beat_t first, column_beat_t second, bit other_side);
++    // One column under one PREDICT history.
++    function lpe_expect column_entry(int stamp, column_beat_t first, column_beat_t second, lpe_side side);
 +      lpe_expect entry;
        lpe_config cfg;
        int k;
        int column;
-@@ -995,19 +1116,12 @@
+@@ -990,24 +1243,19 @@
+       entry.stamp = stamp;
+       entry.frame_start = first.frame_start;
+       entry.column = first.column;
++      entry.side = side;
++      entry.nominal = side.nominal;
+       for (int i = 0; i < 4; i++) begin
+         entry.candidates[i] = first.candidates[i];
          entry.candidates[4 + i] = second.candidates[i];
        end
  
@@ -244,40 +412,35 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
 -      end
 -      last_column = column;
 -      entry.from_memory = frame_ok;
-+      // base rows and corrections of this side
-+      entry.from_memory = frame_ok && !(other_side ? other_nominal : frame_nominal);
++      // base rows and corrections
++      entry.from_memory = frame_ok && !side.nominal;
        for (int j = 0; j < LINES; j++) begin
 -        entry.correction_in[j] = correction[j];
 -        entry.memory_base[j] = 8 * int'(memory[column][j]);
-+        entry.correction_in[j] = other_side ? other_correction[j] : correction[j];
-+        entry.memory_base[j] = 8 * int'(other_side ? other_memory[column][j] : memory[column][j]);
++        entry.correction_in[j] = side.correction[j];
++        entry.memory_base[j] = 8 * int'(side.memory[column][j]);
        end
 -      if (frame_ok && !memory_written[column]) fault($sformatf("column %0d reads rows that were never written", column));
  
        // assignment under every version the column may see
        k = first_version(stamp);
-@@ -1026,12 +1140,15 @@
+@@ -1026,12 +1274,10 @@
  
        // corrections and write-back
        for (int j = 0; j < LINES; j++) begin
 -        correction[j] = entry.assignment.correction[j];
 -        if (correction[j] < -2048 || correction[j] > 2047) fault("correction outside 12 bits");
 -        memory[column][j] = 8'(entry.assignment.written[j] >> 3);
-+        if (entry.assignment.correction[j] < -2048 || entry.assignment.correction[j] > 2047) fault("correction outside 12 bits");
-+        if (other_side) begin
-+          other_correction[j] = entry.assignment.correction[j];
-+          other_memory[column][j] = 8'(entry.assignment.written[j] >> 3);
-+        end else begin
-+          correction[j] = entry.assignment.correction[j];
-+          memory[column][j] = 8'(entry.assignment.written[j] >> 3);
-+        end
++        side.correction[j] = entry.assignment.correction[j];
++        if (side.correction[j] < -2048 || side.correction[j] > 2047) fault("correction outside 12 bits");
++        side.memory[column][j] = 8'(entry.assignment.written[j] >> 3);
        end
 -      memory_written[column] = 1'b1;
 -      drops += entry.assignment.drops;
  
        // fit
        for (int j = 0; j < LINES; j++) begin
-@@ -1050,18 +1167,6 @@
+@@ -1050,18 +1296,6 @@
          if (!entry.add_output(versions[n]))
            fault($sformatf("column %0d uses a coefficient word that was never loaded", column));
        end
