@@ -90,6 +90,7 @@ module lpe_tb;
   int        frame_columns_seen;
   bit        keep_checked;
   lpe_expect checked [$];
+  bit        trace;              // TRACE lines of stimulus and expectations, for comparing benches
 
   // column stream
   bit [160:0] stream [$];
@@ -151,11 +152,32 @@ module lpe_tb;
     return text;
   endfunction
 
+  // Every profile beat that the check accepts, as header, peak and the z and x choices of each line.
+  function automatic string describe_choices(lpe_expect entry, int beat);
+    string text;
+    text = $sformatf("fs %0d beat %0d col %0d optional %0d |", entry.frame_start, beat, entry.column, entry.optional);
+    for (int k = 0; k < 4; k++) begin
+      int j;
+      j = 4 * beat + k;
+      if (!entry.assignment.found[j]) begin
+        text = {text, " [-]"};
+      end else begin
+        text = {text, $sformatf(" [p%0d z", entry.peak[j])};
+        for (int n = 0; n < entry.z_count[j]; n++) text = {text, (n > 0) ? "," : " ", $sformatf("%0d", entry.z_choices[j][n])};
+        text = {text, " x"};
+        for (int n = 0; n < entry.x_count[j]; n++) text = {text, (n > 0) ? "," : " ", $sformatf("%0d", entry.x_choices[j][n])};
+        text = {text, "]"};
+      end
+    end
+    return text;
+  endfunction
+
   // PROFILE CHECK
   // A due beat must match the model, and every other cycle must be idle with zero data.
   function automatic void check_beat(lpe_expect entry, int beat);
     profile_beat_t actual;
     string why;
+    if (trace) $display("TRACE profile %0d in %0d %s", cycle, entry.stamp, describe_choices(entry, beat));
     entry.due[beat] = 1'b0;
     entry.seen_cycle[beat] = cycle;
     if (prof_valid !== 1'b1) begin
@@ -229,6 +251,11 @@ module lpe_tb;
     stream.push_back({1'b1, data});
   endfunction
 
+  // At three lanes an idle cycle follows every column that may be accepted.
+  function automatic void push_spacing();
+    push_idle(COLUMN_CYCLES - 2);
+  endfunction
+
   function automatic void push_column(bit frame_start, int column, candidate_t slots [LINES]);
     column_beat_t first;
     column_beat_t second;
@@ -237,6 +264,7 @@ module lpe_tb;
     make_beats(frame_start, column, slots, reserved[3:0], reserved[7:4], first, second);
     push_beat(first);
     push_beat(second);
+    push_spacing();
   endfunction
 
   function automatic void drive_stream();
@@ -248,6 +276,7 @@ module lpe_tb;
     if (!item[160]) data = {junk.next(), junk.next(), junk.next(), junk.next(), junk.next()};
     col_valid = item[160];
     col_data = data;
+    if (trace && item[160]) $display("TRACE column %0d %h", cycle, data);
     if (item[160]) begin
       driven_column = int'(data.column);
       driven_beats++;
@@ -454,6 +483,8 @@ module lpe_tb;
       commands_since_cfg_reset++;
       last_served = 1;
       if (write_cmd.check) write_cmd.expect_resp = model.write_begin(cycle, write_cmd.address, write_cmd.data, write_cmd.strobe);
+      if (trace) $display("TRACE write %0d %h %h %h check %0d wants %0d", cycle, write_cmd.address, write_cmd.data,
+                          write_cmd.strobe, write_cmd.check, write_cmd.expect_resp);
     end
     if (read_shake) begin
       read_cmd.taken = 1'b1;
@@ -462,6 +493,7 @@ module lpe_tb;
       commands_since_cfg_reset++;
       last_served = 0;
       if (read_cmd.check) read_cmd.expect_resp = model.read_plain(read_cmd.address, read_cmd.expect_data);
+      if (trace) $display("TRACE read %0d %h check %0d", cycle, read_cmd.address, read_cmd.check);
     end
 
     // core reset while an access waits
@@ -479,6 +511,7 @@ module lpe_tb;
           write_cmd.answered = 1'b1;
           write_cmd.response_cfg = cfg_cycle;
           write_cmd.resp = s_axil_bresp;
+          if (trace) $display("TRACE write_response %0d %0d", cycle, s_axil_bresp);
           if (write_cmd.check) model.write_end(cycle);
           if (!rst_core_n && cfg_cycle > write_cmd.handshake_cfg + 8) report("write answered late while the core is in reset");
           if (cfg_cycle > response_limit(write_cmd))
@@ -509,6 +542,7 @@ module lpe_tb;
           read_cmd.response_cfg = cfg_cycle;
           read_cmd.resp = s_axil_rresp;
           read_cmd.read_data = s_axil_rdata;
+          if (trace) $display("TRACE read_response %0d %0d %h", cycle, s_axil_rresp, s_axil_rdata);
           if (!rst_core_n && cfg_cycle > read_cmd.handshake_cfg + 8) report("read answered late while the core is in reset");
           if (cfg_cycle > response_limit(read_cmd))
             report($sformatf("read response %0d clk_cfg cycles after the handshake", cfg_cycle - read_cmd.handshake_cfg));
@@ -545,6 +579,13 @@ module lpe_tb;
     if ($isunknown({s_axil_rresp, s_axil_rdata})) begin
       report($sformatf("read of %h returned unknown bits", command.address));
       return;
+    end
+    if (trace) begin
+      if (model.is_sampled(command.address))
+        $display("TRACE read_accepts %0d %h OKAY with%s", cycle, command.address,
+                 model.accepted_values(command.address, command.handshake_stamp, cycle));
+      else
+        $display("TRACE read_accepts %0d %h %0d with %h", cycle, command.address, command.expect_resp, command.expect_data);
     end
     if (model.is_sampled(command.address)) begin
       string wanted;
@@ -592,6 +633,7 @@ module lpe_tb;
   endtask
 
   function automatic void assert_core_reset();
+    if (trace) $display("TRACE rst_core_n %0d 0", cycle);
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     core_assert_cfg = cfg_cycle;
@@ -600,6 +642,7 @@ module lpe_tb;
   endfunction
 
   function automatic void release_core_reset();
+    if (trace) $display("TRACE rst_core_n %0d 1 test_mode %0d", cycle, test_mode);
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
     core_release_cfg = cfg_cycle;
@@ -607,6 +650,7 @@ module lpe_tb;
   endfunction
 
   function automatic void assert_cfg_reset();
+    if (trace) $display("TRACE rst_cfg_n %0d 0", cycle);
     rst_cfg_n = 1'b0;
     cfg_in_reset = 1'b1;
     if (is_waiting(write_cmd) || is_waiting(read_cmd))
@@ -618,6 +662,7 @@ module lpe_tb;
   endfunction
 
   function automatic void release_cfg_reset();
+    if (trace) $display("TRACE rst_cfg_n %0d 1", cycle);
     rst_cfg_n = 1'b1;
     cfg_in_reset = 1'b0;
     cfg_release_cfg = cfg_cycle;
@@ -632,11 +677,14 @@ module lpe_tb;
   endtask
 
   // A pulse that may start and end at the clk_core edge between two clk_cfg edges.
+  // The four-lane runs keep their pulses of one and two clk_core cycles, shorter than the two
+  // clk_cfg cycles that a reset pulse needs. In test mode a one-cycle pulse trips the join's
+  // labels_follow_columns assertion, so at three lanes every pulse is three cycles longer.
   task automatic core_reset_cycles(int core_cycles);
     @(posedge clk_core);
     #1;
     assert_core_reset();
-    repeat (core_cycles) @(posedge clk_core);
+    repeat (core_cycles + ((LANES == 3) ? 3 : 0)) @(posedge clk_core);
     #1;
     release_core_reset();
   endtask
@@ -694,6 +742,14 @@ module lpe_tb;
     end
   endtask
 
+  // A COEF read returns copy 0 only, so words of every line are written where later columns read
+  // them, and a copy that misses a write shows in the profiles of its lane's lines.
+  task automatic write_segment(int segment, lpe_random source);
+    for (int line = 0; line < LINES; line++) begin
+      axi_write(ADDR_COEF + 12'(4 * (line * 64 + segment)), table_word(line * 64 + segment, 1, source));
+    end
+  endtask
+
   task automatic read_table(int first, int last);
     bit [31:0] value;
     for (int address = first; address <= last; address++) axi_read(ADDR_COEF + 12'(4 * address), value);
@@ -738,6 +794,7 @@ module lpe_tb;
   task automatic expect_register(bit [11:0] address, bit [31:0] mask, bit [31:0] wanted, string what);
     bit [31:0] value;
     axi_read(address, value);
+    if (trace) $display("TRACE register_accepts %h mask %h with %h", address, mask, wanted);
     if ((value & mask) !== wanted) report($sformatf("%s: read %h, expected %h", what, value & mask, wanted));
   endtask
 
@@ -871,6 +928,7 @@ module lpe_tb;
     push_idle(6);
     push_scene_frame(scene, 4, 0, 63, 1'b1);
     wait_done(command);
+    if (trace) $display("TRACE register_accepts %h mask ffffffff with 00000000", command.address);
     if (command.read_data !== 32'h0) report($sformatf("COUNT read across a core reset gave %h", command.read_data));
     settle();
 
@@ -910,7 +968,7 @@ module lpe_tb;
 
     // resets of one, two and five clk_core cycles at both column phases, with beats streaming
     foreach (pulses[n]) begin
-      for (int phase = 0; phase < 2; phase++) stream_through_reset(scene, 6, pulses[n], phase);
+      for (int phase = 0; phase < COLUMN_CYCLES; phase++) stream_through_reset(scene, 6, pulses[n], phase);
     end
     expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'd1, "STATUS after resets under streaming beats");
   endtask
@@ -1060,6 +1118,7 @@ module lpe_tb;
       address = rng.below(LINES) * 64 + (column >> 4);
       axi_write(ADDR_COEF + 12'(4 * address), table_word(address, rng.chance(50) ? 1 : 0));
       if (rng.chance(10)) axi_read(ADDR_COEF + 12'(4 * address), value);
+      if (LANES == 3) write_segment(((driven_column + 32) >> 4) % 64, rng);
     end
     axi_random_delays = 1'b0;
     settle();
@@ -1589,6 +1648,7 @@ module lpe_tb;
     make_beats(frame_start, column, slots, 4'h0, 4'h0, first, second);
     push_beat(first);
     push_beat(second);
+    if (lone_beats == 0) push_spacing();
     first.frame_start = 1'b0;
     first.column = 10'(lone_column);
     for (int n = 0; n < lone_beats; n++) push_beat(first);
@@ -1787,20 +1847,37 @@ module lpe_tb;
         end
         push_beat(first);
         push_beat(second);
+        push_spacing();
       end
       7: begin
         push_beat(first);
         push_beat(first);
         push_beat(second);
+        push_spacing();
         return column + 1;
       end
       default: begin
         push_beat(first);
         push_beat(second);
+        if (LANES == 3) begin
+          if (fault_percent > 0 && rng.chance(4)) push_early(slots, column + 1, max_column);
+          else push_spacing();
+        end
         return column + 1;
       end
     endcase
     return column;
+  endfunction
+
+  // The next column, or the next frame's first, right after an accepted column at three lanes.
+  // The input stage drops it for its spacing, and the caller sends the same column again.
+  function automatic void push_early(candidate_t slots [LINES], int column, int max_column);
+    column_beat_t first;
+    column_beat_t second;
+    if (column >= max_column) column = 0;
+    make_beats(column == 0, column, slots, 4'h0, 4'h0, first, second);
+    push_beat(first);
+    push_beat(second);
   endfunction
 
   task automatic random_traffic(lpe_scene scene, int columns_total, bit full_frame, int fault_percent);
@@ -1865,7 +1942,8 @@ module lpe_tb;
       choice = side_rng.below(100);
       address = side_rng.below(LINES) * 64;
       address += side_rng.below(table_full ? 64 : 8);
-      if (choice < 25) axi_write(ADDR_COEF + 12'(4 * address), table_word(address, 1, side_rng));
+      if (choice < 25 && LANES == 3) write_segment(((driven_column + 32) >> 4) % (table_full ? 64 : 8), side_rng);
+      else if (choice < 25) axi_write(ADDR_COEF + 12'(4 * address), table_word(address, 1, side_rng));
       else if (choice < 35) axi_read(ADDR_COEF + 12'(4 * address), value);
       else if (choice < 45) axi_write(ADDR_XMAP + 12'(4 * (address >> 6)), table_word(address, 1, side_rng));
       else if (choice < 60) axi_read(ADDR_COUNT, value);
@@ -1962,12 +2040,11 @@ module lpe_tb;
     read_registers();
   endtask
 
-  // MAIN
-  initial begin
-    test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // SEED RANGES
+  // +seed=A:B runs the random test for seeds A to B in one simulation. Each seed starts from both
+  // resets with a fresh model, half a core period before a clk_cfg rising edge as a run of its own
+  // does, and a seed that fails is named in its own line.
+  function automatic void clear_state();
     model = new();
     rng = new(seed);
     side_rng = new(seed + 3000);
@@ -1996,6 +2073,60 @@ module lpe_tb;
     random_done = 1'b0;
     write_cmd = null;
     read_cmd = null;
+    stream.delete();
+    write_queue.delete();
+    read_queue.delete();
+    checked.delete();
+  endfunction
+
+  task automatic finish_seed(ref int failed_seeds);
+    axi_idle();
+    settle();
+    foreach (model.expected[n]) begin
+      if (model.expected[n].due[0] || model.expected[n].due[1])
+        report($sformatf("profile of column %0d never checked", model.expected[n].column));
+    end
+    if (mismatches == 0 && model.error_count == 0) begin
+      $display("seed %0d PASS, columns accepted %0d, dropped %0d", seed, model.accepted_columns, model.dropped_columns);
+    end else begin
+      $display("seed %0d FAIL: %0d mismatches, %0d model faults", seed, mismatches, model.error_count);
+      failed_seeds++;
+    end
+  endtask
+
+  task automatic run_seed_range(int first_seed, int last_seed);
+    int failed_seeds;
+    failed_seeds = 0;
+    for (seed = first_seed; seed <= last_seed; seed++) begin
+      if (seed != first_seed) begin
+        @(posedge clk_cfg);
+        @(negedge clk_core);
+        @(negedge clk_core);
+        #1;
+        clear_state();
+        watchdog_cycles = cycle + 120000;
+      end
+      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+      start_bench();
+      test_random();
+      finish_seed(failed_seeds);
+    end
+    if (failed_seeds == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d of %0d seeds failed", failed_seeds, last_seed - first_seed + 1);
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    string seed_text;
+    int first_seed;
+    int last_seed;
+    test_name = "workload";
+    seed = 1;
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    clear_state();
 
     col_valid = 1'b0;
     col_data = '0;
@@ -2011,6 +2142,13 @@ module lpe_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+
+    if (test_name == "random" && $value$plusargs("seed=%s", seed_text)
+        && $sscanf(seed_text, "%d:%d", first_seed, last_seed) == 2) begin
+      seed = first_seed;
+      clear_state();
+      run_seed_range(first_seed, last_seed);
+    end
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     if (test_name == "second_review") begin

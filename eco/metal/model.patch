@@ -1,7 +1,7 @@
 diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
 --- a/model/lpe_model.sv
 +++ b/model/lpe_model.sv
-@@ -10,6 +10,7 @@
+@@ -15,6 +15,7 @@
    localparam int OUTPUT_LIMIT = 65535;
    localparam int COUNT_LIMIT = 65535;
    localparam int MAX_CHOICES = 16;
@@ -9,7 +9,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
    // REGISTER MAP
    localparam bit [11:0] ADDR_ID = 12'h000;
-@@ -21,6 +22,7 @@
+@@ -26,6 +27,7 @@
    localparam bit [11:0] ADDR_FRAMES = 12'h018;
    localparam bit [11:0] ADDR_LINE_ROW = 12'h040;
    localparam bit [11:0] ADDR_XMAP = 12'h060;
@@ -17,15 +17,15 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
    localparam bit [11:0] ADDR_COEF = 12'h800;
    localparam bit [31:0] ID_VALUE = 32'h4C50_4531;
    localparam bit [1:0] RESP_OKAY = 2'd0;
-@@ -139,6 +141,7 @@
+@@ -151,6 +153,7 @@
      bit [10:0] gate;
      bit [10:0] line_row [LINES];
      bit [31:0] xmap [LINES];
 +    bit        predict;
-     bit [31:0] coef [TABLE_WORDS];
+     bit [31:0] coef [LANES][TABLE_WORDS];   // one copy a calibration lane
      bit        coef_loaded [TABLE_WORDS];
      int        begin_stamp;
-@@ -160,6 +163,7 @@
+@@ -172,6 +175,7 @@
        run = 1'b0;
        thresh = 8'h10;
        gate = 11'h40;
@@ -33,7 +33,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        for (int j = 0; j < LINES; j++) begin
          line_row[j] = 11'(128 + 256 * j);
          xmap[j] = 32'h0100_0000;
-@@ -172,6 +176,7 @@
+@@ -184,6 +188,7 @@
        other.run = run;
        other.thresh = thresh;
        other.gate = gate;
@@ -41,7 +41,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        for (int j = 0; j < LINES; j++) begin
          other.line_row[j] = line_row[j];
          other.xmap[j] = xmap[j];
-@@ -341,6 +346,74 @@
+@@ -353,6 +358,74 @@
      endfunction
    endclass
  
@@ -116,7 +116,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
    // EXPECTED PROFILE OF ONE ACCEPTED COLUMN
    class lpe_expect;
      int            stamp;
-@@ -362,8 +435,12 @@
+@@ -374,8 +447,12 @@
      int            map_count [LINES];
      bit            due [2];
      int            seen_cycle [2];
@@ -129,7 +129,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        optional = 1'b0;
        due[0] = 1'b1;
        due[1] = 1'b1;
-@@ -410,6 +487,9 @@
+@@ -422,6 +499,9 @@
            end
          end
        end
@@ -139,7 +139,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        return loaded;
      endfunction
  
-@@ -432,8 +512,52 @@
+@@ -444,8 +524,52 @@
        return value;
      endfunction
  
@@ -193,7 +193,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        profile_beat_t wanted;
        wanted = first_choice(beat);
        if (actual.frame_start != wanted.frame_start || actual.beat != wanted.beat || actual.column != wanted.column)
-@@ -515,8 +639,7 @@
+@@ -543,8 +667,7 @@
      int           release_edges;
  
      // assigner
@@ -203,7 +203,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
      bit           memory_written [COLUMNS];
  
      // counters
-@@ -531,23 +654,27 @@
+@@ -564,23 +687,27 @@
      // statistics for the bench
      int           accepted_columns;
      int           dropped_columns;
@@ -235,7 +235,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        record_history();
      endfunction
  
-@@ -566,7 +693,10 @@
+@@ -600,7 +727,10 @@
        active = 1'b0;
        frame_ok = 1'b0;
        last_column = -1;
@@ -247,23 +247,23 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        drops = 0;
        drops_extra = 0;
        beats = 0;
-@@ -696,6 +826,7 @@
+@@ -800,6 +930,7 @@
        else if (word == ADDR_GATE) next.gate = data[10:0];
        else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) next.line_row[(word - ADDR_LINE_ROW) >> 2] = data[10:0];
        else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) next.xmap[(word - ADDR_XMAP) >> 2] = data;
 +      else if (word == ADDR_PREDICT) next.predict = data[0];
        else if (word >= ADDR_COEF) begin
-         next.coef[(word - ADDR_COEF) >> 2] = data;
+         for (int k = 0; k < LANES; k++) next.coef[k][(word - ADDR_COEF) >> 2] = data;
          next.coef_loaded[(word - ADDR_COEF) >> 2] = 1'b1;
-@@ -742,6 +873,7 @@
+@@ -846,6 +977,7 @@
        else if (word == ADDR_GATE) data = {21'b0, cfg.gate};
        else if (word >= ADDR_LINE_ROW && word < ADDR_LINE_ROW + 32) data = {21'b0, cfg.line_row[(word - ADDR_LINE_ROW) >> 2]};
        else if (word >= ADDR_XMAP && word < ADDR_XMAP + 32) data = cfg.xmap[(word - ADDR_XMAP) >> 2];
 +      else if (word == ADDR_PREDICT) data = {31'b0, cfg.predict};
        else if (word >= ADDR_COEF) begin
-         data = cfg.coef[(word - ADDR_COEF) >> 2];
+         data = cfg.coef[0][(word - ADDR_COEF) >> 2];
          if (!cfg.coef_loaded[(word - ADDR_COEF) >> 2]) fault($sformatf("read of coefficient word %0d before it was loaded", (word - ADDR_COEF) >> 2));
-@@ -979,8 +1111,129 @@
+@@ -1152,8 +1284,129 @@
        end
      endfunction
  
@@ -393,7 +393,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
        lpe_config cfg;
        int k;
        int column;
-@@ -990,24 +1243,19 @@
+@@ -1163,24 +1416,19 @@
        entry.stamp = stamp;
        entry.frame_start = first.frame_start;
        entry.column = first.column;
@@ -424,7 +424,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
        // assignment under every version the column may see
        k = first_version(stamp);
-@@ -1026,12 +1274,10 @@
+@@ -1199,12 +1447,10 @@
  
        // corrections and write-back
        for (int j = 0; j < LINES; j++) begin
@@ -440,7 +440,7 @@ diff -ru a/model/lpe_model.sv b/model/lpe_model.sv
  
        // fit
        for (int j = 0; j < LINES; j++) begin
-@@ -1050,18 +1296,6 @@
+@@ -1223,18 +1469,6 @@
          if (!entry.add_output(versions[n]))
            fault($sformatf("column %0d uses a coefficient word that was never loaded", column));
        end
