@@ -49,3 +49,15 @@ test_metal_mutants: $(foreach name,$(METAL_MUTANTS),$(METAL_MUTANT_DIR)/$(name)/
 	  fi; \
 	done; \
 	exit $$failed
+
+# ECO BENCH AT THREE LANES
+# The ECO's bench on the three-lane derivative's copy and model, in both simulators, with the lane
+# count that the derivative's design file gives the bench. lane3/lane3.mk is read after this file,
+# so its names appear in recipes only.
+lane3_metal_bench:
+	@$(MAKE) --no-print-directory lane3_rtl
+	$(PYTHON) -c "import json, sys; d = json.load(open('$(LANE3_DESIGN)')); \
+	    d['bench']['top'] = 'lpe_metal_tb'; d['bench']['files'] = ['$(LANE3_MODEL)', '$(METAL_BENCH)']; \
+	    d['bench']['plusargs'] = [l.strip() for l in open('$(METAL_BENCH_RUNS)') if l.strip() and not l.startswith('#')]; \
+	    json.dump(d, sys.stdout, indent=2)" > $(LANE3)/metal_bench.json
+	@$(MAKE) --no-print-directory test DESIGN_JSON=$(LANE3)/metal_bench.json SIM_BUILD=$(LANE3)/metal_bench

@@ -334,12 +334,16 @@ module lpe_metal_tb;
     end
   endfunction
 
+  // The lane count comes from the model's package (LPE_LANES). At three lanes an idle cycle
+  // follows every column, since a beat 0 sooner than three cycles after the last accepted one is
+  // dropped.
   function automatic void push_column(int frame, int column, bit frame_start);
     column_beat_t first;
     column_beat_t second;
     make_column(frame, column, frame_start, first, second);
     stream.push_back({2'b01, first});
     stream.push_back({2'b01, second});
+    push_idle(COLUMN_CYCLES - 2);
   endfunction
 
   // BROKEN COLUMNS
@@ -1244,7 +1248,7 @@ module lpe_metal_tb;
         end else begin
           restart_bench();
         end
-        $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+        $display("test %s seed %0d period %0.3f ns lanes %0d", test_name, seed, period_ns, LANES);
         case (test_name)
           "registers": test_registers();
           "resets": test_resets();
