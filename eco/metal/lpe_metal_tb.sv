@@ -165,6 +165,7 @@ module lpe_metal_tb;
   // scene
   int          nominal_row [LINES];
   int          frame_shift [int];         // rows added to every line in a frame
+  int          frame_step [int];          // rows added from column 1 on
   int          ramp_rows;                 // rows added from column 0 to column 1023
   int          dark_percent;
 
@@ -297,6 +298,7 @@ module lpe_metal_tb;
   function automatic int sheet_row(int j, int frame, int column);
     int shift;
     shift = frame_shift.exists(frame) ? frame_shift[frame] : 0;
+    if (column > 0 && frame_step.exists(frame)) shift += frame_step[frame];
     return nominal_row[j] + shift + ramp_rows * column / (COLUMNS - 1);
   endfunction
 
@@ -1097,44 +1099,70 @@ module lpe_metal_tb;
   endtask
 
   // WRITES THAT MEET FRAME STARTS
-  // After one complete frame, short frames come in pairs. The first of a pair runs in nominal
-  // prediction with the sheets 30 rows below LINE_ROW and stores their rows. PREDICT is cleared
-  // early in that frame and set again so late that the write may be in flight at the second
-  // frame's frame_start column, whose sheets lie 30 rows above LINE_ROW. Tracking from the stored
-  // rows loses every line there and nominal prediction keeps them, so the first beat tells the
-  // two modes apart, and a frame that changes to nominal prediction after its first column loses
-  // its lines in the first column and finds them in the next. The late write moves by one cycle
-  // against the columns from pair to pair, so that some pair sees the update between the frame's
-  // first two columns.
+  // After one complete frame, short frames come in pairs, and a PREDICT write is placed so late in
+  // the first frame of a pair that it may be in flight at the second frame's frame_start column.
+  // The first frame runs in nominal prediction and stores rows from which tracking loses every
+  // line of the second frame, while nominal prediction keeps them, so the first beat of the
+  // second frame tells the two modes apart. The late write moves by one cycle against the columns
+  // from pair to pair, so that some pair sees the update between the frame's first two columns.
+  //
+  // The first half of the pairs changes to nominal prediction. The first frame lies 30 rows below
+  // LINE_ROW, and the second 30 rows above. A frame that changes to nominal prediction after its
+  // first column loses its lines in the first column and finds them in the next.
+  //
+  // The second half changes to tracking. The first frame lies 30 rows above LINE_ROW at column 0
+  // and 60 rows above from column 1, and the second 30 rows below. A frame that changes to tracking
+  // after a first column in nominal prediction then predicts 60 rows above its sheets, because the
+  // stored row of column 1 and the correction of column 0 both hold an offset, so it loses them.
   task automatic test_meet();
     int pairs;
     int columns;
+    int frame;
+    int told_apart;
     pairs = 18;
     columns = 48;
-    for (int f = 0; f <= 2 * pairs; f++) frame_shift[f] = (f % 2 == 0) ? 30 : -30;
-    frame_shift[0] = -30;
     configure(20, 40);
     set_predict(1'b1);
     axi_write(ADDR_CTRL, 32'h1);
 
+    frame_shift[0] = -30;
     push_frame(0, 0, COLUMNS - 1);
-    for (int p = 0; p < pairs; p++) begin
+    for (int p = 0; p < 2 * pairs; p++) begin
+      bit to_nominal;
+      to_nominal = p < pairs;
+      frame = 2 * p + 1;
+      frame_shift[frame] = to_nominal ? -30 : 30;
+      frame_step[frame] = to_nominal ? 0 : 30;
+      frame_shift[frame + 1] = to_nominal ? 30 : -30;
       push_idle(p % 3);
-      push_frame(2 * p + 1, 0, columns - 1);
-      push_frame(2 * p + 2, 0, columns - 1);
-      wait_column(2 * p + 2, 8);
-      set_predict(1'b0);
-      wait_column(2 * p + 2, columns - 1 - p / 3);
-      set_predict(1'b1);
+      push_frame(frame, 0, columns - 1);
+      push_frame(frame + 1, 0, columns - 1);
+      if (to_nominal) begin
+        wait_column(frame + 1, 8);
+        set_predict(1'b0);
+        wait_column(frame + 1, columns - 1 - (p % pairs) / 3);
+        set_predict(1'b1);
+      end else begin
+        wait_column(frame + 1, columns - 1 - (p % pairs) / 3);
+        set_predict(1'b0);
+        wait_column(frame + 2, 8);
+        set_predict(1'b1);
+      end
+      if (p == pairs - 1) begin
+        settle();
+        model.prune_sides();
+        told_apart = model.ruled_out_sides;
+      end
     end
     settle();
 
     model.prune_sides();
-    $display("frame starts that met the write %0d, of which a beat told the modes apart %0d", model.split_frames,
-             model.ruled_out_sides);
-    if (model.ruled_out_sides == 0) report("no write met a frame start where a beat told the modes apart");
+    $display("frame starts that met the write %0d, of which a beat told the modes apart %0d (%0d to nominal prediction)",
+             model.split_frames, model.ruled_out_sides, told_apart);
+    if (told_apart == 0) report("no write to nominal prediction met a frame start where a beat told the modes apart");
+    if (model.ruled_out_sides == told_apart) report("no write to tracking met a frame start where a beat told the modes apart");
     expect_found(0, 1'b1, "complete nominal frame");
-    for (int p = 0; p < pairs; p++) expect_found(2 * p + 1, 1'b1, "nominal, with writes inside");
+    for (int p = 0; p < 2 * pairs; p++) expect_found(2 * p + 1, 1'b1, "nominal, ahead of a write");
     expect_register(ADDR_FRAMES, 32'h1, "FRAMES after one complete frame and short ones");
     expect_register(ADDR_STATUS, 32'h3, "STATUS after the short frames");
     read_registers();
@@ -1171,6 +1199,7 @@ module lpe_metal_tb;
     line_columns.delete();
     left_columns.delete();
     frame_shift.delete();
+    frame_step.delete();
     ramp_rows = 0;
     dark_percent = 0;
     for (int j = 0; j < LINES; j++) nominal_row[j] = 128 + 256 * j;
