@@ -165,6 +165,7 @@ module lpe_metal_tb;
   // scene
   int          nominal_row [LINES];
   int          frame_shift [int];         // rows added to every line in a frame
+  int          frame_step [int];          // rows added from column 1 on
   int          ramp_rows;                 // rows added from column 0 to column 1023
   int          dark_percent;
 
@@ -249,7 +250,7 @@ module lpe_metal_tb;
     if (why != "") begin
       report($sformatf("profile beat %0d of column %0d (in at cycle %0d): %s", beat, entry.column, entry.stamp, why));
       if (mismatches <= 25) begin
-        $display("  expected %s", describe_beat(entry.first_choice(beat)));
+        $display("  expected %s", describe_beat(entry.live_choice().first_choice(beat)));
         $display("  actual   %s", describe_beat(actual));
       end
     end
@@ -297,6 +298,7 @@ module lpe_metal_tb;
   function automatic int sheet_row(int j, int frame, int column);
     int shift;
     shift = frame_shift.exists(frame) ? frame_shift[frame] : 0;
+    if (column > 0 && frame_step.exists(frame)) shift += frame_step[frame];
     return nominal_row[j] + shift + ramp_rows * column / (COLUMNS - 1);
   endfunction
 
@@ -334,12 +336,16 @@ module lpe_metal_tb;
     end
   endfunction
 
+  // The lane count comes from the model's package (LPE_LANES). At three lanes an idle cycle
+  // follows every column, since a beat 0 sooner than three cycles after the last accepted one is
+  // dropped.
   function automatic void push_column(int frame, int column, bit frame_start);
     column_beat_t first;
     column_beat_t second;
     make_column(frame, column, frame_start, first, second);
     stream.push_back({2'b01, first});
     stream.push_back({2'b01, second});
+    push_idle(COLUMN_CYCLES - 2);
   endfunction
 
   // BROKEN COLUMNS
@@ -960,7 +966,8 @@ module lpe_metal_tb;
   endtask
 
   // RANDOM FRAMES AND MODE CHANGES
-  // PREDICT writes land anywhere, frame starts included, where the model accepts either mode.
+  // PREDICT writes land anywhere, frame starts included. There the model follows both modes until a
+  // beat tells them apart, and the frame must keep the mode that it matched.
   // With +broken_percent a broken frame_start column comes ahead of that share of the columns.
   task automatic test_random();
     int frames;
@@ -1091,6 +1098,76 @@ module lpe_metal_tb;
     read_registers();
   endtask
 
+  // WRITES THAT MEET FRAME STARTS
+  // After one complete frame, short frames come in pairs, and a PREDICT write is placed so late in
+  // the first frame of a pair that it may be in flight at the second frame's frame_start column.
+  // The first frame runs in nominal prediction and stores rows from which tracking loses every
+  // line of the second frame, while nominal prediction keeps them, so the first beat of the
+  // second frame tells the two modes apart. The late write moves by one cycle against the columns
+  // from pair to pair, so that some pair sees the update between the frame's first two columns.
+  //
+  // The first half of the pairs changes to nominal prediction. The first frame lies 30 rows below
+  // LINE_ROW, and the second 30 rows above. A frame that changes to nominal prediction after its
+  // first column loses its lines in the first column and finds them in the next.
+  //
+  // The second half changes to tracking. The first frame lies 30 rows above LINE_ROW at column 0
+  // and 60 rows above from column 1, and the second 30 rows below. A frame that changes to tracking
+  // after a first column in nominal prediction then predicts 60 rows above its sheets, because the
+  // stored row of column 1 and the correction of column 0 both hold an offset, so it loses them.
+  task automatic test_meet();
+    int pairs;
+    int columns;
+    int frame;
+    int told_apart;
+    pairs = 18;
+    columns = 48;
+    configure(20, 40);
+    set_predict(1'b1);
+    axi_write(ADDR_CTRL, 32'h1);
+
+    frame_shift[0] = -30;
+    push_frame(0, 0, COLUMNS - 1);
+    for (int p = 0; p < 2 * pairs; p++) begin
+      bit to_nominal;
+      to_nominal = p < pairs;
+      frame = 2 * p + 1;
+      frame_shift[frame] = to_nominal ? -30 : 30;
+      frame_step[frame] = to_nominal ? 0 : 30;
+      frame_shift[frame + 1] = to_nominal ? 30 : -30;
+      push_idle(p % 3);
+      push_frame(frame, 0, columns - 1);
+      push_frame(frame + 1, 0, columns - 1);
+      if (to_nominal) begin
+        wait_column(frame + 1, 8);
+        set_predict(1'b0);
+        wait_column(frame + 1, columns - 1 - (p % pairs) / 3);
+        set_predict(1'b1);
+      end else begin
+        wait_column(frame + 1, columns - 1 - (p % pairs) / 3);
+        set_predict(1'b0);
+        wait_column(frame + 2, 8);
+        set_predict(1'b1);
+      end
+      if (p == pairs - 1) begin
+        settle();
+        model.prune_sides();
+        told_apart = model.ruled_out_sides;
+      end
+    end
+    settle();
+
+    model.prune_sides();
+    $display("frame starts that met the write %0d, of which a beat told the modes apart %0d (%0d to nominal prediction)",
+             model.split_frames, model.ruled_out_sides, told_apart);
+    if (told_apart == 0) report("no write to nominal prediction met a frame start where a beat told the modes apart");
+    if (model.ruled_out_sides == told_apart) report("no write to tracking met a frame start where a beat told the modes apart");
+    expect_found(0, 1'b1, "complete nominal frame");
+    for (int p = 0; p < 2 * pairs; p++) expect_found(2 * p + 1, 1'b1, "nominal, ahead of a write");
+    expect_register(ADDR_FRAMES, 32'h1, "FRAMES after one complete frame and short ones");
+    expect_register(ADDR_STATUS, 32'h3, "STATUS after the short frames");
+    read_registers();
+  endtask
+
   // SESSIONS
   // A run may list several tests and seeds, separated by colons (+seed=1:2), because the run lists
   // of the make flow turn commas into spaces. Each pair runs from both resets with a fresh model,
@@ -1122,6 +1199,7 @@ module lpe_metal_tb;
     line_columns.delete();
     left_columns.delete();
     frame_shift.delete();
+    frame_step.delete();
     ramp_rows = 0;
     dark_percent = 0;
     for (int j = 0; j < LINES; j++) nominal_row[j] = 128 + 256 * j;
@@ -1134,8 +1212,10 @@ module lpe_metal_tb;
       if (model.expected[n].due[0] || model.expected[n].due[1])
         report($sformatf("profile of column %0d never checked", model.expected[n].column));
     end
-    $display("columns accepted %0d, dropped %0d, broken %0d, frame starts with either mode %0d, cycles %0d",
-             model.accepted_columns, model.dropped_columns, broken_columns, model.split_frames, cycle - session_cycle);
+    model.prune_sides();
+    $display("columns accepted %0d, dropped %0d, broken %0d, frame starts with either mode %0d, modes ruled out %0d, cycles %0d",
+             model.accepted_columns, model.dropped_columns, broken_columns, model.split_frames, model.ruled_out_sides,
+             cycle - session_cycle);
   endtask
 
   task automatic restart_bench();
@@ -1197,7 +1277,7 @@ module lpe_metal_tb;
         end else begin
           restart_bench();
         end
-        $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+        $display("test %s seed %0d period %0.3f ns lanes %0d", test_name, seed, period_ns, LANES);
         case (test_name)
           "registers": test_registers();
           "resets": test_resets();
@@ -1206,6 +1286,7 @@ module lpe_metal_tb;
           "jump": test_jump();
           "stray": test_stray();
           "line_row": test_line_row();
+          "meet": test_meet();
           "random": test_random();
           default: begin
             $display("BENCH FAIL: unknown test %s", test_name);
