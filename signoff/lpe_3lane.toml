@@ -35,7 +35,7 @@ rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
 top = "lpe_metal_tb"
 files = ["$lane3/model/lpe_model.sv", "eco/metal/lpe_metal_tb.sv"]
 defines = ["LPE_LANES=3"]
-plusargs = ["+test=registers", "+test=resets", "+test=switch", "+test=frames", "+test=jump", "+test=stray", "+test=line_row", "+test=random +seed=1:2", "+test=random +seed=3:9", "+test=random +seed=29:47", "+test=random +seed=52:68", "+test=random +seed=33:44 +broken_percent=1"]
+plusargs = ["+test=registers", "+test=resets", "+test=switch", "+test=frames", "+test=jump", "+test=stray", "+test=line_row", "+test=meet", "+test=random +seed=1:2:3:9", "+test=random +seed=29:47", "+test=random +seed=52:68", "+test=random +seed=33:44 +broken_percent=1"]
 
 # The derivative runs at 76.8 MHz, so its functional mode takes the 76.8 MHz grade's constraints,
 # with the placement allowance that only the flow sets.

@@ -45,7 +45,7 @@ layers = ["met5", "via4"]
 [[extra_bench]]
 top = "lpe_metal_tb"
 files = ["$metal/model/lpe_model.sv", "eco/metal/lpe_metal_tb.sv"]
-plusargs = ["+test=registers", "+test=resets", "+test=switch", "+test=frames", "+test=jump", "+test=stray", "+test=line_row", "+test=random +seed=1:2", "+test=random +seed=3:9", "+test=random +seed=29:47", "+test=random +seed=52:68", "+test=random +seed=33:44 +broken_percent=1"]
+plusargs = ["+test=registers", "+test=resets", "+test=switch", "+test=frames", "+test=jump", "+test=stray", "+test=line_row", "+test=meet", "+test=random +seed=1:2:3:9", "+test=random +seed=29:47", "+test=random +seed=52:68", "+test=random +seed=33:44 +broken_percent=1"]
 
 [[mode]]
 name = "func"

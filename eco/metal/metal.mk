@@ -45,7 +45,8 @@ metal_rtl: $(METAL_DESIGN)
 metal_test: $(METAL_DESIGN)
 	@$(MAKE) --no-print-directory test DESIGN_JSON=$(METAL_DESIGN) SIM_BUILD=$(METAL)/sim TEST_MORE=lane3_test
 
-# The ECO's own bench, written from the specification, in both simulators. Its runs are listed one a
+# The ECO's own bench, written from the specification, in both simulators, then at three lanes on the
+# three-lane derivative's copy. Its runs are listed one a
 # line in eco/metal/bench_runs.txt, as in the extra bench of signoff/lpe_metal.toml.
 $(METAL)/bench.json: $(METAL_DESIGN) $(METAL_BENCH) $(METAL_BENCH_RUNS)
 	$(PYTHON) -c "import json, sys; d = json.load(open('$(METAL_DESIGN)')); \
@@ -54,7 +55,7 @@ $(METAL)/bench.json: $(METAL_DESIGN) $(METAL_BENCH) $(METAL_BENCH_RUNS)
 	    json.dump(d, sys.stdout, indent=2)" > $@
 
 metal_bench: $(METAL)/bench.json
-	@$(MAKE) --no-print-directory test DESIGN_JSON=$(METAL)/bench.json SIM_BUILD=$(METAL)/bench
+	@$(MAKE) --no-print-directory test DESIGN_JSON=$(METAL)/bench.json SIM_BUILD=$(METAL)/bench TEST_MORE=lane3_metal_bench
 
 # ADDRESS CHOICE
 # Every run of the locked bench on release 1.3's RTL, in both simulators, with a logger bound to
