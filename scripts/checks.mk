@@ -114,6 +114,7 @@ lock_files:
 
 # A manifest with one locked file's sum changed must fail.
 test_lock_files:
+	@mkdir -p $(CHECKS)
 	@$(PYTHON) scripts/lock_files.py --manifest tests/cases/lock_files_changed.sha256 $(addprefix --awaiting ,$(LOCK_AWAITING)) \
 	    > $(CHECKS)/lock_files_changed.log 2>&1 && { echo "FAIL  test_lock_files: a changed locked file passes"; exit 1; } \
 	    || { grep -q 'FAIL  lock_files: tb/lpe_stimulus.sv differs' $(CHECKS)/lock_files_changed.log \
