@@ -1,7 +1,8 @@
 # SIMULATION
 # Runs every bench run that design.json (or DESIGN_JSON) lists, in Poppy and in Verilator, and
 # ends with one line 'N passed, N failed'. The targets in TEST_MORE run after it, with their own
-# summary lines, and the test fails if any of them does.
+# summary lines, and the test fails if any of them does. They run with the defaults of TEST_MORE,
+# DESIGN_JSON and SIM_BUILD, since a sub-make inherits the caller's command-line values.
 
 DESIGN_JSON ?= design.json
 SIM_BUILD ?= build/sim
@@ -30,7 +31,7 @@ test:
 	pass=$$(grep -l '^PASS$$' $(SIM_BUILD)/results/*.status | wc -l); \
 	echo "$$pass passed, $$((total - pass)) failed"; \
 	status=0; test $$total -gt 0 && test $$pass -eq $$total || status=1; \
-	for more in $(TEST_MORE); do $(MAKE) --no-print-directory $$more || status=1; done; \
+	for more in $(TEST_MORE); do $(MAKE) --no-print-directory $$more TEST_MORE= DESIGN_JSON=design.json SIM_BUILD=build/sim || status=1; done; \
 	exit $$status
 
 test_poppy:
