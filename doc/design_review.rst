@@ -2,6 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it, the changed floorplan of the outline at 2:1 was reviewed a third time, the gated SRAM port clocks of release 1.1 a fourth, the 84.48 MHz speed grade of release 1.2 a fifth, and the compact derivative of release 1.3 a sixth.
+The metal ECO of release 1.4 and the first part of the three-lane derivative have reviews of their own.
 Each row gives the failing case, its severity, the fix taken into the specification, and the testbench run or flow check that covers it.
 Runs are named by their plusargs (``+test=NAME``) and flow checks by their make target.
 
@@ -455,15 +456,100 @@ The figures in the last column come from the ECO's record (*Metal ECO*) and its 
    * - E7
      - While the model follows both values of a ``PREDICT`` write that meets a frame start, it accepts each beat from either side, and its random seeds were chosen to include such meetings.
      - lesser
-     - Seeds 1 to 1,000 of the random test pass, and 999 of 1,000 with broken columns. The one failure (seed 679) is the model's, when a second write meets a frame start before the two sides agree. What the two-sided model leaves unchecked is listed in the record.
-     - the seed sweep in *Metal ECO*
+     - In release 1.4, seeds 1 to 1,000 of the random test passed, and 999 of 1,000 with broken columns (seed 679 a false model fault). Since 089d91c the model follows every possible history of the frames' values, forks at a frame start that meets a write, rules out a history that a beat does not fit and faults when a frame changes side. Seeds 1 to 1,000 pass with and without broken columns at both lane counts.
+     - ECO bench run ``meet``, probes ``frame_toggle``, ``frame_reload_next`` and ``frame_reload_tracking``, the seed sweeps in *Three-lane bench and model*
    * - E8
      - Outside the ECO, 25 of 3,995 further seeds of the locked bench's random test fail on a ``COUNT`` read whose drops and beats the model's history lacks, on release 1.3's RTL and model too.
      - lesser
-     - Left open, since the locked bench and its twelve runs stay as they are.
-     - listed in the README and in *Metal ECO*
+     - Left open in release 1.4. The interface was silent on the order of the two counters' steps, so it now states the design's cycles (*Yaroslavl-LPE interface*, Registers), and since 43eab4d the model takes each step at that cycle. The 16 seeds of 6 to 3,000 that failed pass, and seeds 1 to 10,000 pass in both simulators at both lane counts.
+     - ``make bench_compare`` (31 ``COUNT`` reads of the twelve runs differ, each listed), the seed sweeps in *Three-lane bench and model*
 
 The cases that held: the decode, the write enable, the read bit and the response error against the RTL for every address and command kind, ``net19028`` as accept, both reset nets through the test-mode mux, the spare flops' clocks, scan enables and chain positions, hold on the new nets (0.20 ns at least, on a scan link), paths through accept (2.5 ns to spare), routing with 0 violations, and the frame rule when run is cleared, when a ``frame_start`` column is dropped and for one-column frames.
+
+Three-lane derivative review
+----------------------------
+
+The three-lane derivative is the speed grade's RTL with the metal ECO's patch at ``LANES = 3``, at 76.8 MHz, in a smaller outline with seven macros (*Three-lane derivative* in the specification).
+Its first part extends the bench and the reference model to three lanes and lays out a trial to global route.
+The first five rows (T1 to T5) are the findings of the review of its work order, which were fixed in that order before the work.
+A second review then had only the requirements, the three-lane sections of the specification, the changes of the bench and the model, and the trial's floorplan.
+It hunted faults in pacing and drops, beats in flight at a reset or a ``CTRL.run`` change, table writes against three copies, the join and packer with three slots, latency, and scan with seven macros and ``clk_cfg`` spare flops, and found three serious faults and five lesser ones (L1 to L8).
+The figures in the last column come from the bench's record (*Three-lane bench and model*) and the trial's (*Three-lane trial layout*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Three-lane runs on the released RTL would never take a fix found at three lanes, so the three-lane ``make test`` could not pass after the first one. The released RTL also lacks the power ECO's port gates and ``PREDICT``, so it tests a build that nobody makes.
+     - serious
+     - Three-lane runs use the derivative's copy, made by make from the speed grade's RTL, ``eco/metal/rtl.patch`` and ``lane3/rtl.patch``. Four-lane runs use each released configuration's RTL.
+     - ``make lane3_test`` and ``make lane3_metal_bench`` on ``build/lane3/rtl``, run by ``make test`` and ``make metal_bench``
+   * - T2
+     - The E8 fix changes a four-lane check, and a comparison of stimulus and profile beats alone would pass a ``COUNT`` check loosened to take drops and beats from different history entries.
+     - serious
+     - The comparison with 7d03e32 also holds every register-read expectation with the set of values it accepts. Only the listed E8 reads may differ, and a ``COUNT`` read must match one history entry.
+     - ``make bench_compare bench_compare_simulator`` (31 listed reads), ``make bench_compare_cases`` (changed profile line, loosened ``COUNT`` check)
+   * - T3
+     - Unlocking the bench in the same work that may fix the RTL lets the author of the RTL write its bench, and leaves the released configurations' lock without ``tb/``.
+     - serious
+     - The bench stays locked. Its three-lane changes hold no RTL change (commits 1211a9d to 938f5b4 touch ``tb/``, ``model/`` and their scripts only), and the ``lock`` items stand open until the changed bench is locked. No released figure is recorded again.
+     - ``make lock_files test_lock_files``, ``signoff/pending`` (``bench_lock``)
+   * - T4
+     - A function sign-off of a synthesis cannot pass, because gate simulation needs the final netlist and the goals need power from a layout, and CI had no room for it.
+     - serious
+     - CI runs ``--only design,bench`` at three lanes, and bench, coverage and mutants run outside CI with the figures read from the report. Gate simulation and the goals wait for part 2.
+     - ``.ci/run``, *Three-lane bench and model*
+   * - T5
+     - The cell figure of 74,000 came from 37,216 cells at three lanes before the power ECO's gates and the metal ECO's logic.
+     - serious for the limit's meaning
+     - ``cells`` is 80,000, twice the 40,000 estimated at three lanes with that logic.
+     - ``signoff/lpe_3lane.limits.toml``; 39,447 cells at synthesis in *Three-lane trial layout*
+   * - L1
+     - The bench judges a ``COUNT`` or ``FRAMES`` read against every history entry from 12 cycles before its handshake (``STATUS_LAG``), so RTL mutants that step ``COUNT.beats`` one cycle early or late pass all twelve runs at either lane count.
+     - serious
+     - Open. The fix judges ``COUNT`` and ``FRAMES`` over the handshake to the response only, with ``FRAMES`` queued at its documented cycle, and adds a run that reads across the cycles where the counters step.
+     - open, listed in the README and in *Three-lane bench and model*
+   * - L2
+     - ``eco/metal/change_list.py`` picks a spare flop by island and distance without reading its clock. On the trial layout 13 of 88 island flops are on ``clk_cfg``, and 9 of the 25 ``clk_core`` registers of ``u_cfg`` have a ``clk_cfg`` flop as their nearest pick, so a metal fix would cross clocks unseen.
+     - serious
+     - Open. The change list must read each flop's clock through the tree, take a flop of the node's clock only, and the apply step must check it. No metal ECO of the derivative is made before then.
+     - open, listed in the README
+   * - L3
+     - At the review, main did not yet hold the bench's three-lane model and the ECO bench's ``meet`` model, so its three-lane runs failed.
+     - serious
+     - The bench, ECO bench and trial work were merged before any three-lane figure was taken.
+     - ``make test`` and ``make metal_bench`` at both lane counts
+   * - L4
+     - The ECO bench's ``meet`` run, which alone tells the frames of a ``PREDICT`` write apart, was not among sign-off's runs.
+     - lesser
+     - ``signoff/lpe_metal.toml`` and ``signoff/lpe_3lane.toml`` list ``meet``, with the random seeds joined into one run so that the extra bench keeps twelve runs.
+     - sign-off ``bench`` of both configurations
+   * - L5
+     - The join's ``labels_follow_columns`` assertion is not safe across a core reset that cuts a column in flight.
+     - lesser
+     - Listed. The three-lane bench holds each core reset for at least the specification's two ``clk_cfg`` cycles in test mode, and the four-lane bench keeps its pulses of one or two cycles, since nothing may change at four lanes.
+     - runs ``core_reset``, ``resets`` at both lane counts
+   * - L6
+     - At three lanes, resets, ``CTRL.run`` changes and blocked table writes are each reached by one run, so a mutant there is caught once.
+     - lesser
+     - Listed for part 2, where the bench is locked.
+     - sign-off ``mutants`` of ``lpe_3lane``
+   * - L7
+     - ``make lane3_spare_check`` measures the islands' distance from every cell, not each ``clk_cfg`` register's distance to the nearest ``clk_cfg`` flop (111.7 um at worst on the trial's placement, against the 130 um stated).
+     - lesser
+     - Listed. The figure comes from the trial's placement.
+     - *Three-lane trial layout*
+   * - L8
+     - The shift mode's timing of chains that change clock, through their ``clk_cfg`` stretch or lockup latch, is not yet checked.
+     - lesser
+     - Listed for part 2, with the derivative's routed layout. The scan flush passed on the trial's netlist.
+     - the scan flush on the trial's netlist
 
 Notes
 -----

@@ -71,3 +71,4 @@ Records of the runs that decided something:
 - *Metal ECO*, on the address of ``PREDICT``, the change list in spare cells, the routing below met5 and the whole sign-off of the fix;
 - *Release 1.4*, on the clean run of ``make signoff`` that released the metal ECO, and the schedule of its sign-off runs by measured memory.
 - *Three-lane trial layout*, on the derivative's synthesis by unit against four lanes, its seven-macro floorplan with the assigner's bay, the channels and band sized at global route, its clock spare flops and the outline to hold it to.
+- *Three-lane bench and model*, on the bench and reference model at three lanes, the E8 and E7 fixes, the comparison with 7d03e32 at four lanes, the seed sweeps and the function sign-off groups at both lane counts.
