@@ -184,6 +184,8 @@ Benches and probes
 
 The reference model follows both values of a write that meets a frame start, since either is allowed. It then accepts each beat from either side, so it does not check that a frame stays on one value, nor which value the design took, and it checks ``COUNT.drops`` only against the range of the two.
 
+The three-lane work has since replaced this model with one that follows every history of the frames' values and faults a frame that changes side, and seed 679 passes (*Three-lane bench and model*). The figures above are those of release 1.4.
+
 Own checks
 ----------
 
@@ -208,4 +210,4 @@ Not run
 
 - The trial of a fix in the ``clk_cfg`` slave: all spare flops are on ``clk_core`` (review D5), and ``PREDICT`` lives in the ``clk_core`` register file, so this fix did not need one.
 - The compact's tree is frozen, so its skew of 0.444 ns at ss against the speed grade's 0.318 ns, with the builder's trunk, stays as it was.
-- 25 of 3,995 further seeds of the locked bench's random test fail on a ``COUNT`` read on release 1.3's RTL too (review E8), which the locked bench's twelve runs do not reach.
+- 25 of 3,995 further seeds of the locked bench's random test fail on a ``COUNT`` read on release 1.3's RTL too (review E8), which the locked bench's twelve runs do not reach. The interface has since stated the counters' cycles and the model follows them, which closes E8 (*Three-lane bench and model*).
