@@ -224,7 +224,7 @@ The summary shows such a run as OPEN, never as PASS.
 Most of the time goes to the six sign-off runs, about 20 to 24 minutes each at eight cores, whose DRC deck runs alone on one core for their second half.
 They are started one after another: a run starts once every run going has only its DRC deck left, and only if the memory that they hold and the next run's measured peak (21.8 GB for the full outline, 18.7 GB for the compact one, with a tenth added) fit in 85% of the machine's memory, so no two runs are in their heavy phase together.
 
-`make test` is the test command that CI runs. It runs every bench run at four lanes on the released RTL and then, through `make lane3_test`, at three lanes on the derivative's copy, in both simulators. `.ci/run` runs it, then the locked files' sums with their bad case, the sign-off checks of function (design, bench, coverage, and mutants) without `lock`, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades, the compact and the three-lane trial through placement with their checks, the metal ECO's address check, both benches on its patched RTL at both lane counts, its mutation probes and function sign-off, the three-lane derivative's sign-off of design and bench, the compact derivative to its finished layout with the metal ECO on it, the ECO's checks, equivalence, bench on the netlist and layout sign-off groups with the constraints' checks, and equivalence of the placed netlist. The early sign-off is left out of CI while the bench awaits the lock, because it always judges the lock. @@CITIME@@
+`make test` is the test command that CI runs. It runs every bench run at four lanes on the released RTL and then, through `make lane3_test`, at three lanes on the derivative's copy, in both simulators. `.ci/run` runs it, then the locked files' sums with their bad case, the sign-off checks of function (design, bench, coverage, and mutants) without `lock`, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades, the compact and the three-lane trial through placement with their checks, the metal ECO's address check, both benches on its patched RTL at both lane counts, its mutation probes and function sign-off, the three-lane derivative's sign-off of design and bench, the compact derivative to its finished layout with the metal ECO on it, the ECO's checks, equivalence, bench on the netlist and layout sign-off groups with the constraints' checks, and equivalence of the placed netlist. The early sign-off is left out of CI while the bench awaits the lock, because it always judges the lock. A clean clone of ab2fde8 with an empty `HOME` passed `.ci/run` in 61 minutes on this machine, 51 seconds of it the three-lane sign-off of design and bench.
 
 ## Tools
 
