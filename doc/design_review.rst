@@ -513,7 +513,7 @@ The figures in the last column come from the bench's record (*Three-lane bench a
    * - L1
      - The bench judges a ``COUNT`` or ``FRAMES`` read against every history entry from 12 cycles before its handshake (``STATUS_LAG``), so RTL mutants that step ``COUNT.beats`` one cycle early or late pass all twelve runs at either lane count.
      - serious
-     - Open. The fix judges ``COUNT`` and ``FRAMES`` over the handshake to the response only, with ``FRAMES`` queued at its documented cycle, and adds a run that reads across the cycles where the counters step.
+     - Open. A probe of 92 reads at four lanes found the response 6 cycles after the handshake and the sample at about its second cycle, so a window from handshake to response alone still accepts a counter moved by one cycle, and can never catch ``FRAMES`` one cycle late. The fix needs a directed run that steps the read across each counter's step and requires ``COUNT.drops``, ``COUNT.beats`` and ``FRAMES`` to imply one read delay from their stated cycles, with a drops step and a beats step in the same cycle so that the model's pairing catches the ``COUNT`` mutants.
      - open, listed in the README and in *Three-lane bench and model*
    * - L2
      - ``eco/metal/change_list.py`` picks a spare flop by island and distance without reading its clock. On the trial layout 13 of 88 island flops are on ``clk_cfg``, and 9 of the 25 ``clk_core`` registers of ``u_cfg`` have a ``clk_cfg`` flop as their nearest pick, so a metal fix would cross clocks unseen.

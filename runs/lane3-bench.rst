@@ -97,7 +97,7 @@ CI runs ``signoff/lpe_3lane.toml`` with ``--only design,bench`` on the derivativ
 What is open
 ------------
 
-- The bench judges ``COUNT`` and ``FRAMES`` reads against every history entry from 12 cycles before the handshake, so a counter that steps one cycle early or late passes (review L1).
+- The bench judges ``COUNT`` and ``FRAMES`` reads against every history entry from 12 cycles before the handshake, so a counter that steps one cycle early or late passes (review L1). Narrowing the window to the 6 cycles from handshake to response would not be enough, since the sample lies inside it, and ``FRAMES`` one cycle late would still pass.
 - The sign-off command refuses a pending row on its ``lock`` item, so the ``lock`` items fail on ``tb/lpe_tb.sv`` and ``make lock_files`` stands in until the changed bench is locked.
 - The four-lane bench keeps core reset pulses of one or two cycles, shorter than the two ``clk_cfg`` cycles of test mode, since nothing may change at four lanes.
 - The comparison with 7d03e32 runs outside CI, and does not check the timing of the AXI offers or the idle bus.
