@@ -498,8 +498,8 @@ The figures in the last column come from the bench's record (*Three-lane bench a
    * - T3
      - Unlocking the bench in the same work that may fix the RTL lets the author of the RTL write its bench, and leaves the released configurations' lock without ``tb/``.
      - serious
-     - The bench stays locked. Its three-lane changes hold no RTL change (commits 1211a9d to 938f5b4 touch ``tb/``, ``model/`` and their scripts only), and the ``lock`` items stand open until the changed bench is locked. No released figure is recorded again.
-     - ``make lock_files test_lock_files``, ``signoff/pending`` (``bench_lock``)
+     - The bench stays locked. Its three-lane changes hold no RTL change (commits 1211a9d to 938f5b4 touch ``tb/``, ``model/`` and their scripts only), and the lock now holds the bench as extended. No released figure is recorded again.
+     - ``signoff lock`` and the ``lock`` item of every function sign-off in CI, against the lock that holds the bench extended to three lanes
    * - T4
      - A function sign-off of a synthesis cannot pass, because gate simulation needs the final netlist and the goals need power from a layout, and CI had no room for it.
      - serious

@@ -92,31 +92,3 @@ test_own_checks:
 	@runs=$$(wc -l < $(CHECKS)/cases/runs); failed=$$(wc -l < $(CHECKS)/cases/failures); \
 	echo "$$((runs - failed)) passed, $$failed failed"; test $$failed -eq 0
 
-# LOCKED FILES
-# The sign-off command takes no pending row on its lock item, so while the bench extended to three
-# lanes awaits the lock every configuration's lock fails on tb/lpe_tb.sv. This check stands in: every
-# locked file but those awaiting the lock keeps the sum it had at f442ed6, where the lock passed, and
-# each file awaiting the lock differs. make lock_manifest writes the sums from that commit.
-LOCK_MANIFEST := signoff/lock_files.sha256
-LOCK_COMMIT := f442ed6
-LOCK_FILES := signoff/lpe.limits.toml signoff/lpe_3lane.limits.toml signoff/lpe_compact.limits.toml \
-    signoff/lpe_fast.limits.toml tb/lpe_stimulus.sv tb/lpe_tb.sv tb/models/$(SRAM).v tb/reset_check_tb.sv tb/scan_flush_tb.sv
-LOCK_AWAITING := tb/lpe_tb.sv
-
-.PHONY: lock_manifest lock_files test_lock_files
-
-lock_manifest:
-	@{ echo "# sha256 of the locked files at $(LOCK_COMMIT), written by make lock_manifest"; \
-	for file in $(LOCK_FILES); do echo "$$(git show $(LOCK_COMMIT):$$file | sha256sum | cut -d' ' -f1)  $$file"; done; } > $(LOCK_MANIFEST)
-
-lock_files:
-	@$(PYTHON) scripts/lock_files.py --manifest $(LOCK_MANIFEST) $(addprefix --awaiting ,$(LOCK_AWAITING))
-
-# A manifest with one locked file's sum changed must fail.
-test_lock_files:
-	@mkdir -p $(CHECKS)
-	@$(PYTHON) scripts/lock_files.py --manifest tests/cases/lock_files_changed.sha256 $(addprefix --awaiting ,$(LOCK_AWAITING)) \
-	    > $(CHECKS)/lock_files_changed.log 2>&1 && { echo "FAIL  test_lock_files: a changed locked file passes"; exit 1; } \
-	    || { grep -q 'FAIL  lock_files: tb/lpe_stimulus.sv differs' $(CHECKS)/lock_files_changed.log \
-	        && echo "PASS  test_lock_files: $$(head -n 1 $(CHECKS)/lock_files_changed.log)" \
-	        || { echo "FAIL  test_lock_files: no verdict"; cat $(CHECKS)/lock_files_changed.log; exit 1; }; }

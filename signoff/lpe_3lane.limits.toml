@@ -98,3 +98,9 @@ max = 24
 [[goal]]
 figure = "power_mw"
 max = 109.0
+
+# OUTLINE: the trial's die of 2,953.66 x 1,207.68 um (3.567 mm2, 2.446:1), with one band step of
+# eight rows (64,272 um2) above it for detailed routing, its repair and the derivative's fixes
+[[goal]]
+figure = "die_area_um2"
+max = 3640000

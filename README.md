@@ -146,7 +146,7 @@ Both grades, the compact derivative and its metal ECO are signed off, each confi
 | `signoff/lpe_compact.toml` | the compact derivative, release 1.3 | PASS (31) | ced2a06 |
 | `signoff/lpe_metal.toml` | the metal ECO of the compact derivative, release 1.4 | PASS (31) | 4fc9ec0 |
 
-The pending list holds one row, `bench_lock`: the bench extended to three lanes awaits the lock, so the `lock` item of every configuration fails on `tb/lpe_tb.sv` until the changed bench is locked. The sign-off command refuses a pending row on its lock item ("the lock can't be left open", seen again with version 1.6d), so the row is the project's own with a reason that starts with `tool:`, and `make lock_files` stands in: it checks the sums of the locked files as at f442ed6, where only `tb/lpe_tb.sv` may and must differ, and `make test_lock_files` shows it failing on a changed sum. The released configurations above were signed off before the bench changed.
+The pending list is empty, and `signoff lock` passes against the lock, which holds the bench extended to three lanes.
 
 Release 1.4 is commit 860c5b7. `make signoff` from a clean clone of it with an empty build folder, an empty `HOME` and the lock beside it passed all 69 steps in 115 minutes: both grades, the compact derivative and the metal ECO built with their ECOs, the views of the power ECO, speed grade, compact and metal ECO layouts with their model checks and probes, SIGNOFF PASS for all six configurations with the lock and record checks judged in each, and the project's own checks on every layout (*Release 1.4*).
 The six sign-off runs were started one after another by measured memory, and held 35.9 GB together at most, on a 47 GB machine.
@@ -208,7 +208,6 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make lane3_rtl lane3_test          # the three-lane derivative's RTL copy and the locked bench on it at three lanes
     make lane3_metal_bench  # the ECO bench on the derivative's copy at three lanes, in both simulators
     make bench_compare bench_compare_simulator bench_compare_cases   # the four-lane bench against 7d03e32's, run by run
-    make lock_files test_lock_files   # the locked files' sums, standing in for the lock item while the bench awaits it
     make lane3_route_global # its trial layout through the tree to a global route with repair, in build/lane3/synth
     make lane3_check_floorplan lane3_spare_check lane3_place_gate lane3_channel_demand lane3_units   # its outline, spares, gate, channel crossings and units
     make check_floorplan    # utilization and floorplan targets on the placed design
@@ -224,7 +223,7 @@ The summary shows such a run as OPEN, never as PASS.
 Most of the time goes to the six sign-off runs, about 20 to 24 minutes each at eight cores, whose DRC deck runs alone on one core for their second half.
 They are started one after another: a run starts once every run going has only its DRC deck left, and only if the memory that they hold and the next run's measured peak (21.8 GB for the full outline, 18.7 GB for the compact one, with a tenth added) fit in 85% of the machine's memory, so no two runs are in their heavy phase together.
 
-`make test` is the test command that CI runs. It runs every bench run at four lanes on the released RTL and then, through `make lane3_test`, at three lanes on the derivative's copy, in both simulators. `.ci/run` runs it, then the locked files' sums with their bad case, the sign-off checks of function (design, bench, coverage, and mutants) without `lock`, the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades, the compact and the three-lane trial through placement with their checks, the metal ECO's address check, both benches on its patched RTL at both lane counts, its mutation probes and function sign-off, the three-lane derivative's sign-off of design and bench, the compact derivative to its finished layout with the metal ECO on it, the ECO's checks, equivalence, bench on the netlist and layout sign-off groups with the constraints' checks, and equivalence of the placed netlist. The early sign-off is left out of CI while the bench awaits the lock, because it always judges the lock. A clean clone of ab2fde8 with an empty `HOME` passed `.ci/run` in 61 minutes on this machine, 51 seconds of it the three-lane sign-off of design and bench.
+`make test` is the test command that CI runs. It runs every bench run at four lanes on the released RTL and then, through `make lane3_test`, at three lanes on the derivative's copy, in both simulators. `.ci/run` runs it, then the sign-off checks of function (lock, design, bench, coverage, and mutants), the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades, the compact and the three-lane trial through placement with their checks, the metal ECO's address check, both benches on its patched RTL at both lane counts, its mutation probes and function sign-off, the three-lane derivative's sign-off of lock, design and bench, the compact derivative to its finished layout with the metal ECO on it, the ECO's checks, equivalence, bench on the netlist and layout sign-off groups, equivalence of the placed netlist, and last the early sign-off on the placed layouts of the 76.8 MHz grade, the speed grade and the compact derivative, which fails CI when it fails. A clean clone of ab2fde8 with an empty `HOME` passed `.ci/run` in 61 minutes on this machine, 51 seconds of it the three-lane sign-off of design and bench.
 
 ## Tools
 
