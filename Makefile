@@ -275,6 +275,8 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/power/power.mk
 include fast/fast.mk
+include crossing/crossing.mk
+include scripts/crossing.mk
 include compact/compact.mk
 include eco/metal/metal.mk
 include eco/metal/bench.mk

@@ -1,10 +1,11 @@
 # THREE-LANE DERIVATIVE
 # The three-lane derivative takes the function of the latest release: the speed grade's RTL with the
-# metal ECO's patch (PREDICT and nominal prediction), at LANES = 3, at 76.8 MHz. Its RTL is a copy
-# under its own build folder: the speed grade's RTL, then eco/metal/rtl.patch, then lane3/rtl.patch
-# (the parameter's default set to 3), then each fix found at three lanes, lane3/fix_*.patch in name
-# order. Its model is the project's model with eco/metal/model.patch. The RTL of releases 1.0 to
-# 1.4 is not touched: four-lane runs use each released configuration's RTL.
+# metal ECO's patch (PREDICT and nominal prediction) and the reset crossings' mend of release 1.5,
+# at LANES = 3, at 76.8 MHz. Its RTL is a copy under its own build folder: the speed grade's RTL,
+# then eco/metal/rtl.patch, crossing/rtl.patch, lane3/rtl.patch (the parameter's default set to 3),
+# then each fix found at three lanes, lane3/fix_*.patch in name order. Its model is the project's
+# model with eco/metal/model.patch and crossing/model.patch. Four-lane runs use each released
+# configuration's RTL.
 LANE3 := build/lane3
 LANE3_RTL := $(LANE3)/rtl
 LANE3_MODEL := $(LANE3)/model/lpe_model.sv
@@ -23,7 +24,8 @@ LANE3_BENCH_DEFINES := LPE_LANES=3
 
 $(LANE3)/stamps/rtl: $(FAST_DESIGN) FORCE
 	@mkdir -p $(LANE3)/stamps
-	$(call write_stamp,$(FAST_RTL_FILES) model/lpe_model.sv $(METAL_PATCH) $(METAL_MODEL_PATCH) $(LANE3_PATCH) \
+	$(call write_stamp,$(FAST_RTL_FILES) model/lpe_model.sv $(METAL_PATCH) $(METAL_MODEL_PATCH) $(CROSSING_PATCH) \
+	    $(CROSSING_MODEL_PATCH) $(LANE3_PATCH) \
 	    $(LANE3_FIXES) design.json,$(LANE3_RTL) $(LANE3_BENCH_DEFINES) $(LANE3_FUNC_SDC))
 
 $(LANE3_DESIGN): $(LANE3)/stamps/rtl
@@ -32,6 +34,8 @@ $(LANE3_DESIGN): $(LANE3)/stamps/rtl
 	cp model/lpe_model.sv $(LANE3)/patched/model/
 	patch -s -d $(LANE3)/patched -p1 < $(METAL_PATCH)
 	patch -s -d $(LANE3)/patched -p1 < $(METAL_MODEL_PATCH)
+	patch -s -d $(LANE3)/patched -p1 < $(CROSSING_PATCH)
+	patch -s -d $(LANE3)/patched -p1 < $(CROSSING_MODEL_PATCH)
 	patch -s -d $(LANE3)/patched -p1 < $(LANE3_PATCH)
 	@for fix in $(LANE3_FIXES); do echo "patch $$fix"; patch -s -d $(LANE3)/patched -p1 < $$fix || exit 1; done
 	@rm -rf $(LANE3_RTL) $(LANE3)/model && mv $(LANE3)/patched/rtl $(LANE3_RTL) \
