@@ -24,6 +24,11 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
 read_rtl -top $::env(TOP) {*}$parameters {*}$::env(RTL_FILES)
 # SDC_READ_DIRS names the folders of files that the constraints source, which are read only from
 # folders that read_sdc is given.
+# Where the stages before the clock tree add the tree's derate to the setup uncertainty, synthesis is
+# held to the same budget, so that it maps the critical loops for the period that placement demands.
+if {[info exists ::env(TREE_DERATE_ALLOWANCE)] && $::env(TREE_DERATE_ALLOWANCE) ne ""} {
+    set ::tree_derate_allowance $::env(TREE_DERATE_ALLOWANCE)
+}
 set read_dirs [list -read_dir /opt/signoff]
 if {[info exists ::env(SDC_READ_DIRS)]} {
     foreach folder $::env(SDC_READ_DIRS) { lappend read_dirs -read_dir $folder }
