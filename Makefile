@@ -90,7 +90,7 @@ endef
 # SYNTHESIS
 $(STAMPS)/synth: $(SRAM_LEF) $(SRAM_LIB) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
-	$(call write_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SRAM_LEF) $(SRAM_LIB),$(DONT_USE) $(TOP)$(if $(SDC_READ_DIRS), read $(SDC_READ_DIRS)))
+	$(call write_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SRAM_LEF) $(SRAM_LIB),$(DONT_USE) $(TOP)$(if $(SDC_READ_DIRS), read $(SDC_READ_DIRS))$(if $(TREE_DERATE_ALLOWANCE), allowance $(TREE_DERATE_ALLOWANCE)))
 
 $(RESULTS)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)

@@ -1,6 +1,7 @@
 # COMPACT DERIVATIVE
-# The compact derivative is the speed grade's RTL and constraints in an outline of at most 4.10 mm2,
-# with spare cells. It is built by the whole flow in its own folder, on the kit update's banned list,
+# The compact derivative is the speed grade's constraints in an outline of at most 4.10 mm2, with
+# spare cells. Its RTL is release 1.5's (crossing/crossing.mk), and was the speed grade's up to
+# release 1.4, whose function the metal ECO added on release 1.3's layout. It is built by the whole flow in its own folder, on the kit update's banned list,
 # scaled wire model and scaled extraction, like the speed grade. compact/settings.tcl holds what it
 # sets beyond the flow's settings, and the stages before the clock tree take the tree's derate as
 # setup uncertainty. Synthesis reads the files that its constraints source, which the speed grade's
@@ -23,16 +24,17 @@ COMPACT_ALLOWANCE := 0.48
 
 COMPACT_STAGES := synth $(filter-out spares,$(STAGES)) spares gds
 .PHONY: compact $(addprefix compact_,$(COMPACT_STAGES)) compact_times compact_check_floorplan compact_congestion \
-    compact_pictures compact_utilization compact_place_gate compact_tree_gate compact_spare_check
+    compact_pictures compact_utilization compact_place_gate compact_tree_gate compact_spare_check compact_reset_timing \
+    test_compact_reset_timing
 
 # FLOW
-COMPACT_FLOW = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL_FILES="$(FAST_RTL_FILES)" SDC=$(COMPACT_SDC) \
+COMPACT_FLOW = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL_FILES="$(CROSSING_RTL_FILES)" SDC=$(COMPACT_SDC) \
     SDC_FILES="$(COMPACT_SDC_FILES)" DONT_USE="$(DONT_USE) $(FAST_BANNED)" RC_RULES=$(abspath $(ECO_RULES)) \
     WIRE_RC_DIR=$(abspath $(ECO_KIT)) CORE_SIZE="$(COMPACT_CORE)" GRADE_INPUTS="$(ECO_KIT_FILES) $(COMPACT_SETTINGS)" \
     GRADE_SETTINGS=$(COMPACT_SETTINGS) SPARES=1 TREE_DERATE_ALLOWANCE=$(COMPACT_ALLOWANCE) \
     SDC_READ_DIRS="$(abspath constraints constraints/fast)"
 
-$(addprefix compact_,$(COMPACT_STAGES)): compact_%: $(FAST_DESIGN) $(ECO_KIT)/kit.txt
+$(addprefix compact_,$(COMPACT_STAGES)): compact_%: $(CROSSING_DESIGN) $(ECO_KIT)/kit.txt
 	@$(COMPACT_FLOW) $*
 
 compact_times compact_check_floorplan compact_congestion compact_pictures compact_utilization: compact_%:
@@ -89,7 +91,7 @@ $(COMPACT_REPORTS)/compact.png: $(COMPACT_RESULTS)/compact.gds flow/scripts/gds_
 	    -r flow/scripts/gds_picture.py > $(COMPACT_LOGS)/picture_compact.log 2>&1 || { tail -n 10 $(COMPACT_LOGS)/picture_compact.log; exit 1; }
 
 # LAYOUT
-compact: $(FAST_DESIGN) $(ECO_KIT)/kit.txt
+compact: $(CROSSING_DESIGN) $(ECO_KIT)/kit.txt
 	@$(COMPACT_FLOW) place_detail
 	@$(MAKE) --no-print-directory compact_place_gate
 	@$(COMPACT_FLOW) cts
@@ -149,3 +151,23 @@ COMPACT_VIEW_ARGS = VIEW_DB=$(COMPACT_VIEW_DB) VIEWS=$(COMPACT)/views VIEW_WORK=
     compact_views compact_model_check compact_test_model_check
 compact_views compact_model_check compact_test_model_check: compact_%:
 	@$(MAKE) --no-print-directory $* $(COMPACT_VIEW_ARGS)
+
+# RESET ASSERTION
+# The core reset's assertion, timed through the clear pins from the last stage of its synchronizer
+# to the link registers, the SRAM pins and the clock gate enables, on the finished layout at ss
+# (setup) and ff (hold). The check must fail when 12 ns more is asked of it.
+COMPACT_RESET_ARGS = $(COMPACT_ECO_ENV) STAGE=compact_eco DB_IN=$(COMPACT_RESULTS)/compact.odb RESET_MACROS=8
+
+compact_reset_timing: $(COMPACT_RESULTS)/compact.odb scripts/reset_timing.tcl
+	@$(COMPACT_RESET_ARGS) RESET_REPORT=$(COMPACT_REPORTS)/reset_timing.txt $(LAYOUT) scripts/reset_timing.tcl \
+	    > $(COMPACT_LOGS)/reset_timing.log 2>&1; status=$$?; cat $(COMPACT_REPORTS)/reset_timing.txt 2>/dev/null; \
+	test $$status -eq 0 || { tail -n 5 $(COMPACT_LOGS)/reset_timing.log; echo "FAIL  compact_reset_timing"; exit 1; }
+	@echo "PASS  compact_reset_timing"
+
+test_compact_reset_timing: $(COMPACT_RESULTS)/compact.odb scripts/reset_timing.tcl
+	@$(COMPACT_RESET_ARGS) RESET_MARGIN=12 RESET_REPORT=$(COMPACT_REPORTS)/reset_timing_margin.txt $(LAYOUT) \
+	    scripts/reset_timing.tcl > $(COMPACT_LOGS)/reset_timing_margin.log 2>&1 \
+	    && { echo "FAIL  test_compact_reset_timing: the check passes with 12 ns more asked"; exit 1; } \
+	    || { grep -q '^FAIL  link registers, max' $(COMPACT_REPORTS)/reset_timing_margin.txt \
+	        && echo "PASS  test_compact_reset_timing: $$(grep '^FAIL  link registers, max' $(COMPACT_REPORTS)/reset_timing_margin.txt)" \
+	        || { echo "FAIL  test_compact_reset_timing: no verdict"; tail -n 5 $(COMPACT_LOGS)/reset_timing_margin.log; exit 1; }; }

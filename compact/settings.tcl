@@ -21,3 +21,9 @@ set TREE_SETUP_MARGIN 0.10
 # An aim of 0.20 ns at ss keeps the register clock pins near 0.13 ns at tt, where 0.22 ns left the
 # speed grade's heaviest leaf at 146.7 ps against sign-off's 150 ps.
 set CTS_MAX_SLEW 0.20
+
+# SCAN
+# Release 1.5's core and link reset synchronizers carry their assertion to a clock edge through two
+# more stages, each pair stitched as a synchronizer of its own.
+set SYNCHRONIZERS {u_core_reset.stages u_core_reset.g_edge.assert_stages u_cfg_reset u_link_reset.stages
+    u_link_reset.g_edge.assert_stages u_cfg.core_sync}

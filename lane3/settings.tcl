@@ -30,3 +30,9 @@ set CTS_MAX_SLEW 0.20
 # register has a spare flop on its own clock within 130 um as well.
 set SPARE_CFG_REACH 130
 set SPARE_CFG_LEAST 2
+
+# SCAN
+# Release 1.5's core and link reset synchronizers carry their assertion to a clock edge through two
+# more stages, each pair stitched as a synchronizer of its own.
+set SYNCHRONIZERS {u_core_reset.stages u_core_reset.g_edge.assert_stages u_cfg_reset u_link_reset.stages
+    u_link_reset.g_edge.assert_stages u_cfg.core_sync}

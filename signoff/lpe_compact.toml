@@ -1,15 +1,16 @@
 include = "signoff/lpe_compact.limits.toml"
-design = "$fast/design.json"
+design = "$crossing/design.json"
 patience = 3
 
-# The compact derivative's build folder and the speed grade's, which -D compact=FOLDER and
-# -D fast=FOLDER point at others.
+# The build folders of the compact derivative, of release 1.5's RTL and of the speed grade, which
+# -D compact=FOLDER, -D crossing=FOLDER and -D fast=FOLDER point at others.
 [vars]
 compact = "build/compact"
+crossing = "build/crossing"
 fast = "build/fast"
 
-# The compact derivative of the speed grade, built by the whole flow on the updated kit and finished
-# by its ECO (make compact). Its RTL is the speed grade's, which make fast_rtl writes.
+# Release 1.5: the compact derivative of the speed grade, built by the whole flow on the updated kit
+# and finished by its ECO (make compact). Its RTL is release 1.5's, which make crossing_rtl writes.
 [files]
 synth = "$compact/results/synth.v"
 def = "$compact/results/compact.def"
@@ -36,6 +37,13 @@ rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
 [frozen]
 start = "$fast/results/fast.def"
 keep = ["ports", "pin_order"]
+
+# The metal ECO's bench, written from the specification of PREDICT: resets, responses, the frame
+# rule and a scene that tracking loses. Release 1.5 carries the same function in its RTL.
+[[extra_bench]]
+top = "lpe_metal_tb"
+files = ["$crossing/model/lpe_model.sv", "eco/metal/lpe_metal_tb.sv"]
+plusargs = ["+test=registers", "+test=resets", "+test=switch", "+test=frames", "+test=jump", "+test=stray", "+test=line_row", "+test=meet", "+test=random +seed=1:2:3:9", "+test=random +seed=29:47", "+test=random +seed=52:68", "+test=random +seed=33:44 +broken_percent=1"]
 
 [[mode]]
 name = "func"

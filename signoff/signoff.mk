@@ -23,7 +23,7 @@ signoff_step = $(PYTHON) scripts/release.py signoff $(RELEASE)
 # and only if the memory that they hold now and the next run's measured peak fit in
 # SIGNOFF_BUDGET_MB, 85% of the machine's memory. A peak is that of every process of a whole run
 # at eight cores, the routing check's router included, measured on lpe_power (21,805 MB) for the
-# four configurations of the full outline and on lpe_compact (18,701 MB) for the two compact ones,
+# four configurations of the full outline and on lpe_compact (18,701 MB) for the compact one,
 # with a tenth added (*Release 1.4*, Schedule).
 SIGNOFF_JOBS := 8
 SIGNOFF_BUDGET_MB := $(shell awk '/^MemTotal/ {print int($$2 * 0.85 / 1024)}' /proc/meminfo)
@@ -31,7 +31,7 @@ SIGNOFF_PEAK_FULL_MB := 24000
 SIGNOFF_PEAK_COMPACT_MB := 20600
 SIGNOFF_CONFIGS := frozen:lpe:$(SIGNOFF_PEAK_FULL_MB) eco:lpe_eco:$(SIGNOFF_PEAK_FULL_MB) \
     power:lpe_power:$(SIGNOFF_PEAK_FULL_MB) fast:lpe_fast:$(SIGNOFF_PEAK_FULL_MB) \
-    compact:lpe_compact:$(SIGNOFF_PEAK_COMPACT_MB) metal:lpe_metal:$(SIGNOFF_PEAK_COMPACT_MB)
+    compact:lpe_compact:$(SIGNOFF_PEAK_COMPACT_MB)
 signoff_config = $(word 2,$(subst :, ,$(filter $(1):%,$(SIGNOFF_CONFIGS))))
 
 .PHONY: signoff signoff_runs $(foreach config,$(SIGNOFF_CONFIGS),signoff_$(firstword $(subst :, ,$(config))))
@@ -66,10 +66,6 @@ signoff:
 	@$(step) compact_views -- $(RELEASE_MAKE) compact_views
 	@$(step) compact_model_check -- $(RELEASE_MAKE) compact_model_check
 	@$(step) compact_test_model_check -- $(RELEASE_MAKE) compact_test_model_check
-	@$(step) metal -- $(RELEASE_MAKE) metal metal_results
-	@$(step) metal_views -- $(RELEASE_MAKE) metal_views
-	@$(step) metal_model_check -- $(RELEASE_MAKE) metal_model_check
-	@$(step) metal_test_model_check -- $(RELEASE_MAKE) metal_test_model_check
 
 	@$(RELEASE_MAKE) signoff_runs
 
@@ -107,19 +103,12 @@ signoff:
 	@$(step) clock_report_power -- $(RELEASE_MAKE) clock_report_power
 	@$(step) clock_report_fast -- $(RELEASE_MAKE) fast_clock_report
 	@$(step) clock_report_compact -- $(RELEASE_MAKE) compact_clock_report
-	@$(step) scan_flush_metal -- $(RELEASE_MAKE) metal_scan_flush
-	@$(step) reset_check_netlist_metal -- $(RELEASE_MAKE) metal_reset_check_netlist
-	@$(step) spare_check_metal -- $(RELEASE_MAKE) metal_spare_check
-	@$(step) hold_share_metal -- $(RELEASE_MAKE) metal_hold_share
-	@$(step) banned_cells_metal -- $(RELEASE_MAKE) metal_banned_cells
-	@$(step) clock_report_metal -- $(RELEASE_MAKE) metal_clock_report
-	@$(step) wires_metal -- $(RELEASE_MAKE) metal_wires
-	@$(step) equiv_metal -- $(RELEASE_MAKE) metal_equiv
-	@$(step) address_log_metal -- $(RELEASE_MAKE) metal_address_log
-	@$(step) locked_bench_metal -- $(RELEASE_MAKE) metal_test
-	@$(step) bench_metal -- $(RELEASE_MAKE) metal_bench
-	@$(step) bench_netlist_metal -- $(RELEASE_MAKE) metal_bench_netlist
-	@$(step) mutant_probes_metal -- $(RELEASE_MAKE) -j 4 test_metal_mutants
+	@$(step) reset_timing_compact -- $(RELEASE_MAKE) compact_reset_timing
+	@$(step) reset_timing_probe_compact -- $(RELEASE_MAKE) test_compact_reset_timing
+	@$(step) crossing_check -- $(RELEASE_MAKE) crossing_check
+	@$(step) crossing_probe -- $(RELEASE_MAKE) test_crossing_check
+	@$(step) locked_bench_crossing -- $(RELEASE_MAKE) crossing_test
+	@$(step) bench_crossing -- $(RELEASE_MAKE) crossing_bench
 
 	@$(PYTHON) scripts/release.py summary $(RELEASE)
 

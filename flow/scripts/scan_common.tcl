@@ -31,7 +31,8 @@ proc find_synchronizers {names flops} {
         set members {}
         foreach inst [dict keys $flops] {
             set register [register_name $inst]
-            if {[string match $name.* $register] || $register eq $name || [string first "$name\[" $register] == 0} {
+            if {[string match $name.* $register] || $register eq $name || [string first "$name\[" $register] == 0
+                    || [string first "$name\\\[" $register] == 0} {
                 lappend members $inst
             }
         }
