@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, each time by reading it and working concrete cases through it, the changed floorplan of the outline at 2:1 was reviewed a third time, the gated SRAM port clocks of release 1.1 a fourth, the 84.48 MHz speed grade of release 1.2 a fifth, and the compact derivative of release 1.3 a sixth.
-The metal ECO of release 1.4 and the first part of the three-lane derivative have reviews of their own.
+The metal ECO of release 1.4, the first part of the three-lane derivative and the reset crossings mended in release 1.5 have reviews of their own.
 Each row gives the failing case, its severity, the fix taken into the specification, and the testbench run or flow check that covers it.
 Runs are named by their plusargs (``+test=NAME``) and flow checks by their make target.
 
@@ -533,7 +533,7 @@ The figures in the last column come from the bench's record (*Three-lane bench a
    * - L5
      - The join's ``labels_follow_columns`` assertion is not safe across a core reset that cuts a column in flight.
      - lesser
-     - Listed. The three-lane bench holds each core reset for at least the specification's two ``clk_cfg`` cycles in test mode, and the four-lane bench keeps its pulses of one or two cycles, since nothing may change at four lanes.
+     - Closed in release 1.5 and the three-lane derivative by C5. The three-lane bench holds each core reset for at least the specification's two ``clk_cfg`` cycles in test mode, and the four-lane bench keeps its pulses of one or two cycles.
      - runs ``core_reset``, ``resets`` at both lane counts
    * - L6
      - At three lanes, resets, ``CTRL.run`` changes and blocked table writes are each reached by one run, so a mutant there is caught once.
@@ -550,6 +550,69 @@ The figures in the last column come from the bench's record (*Three-lane bench a
      - lesser
      - Listed for part 2, with the derivative's routed layout. The scan flush passed on the trial's netlist.
      - the scan flush on the trial's netlist
+
+Reset crossing review
+---------------------
+
+Release 1.5 changes how the core and link resets are asserted (*Clocks, resets and modes* in the specification).
+The review had release 1.4's RTL and the specification, and worked reset assertions that fall between two ``clk_core`` edges through the configuration unit, the calibration wrappers and the datapath.
+It found three serious faults (C1 to C3), all with one cause: a reset asserted at once reached, through logic, registers of the other reset and the SRAM pins between two clock edges, each of which could then capture the change on its own.
+The mend was then worked through the locked bench and the layout, which gave C4 to C9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A core reset falls tens of ps before the edge that ends a cycle in which a COEF write waits for a lane read of its word. The lane's read select clears at once, so ``perform`` rises inside the setup window, and ``acknowledge``, ``command_held`` and each copy's ``csb0`` can each see it or not. The write can be answered OKAY with a copy that kept the old word.
+     - serious
+     - ``u_core_reset`` asserts at the second ``clk_core`` edge after the pin, through two more stages behind its synchronizer, so no register on the core reset changes between edges.
+     - ``make crossing_check`` scenarios a and b, ``make test_crossing_check`` (release 1.4's RTL fails both)
+   * - C2
+     - A configuration reset falls just before the edge that ends a cycle in which a COEF write is performed. ``command_held`` clears at once, and the macro can sample the write while ``port0_closing`` samples none, so the write is left open on port 0 and meets every later lane read of the word.
+     - serious
+     - ``u_link_reset`` asserts at a ``clk_core`` edge in the same way, and the slave's request clears at ``clk_cfg`` edges while the link reset is asserted, so the core never sees a request made by the reset.
+     - ``make crossing_check`` scenario c
+   * - C3
+     - The asynchronous clear of ``run``, THRESH, GATE, LINE_ROW, XMAP and PREDICT reaches the input stage, the assigner and the packer between edges, so a column in flight can take half the old and half the new value.
+     - serious
+     - As C2. The specification now says that the columns in flight may use each register's value from before or after a configuration reset.
+     - ``make crossing_check`` scenario d, run ``cfg_reset``
+   * - C4
+     - With the core reset asserted two edges late, a COUNT read handshaken 1 ns before the core reset was performed at the second edge, before the counters cleared, and read the count from before the reset, which the locked bench fails.
+     - serious
+     - A command is performed at the third ``clk_core`` edge after its handshake at the earliest, by which time ``core_up`` has seen a core reset that fell in the cycle after the handshake. Register accesses are still answered in cycle 3. A read of COEF is answered one ``clk_cfg`` cycle later, in cycle 4.
+     - run ``core_reset`` (COUNT read across a core reset), run ``axi``
+   * - C5
+     - The synchronizer stages of the reset no longer clear at power-up until two clock edges have passed, so the assertions' ``disable iff`` saw an unknown reset and fired, and the join's ``labels_follow_columns`` fired at the release edge of a one-cycle reset, which now clears the beats of the two edges before it.
+     - lesser
+     - The assertions wait for a known reset, and ``labels_follow_columns`` holds only with the reset released at the edge and the two before it. Finding L5 is thus closed for release 1.5 and the three-lane derivative.
+     - ``make crossing_test`` in both simulators at both lane counts
+   * - C6
+     - The reset pins fed the first stage's data input when that stage had no asynchronous clear, which left two endpoints unconstrained, and scan stitching took each reset synchronizer as one chain of stages.
+     - lesser
+     - The pin still clears the first two stages at once and the two new stages sample the second, so the pins reach only clear pins. The scan settings of release 1.5 and the three-lane derivative name each pair of stages as a synchronizer of its own.
+     - the flow's check of unconstrained endpoints, sign-off ``constrained`` and ``crossings``
+   * - C7
+     - An assertion at a clock edge is worth nothing if the clear then takes the cycle to arrive. The timer checks the reset tree at its release (recovery) alone, since it does not time through clear pins. Timed through them on the first layout, the link reset's clear of XMAP, LINE_ROW and GATE reached the assigner 4.95 ns after the next edge, and the core reset's set of a lane's read select reached the configuration unit's write block and the COEF port 3.27 ns after it.
+     - serious
+     - The link domain clears through its data inputs at the next edge, and each lane's read select is set through its data input, so neither crossing runs through a clear pin and sign-off's setup and hold checks time both. ``make compact_reset_timing`` times what is left through the clear pins.
+     - ``make compact_reset_timing`` (link registers +1.774 ns at ss and +1.469 ns at ff, no clear path to port 0 of the calibration macros), ``make test_compact_reset_timing``
+   * - C8
+     - The core reset's clear still reaches the prediction macros' pins (2.03 ns after the next edge at ss) and the clock gate enables (1.50 ns after it) through clear pins.
+     - lesser
+     - Listed. The prediction words are written again before a frame uses them after a core reset, and each gate's enable is held high through the reset by the synchronizer's own output, which reaches it as a timed path. The check reports both figures without holding them.
+     - ``make compact_reset_timing`` (reported lines)
+   * - C9
+     - The link domain's synchronous clear and the lane read selects changed the netlist enough that the compact derivative's placement missed its gate (-0.032 ns on the assigner's loop). Routed anyway as a probe, the layout signed off its slack at +0.062 ns, and a setup margin of 0.20 ns at placement gave -0.136 ns.
+     - lesser
+     - Synthesis is held to the tree's derate allowance that the placement stages add, so the loop is mapped for the period that placement demands (45,042 cells at synthesis). The placement gate then read +0.424 ns.
+     - ``make compact_place_gate``, *Release 1.5*
 
 Notes
 -----

@@ -88,8 +88,9 @@ pin             active       reaches
                              ``clk_core`` (registers and the core end of the handshake)
 =============== ============ ====================================================================
 
-Both resets are asserted asynchronously and released through two-stage synchronizers inside the block, so the chip needs no synchronizer of its own.
-A reset pulse must last at least two ``clk_cfg`` cycles (52.08 ns) with both clocks running.
+Both resets may be asserted asynchronously, at any time, and are released through two-stage synchronizers inside the block, so the chip needs no synchronizer of its own.
+From release 1.5 the block takes the core and link resets into its logic at the second ``clk_core`` edge after the pin falls (the third for the link registers), and the AXI slave's at once.
+A reset pulse must last at least two ``clk_cfg`` cycles (52.08 ns) with both clocks running, so that the block sees it.
 The assertion path from each pin is bounded at 6.5 ns in the functional constraints and 10 ns in shift, and has no hold or removal check at the pins.
 ``test_mode`` bypasses the synchronizers, so in test modes both resets act straight from their pins.
 

@@ -53,13 +53,20 @@ AXI4-Lite slave
 - The slave serves one access at a time.
   ``s_axil_awready`` and ``s_axil_wready`` rise together, only in a cycle in which both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, so address and data are always taken in the same cycle.
   ``s_axil_arready`` rises only in a cycle in which ``s_axil_arvalid`` is high.
-- When a write and a read are both offered to an idle slave, they take turns: the one of the kind not served last goes first, and a write goes first after a reset.
+- When a write and a read are both offered to an idle slave, they take turns: the one of the kind not served last goes first.
+  A write goes first after a configuration reset, and a core reset alone keeps the turn.
+  The slave chooses at a ``clk_cfg`` edge at which it is idle, between the requests valid at that edge, and a write counts as valid only with both ``s_axil_awvalid`` and ``s_axil_wvalid`` high.
+  The chosen ready rises in the next cycle, and a request that becomes valid in that cycle waits for the next turn.
 - Every ready output is low while ``clk_cfg``'s reset is asserted or its synchronizer has not released it, while an access is in progress, and from at most two ``clk_cfg`` cycles after ``rst_core_n`` is asserted until the core is out of reset.
+  An access is in progress from its address handshake to its response handshake, both included.
   An access taken in those two cycles is performed and answered after the core reset.
 - A write with ``s_axil_wstrb`` other than 4'b1111, a write to a read-only or unmapped address, and a read of an unmapped address are answered SLVERR, write nothing, and read 0.
 - Address bits 1:0 are ignored.
-- B or R follows within 8 ``clk_cfg`` cycles of the address handshake while the core is out of reset (2 cycles in normal operation).
-  A command that the core has not performed when the core enters reset waits, and is performed and answered after the core reset ends.
+- Counting the cycle of the address handshake as cycle 0, B or R rises at the second ``clk_cfg`` edge after the handshake and is high from cycle 3 in normal operation, and from cycle 4 for a read of COEF.
+  While the core is out of reset it is high by cycle 8.
+- The core performs a command at the third ``clk_core`` edge after the handshake at the earliest.
+  A command handshaken less than one ``clk_core`` cycle before ``rst_core_n`` falls, or later, waits, and is performed and answered after the core reset ends.
+  A command handshaken earlier is performed before the reset reaches the core, with the register values from before it, and may be answered while ``rst_core_n`` is still low.
 
 Registers
 ---------
@@ -86,13 +93,14 @@ They take their events at fixed cycles, counted from the cycle in which the beat
 ``COUNT.drops`` takes the candidate drops of a column in cycle 7 after its beat 0.
 ``COUNT.beats`` takes a dropped beat 0 in cycle 5 after that beat, and a dropped beat 1 in cycle 4 after that beat, so a column dropped by the index or spacing rule adds both beats in one step.
 ``FRAMES`` takes a frame in cycle 5 after beat 0 of its column 1023.
+``STATUS.active`` and ``frame_ok`` are set in cycle 3 after beat 0 of the accepted column that sets them, a ``frame_start`` column for ``active`` and column 1023 for ``frame_ok``.
 A read can therefore show the beats of a later drop before the candidate drops of an earlier column.
 STATUS, COUNT and FRAMES are sampled when the core performs the read.
 A read of COEF returns copy 0 of the table.
 PREDICT exists from release 1.4.
 A block without the change answers SLVERR to every access at 0x404, so a read of 0x404 that answers OKAY identifies release 1.4.
-CTRL.run is sampled at every beat 0.
-When it is 0 the engine drops the beat, clears STATUS.active and ``frame_ok``, and restarts at the next ``frame_start`` once run is 1 again.
+A beat 0 that sees CTRL.run at 0 is dropped.
+STATUS.active and ``frame_ok`` clear one core cycle after run is cleared, whether or not a beat arrives, and the engine restarts at the next ``frame_start`` after run is set again.
 
 Where requests meet
 -------------------
@@ -120,11 +128,11 @@ Where requests meet
    * - SRAM port clocks (from release 1.1)
      - a macro port sees a clock edge only in a cycle in which it reads or writes, with three additions: on a calibration macro port 0 also in the cycle after a write and port 1 in the cycle after a read, and every port in each cycle of a core reset; prediction port 1 is clocked only in reset
    * - AXI read and write offered together
-     - they take turns, write first after a reset
+     - they take turns, a write first after a configuration reset, and a core reset alone keeps the turn
    * - AXI access while ``rst_cfg_n`` is asserted
      - ready outputs low, nothing is taken
    * - AXI access while only ``rst_core_n`` is asserted
-     - ready outputs low from at most two ``clk_cfg`` cycles after the assertion, nothing is taken; a command taken before is performed and answered after the core reset
+     - ready outputs low from at most two ``clk_cfg`` cycles after the assertion, nothing is taken. A command handshaken less than one ``clk_core`` cycle before the assertion waits and is performed and answered after the core reset, and an earlier one is performed before the reset reaches the core and may be answered during it
    * - AXI access in the first cycle after ``rst_cfg_n`` ends
      - taken once the slave's synchronizer and ``core_up`` have released it, at the fourth ``clk_cfg`` edge after the release (the third in test mode), answered as usual
    * - AXI access in the first cycle after ``rst_core_n`` ends

@@ -101,8 +101,9 @@ The input stage drops a beat, and counts it in ``COUNT.beats``, in each of these
 - at three lanes, a beat 0 that arrives less than three cycles after the previous accepted beat 0 (with its beat 1);
 - a column whose ``frame_start`` is 1 and whose index is not 0, or whose ``frame_start`` is 0 and whose index is not one above the last accepted column of the running frame.
 
-A beat that arrives while ``CTRL.run`` is 0, or while the engine waits for the first ``frame_start`` after run was set or after a core reset, is dropped without being counted.
-A column dropped by the index rule counts two beats.
+A beat that arrives while ``CTRL.run`` is 0, or while the engine waits for the first ``frame_start`` after run changed from 0 to 1 or after a core reset, is dropped without being counted.
+A dropped beat is therefore counted only when run is 1 and the engine is active as it arrives, whichever rule drops it.
+A column dropped by the index or spacing rule counts its two beats, but a beat 1 that arrives after a write of run = 0 has been performed is not counted, even when its beat 0 was.
 While run is 0, ``STATUS.active`` and ``frame_ok`` are held clear, and a column whose beat 0 saw run at 1 still completes.
 Only accepted columns reach the assigner and give profile beats.
 
@@ -125,7 +126,8 @@ Line assignment
 The assigner keeps, for each line ``j``, a base row ``B[j]`` and a correction ``d[j]`` (signed, 12 bits).
 For the column being assigned:
 
-- ``B[j]`` is ``8 * s[c][j]``, where ``s[c][j]`` is the coarse row stored for this column and line by the previous column with the same index, once a complete frame has been processed since the core reset and since run was last set.
+- ``B[j]`` is ``8 * s[c][j]``, where ``s[c][j]`` is the coarse row stored for this column and line by the previous column with the same index, once a complete frame has been processed since the core reset and since run last changed from 0 to 1.
+  A write of 1 while run is already 1 changes nothing.
   Before that, and in every column of a frame that runs in nominal prediction, ``B[j] = LINE_ROW[j]``.
 - ``d[j]`` is 0 on a column that carries ``frame_start``, and otherwise the value that the previous column left.
 - The prediction is ``P[j] = clamp(B[j] + d[j], 0, 2047)``.
@@ -304,31 +306,42 @@ Clocks, resets and modes
 ``clk_cfg`` is ``clk_core``'s source divided by two outside the block, with rising edges aligned.
 The chip keeps the skew between the two clock pins within 0.15 ns at every corner, and the constraints add this figure to the uncertainty between the two clocks in both directions.
 
-Each reset is asserted asynchronously and released synchronously through ``lpe_reset_sync``:
+Each reset is released synchronously through ``lpe_reset_sync``, two edges of its clock after the pin rises.
+The core and link resets clear registers that feed logic of the other reset and the SRAM pins, so they are asserted at a ``clk_core`` edge too, the second after the pin falls.
+The core reset then clears its registers through their clear pins, except each calibration lane's read select, which feeds the configuration unit and port 1 of the table and is set through its data input at the next edge.
+The link reset clears its registers through their data inputs at the next edge, the third after the pin falls.
+The slave's reset reaches only the slave and is asserted at once.
 
-==================== =============== ==============================================================
-synchronizer         clock           drives
-==================== =============== ==============================================================
-``u_core_reset``     ``clk_core``    datapath, frame state, counters
-``u_cfg_reset``      ``clk_cfg``     AXI slave
-``u_link_reset``     ``clk_core``    core end of the handshake and all registers (``rst_cfg_n``)
-==================== =============== ==============================================================
+==================== =============== ============= ================================================================
+synchronizer         clock           asserted      drives
+==================== =============== ============= ================================================================
+``u_core_reset``     ``clk_core``    at an edge    datapath, frame state, counters, SRAM port clock gates
+``u_cfg_reset``      ``clk_cfg``     at once       AXI slave
+``u_link_reset``     ``clk_core``    at an edge    core end of the handshake, the slave's request, all registers
+==================== =============== ============= ================================================================
+
+No register and no SRAM pin therefore sees a reset of another domain between two of its clock edges, provided that the core reset's clear reaches the logic behind it within the cycle. ``make compact_reset_timing`` checks this on the layout for the configuration unit's registers and the coefficient ports, and reports it for the prediction macros and the clock gates, whose contents and enables a late clear does not change (*Reset crossing review* in the design review).
+Releases 1.0 to 1.4 assert all three resets at once.
 
 ``rst_core_n`` alone clears the datapath, ``frame_ok``, the corrections and the counters, and drops the columns in flight.
 The registers, the handshake and the tables keep their contents.
-The core end of the handshake sees the core state through a two-stage synchronizer (``core_up``), and a command waits until the core is out of reset, so a core reset neither loses nor fakes one.
-While the core is in reset the slave holds its ready outputs low, and a command that it took just before waits and then completes.
+The core end sees the pin through its own two-stage synchronizer (``core_up``), which falls at the edge at which the core reset is asserted and rises two edges after the core reset is released.
+A command is performed only while ``core_up`` is high, so one that the core has not performed when ``core_up`` falls waits, and is performed and answered after the core reset ends (the interface's *AXI4-Lite slave* gives the cycles).
+So a core reset neither loses nor fakes a command.
+While the core is in reset the slave holds its ready outputs low.
 
 ``rst_cfg_n`` alone returns the slave and every register to its reset value, which clears ``CTRL.run``.
+The slave is cleared at once, and the registers and the core end at the third ``clk_core`` edge after the pin falls.
+The slave's request, address and data registers clear at each ``clk_cfg`` edge while the link reset is asserted, so they are back at 0 before the core end leaves reset and the core never sees a request that the reset made.
 The datapath finishes the columns in flight and then drops column beats until software sets run again.
-The slave's request, address and data registers clear synchronously, one ``clk_cfg`` edge after the reset reaches them, while the core end is cleared at once and held for two core cycles after the release.
-So the core never sees a request that the reset made.
+The columns in flight may use each register's value from before or after the reset.
+A write that the reset cuts before its response may or may not have been made.
 Either reset pulse must be at least two ``clk_cfg`` cycles long, with both clocks running.
 After ``rst_core_n`` rises, the beats sampled at the first two ``clk_core`` edges are dropped and the third edge is the first that can take a beat.
 
 Modes are ``func`` and ``shift``.
 In shift ``scan_en`` and ``test_mode`` are 1 and both clock ports carry the 20 MHz scan clock in phase.
-``test_mode`` bypasses the reset synchronizers, so in test mode a column beat can be taken at the first ``clk_core`` edge after ``rst_core_n`` rises, and an AXI access is taken at the third ``clk_cfg`` edge after either reset ends (against the fourth in functional mode), since only the two stages of ``core_up`` remain.
+``test_mode`` bypasses the reset synchronizers, so in test mode every reset is asserted at once, a column beat can be taken at the first ``clk_core`` edge after ``rst_core_n`` rises, and an AXI access is taken at the third ``clk_cfg`` edge after either reset ends (against the fourth in functional mode), since only the two stages of ``core_up`` remain.
 Clock gates ``lpe_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit on each fit lane, each calibration lane and the input stage, and open only for cycles with work.
 Scan ports ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL, with the outputs tied low, and the flow stitches eight chains.
 
@@ -442,7 +455,8 @@ AXI4-Lite, clocks, resets and test ports are on the west edge.
 Compact derivative
 ------------------
 
-The compact derivative is the speed grade (84.48 MHz, release 1.2's RTL) in an outline of at most 4.10 mm2, for a smaller chip.
+The compact derivative is the speed grade (84.48 MHz) in an outline of at most 4.10 mm2, for a smaller chip.
+Release 1.3 built it from release 1.2's RTL. Release 1.5 builds it from release 1.4's RTL (with ``PREDICT``) and the reset crossings mended (``crossing/rtl.patch``), so the metal ECO of release 1.4 is not needed on it.
 It keeps the ports, the pin edges and the pin order, so the front end and the formatter still abut on the south edge and the AXI, clocks, resets and scan still come from the west.
 It carries spare cells, so that a fix found after tape-out can be made in metal alone.
 The flow builds it from synthesis on, in its own folder, on the kit update's banned list, wire model and extraction rules, as it builds the speed grade.
@@ -573,12 +587,12 @@ The RTL change is the smallest logic that spare cells can carry: the register wi
 - A second script applies the list to the finished database and stops when a pin is not on the net that the list expects, when any net but the listed ones changes its pins, or when any instance changes. Only the nets whose pins changed lose their wires, and the router finishes them on met1 to met4. Antenna repair by diodes stays off, since a diode is a new cell. The global router mends an antenna by a jump to a higher layer, and a violation that is left after detailed routing stops the step, to be mended by another route or a spare buffer near the gate. The step also stops on negative slack or a broken slew, capacitance or fanout limit.
 - The fix changes the masks of li1, mcon and met1 to met4 with their vias, since a spare pin is reached from li1.
 
-``make metal`` builds the fix into ``build/metal``, and ``signoff/lpe_metal.toml`` judges it against the compact's layout with ``[frozen]`` keeping ports, pins, pin order, outline, placement, base layers and clock tree, and the layers met5 and via4.
+``make metal`` builds the fix into ``build/metal`` on release 1.3's finished layout, and ``signoff/lpe_metal.toml`` judges it against the compact's layout with ``[frozen]`` keeping ports, pins, pin order, outline, placement, base layers and clock tree, and the layers met5 and via4.
 
 Three-lane derivative
 ---------------------
 
-The three-lane derivative is the speed grade's RTL with the metal ECO's patch at ``LANES = 3``, at 76.8 MHz (13.02 ns), for a smaller chip.
+The three-lane derivative is the speed grade's RTL with the metal ECO's patch and the reset crossings' mend at ``LANES = 3``, at 76.8 MHz (13.02 ns), for a smaller chip.
 It has three fit lanes, three calibration lanes and seven macros, ``u_pmem0`` to ``u_pmem3`` and ``u_cmem0`` to ``u_cmem2``.
 It keeps the ports, the pin edges and the pin order of the other configurations.
 The flow builds it from synthesis on, in ``build/lane3/synth``, on the kit update's banned list, wire model and extraction rules, with spare cells.
