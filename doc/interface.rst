@@ -67,6 +67,7 @@ AXI4-Lite slave
 - The core performs a command at the third ``clk_core`` edge after the handshake at the earliest.
   A command handshaken less than one ``clk_core`` cycle before ``rst_core_n`` falls, or later, waits, and is performed and answered after the core reset ends.
   A command handshaken earlier is performed before the reset reaches the core, with the register values from before it, and may be answered while ``rst_core_n`` is still low.
+  In releases 1.0 to 1.4 a command handshaken at the last ``clk_cfg`` edge before ``rst_core_n`` falls is performed at the next ``clk_cfg`` edge and answered during the reset, and a read of STATUS, COUNT or FRAMES then returns their cleared values. A command handshaken later waits, and is performed and answered after the core reset ends.
 
 Registers
 ---------
