@@ -43,6 +43,12 @@ compact, released           ced2a06   ECO            +0.133    0         +0.082 
 3 lanes, bay, 3.57 mm2      3ceb481   detailed place +0.907    0         n/a       none       n/a   483,891
 3 lanes, bay, 3.57 mm2      3ceb481   clock tree     +0.617    0         +0.098    none       n/a   n/a
 3 lanes, bay, 3.57 mm2      544cb4f   global route   +0.211    0         +0.114    none       n/a   519,400
+release 1.5, flow as it was e76431e+  detailed place -0.032    n/a       n/a       n/a        n/a   not kept
+release 1.5, routed probe   e76431e+  ECO            +0.062    0         +0.084    none       0     not kept
+release 1.5, margin 0.20    e76431e+  detailed place -0.136    n/a       n/a       n/a        n/a   not kept
+release 1.5, synth at 0.48  e76431e+  ECO            +0.004*   n/a       +0.091*   none       0     not kept
+release 1.5                 c436f6c   detailed place +0.424    0         n/a       n/a        n/a   n/a
+release 1.5                 c436f6c   ECO            +0.120    0         +0.059    none       0     598,642
 =========================== ========= ============== ========= ========= ========= ========== ===== =========
 
 Figures marked * are the flow's own on its scaled extraction, for layouts that had no sign-off run.
@@ -72,3 +78,4 @@ Records of the runs that decided something:
 - *Release 1.4*, on the clean run of ``make signoff`` that released the metal ECO, and the schedule of its sign-off runs by measured memory.
 - *Three-lane trial layout*, on the derivative's synthesis by unit against four lanes, its seven-macro floorplan with the assigner's bay, the channels and band sized at global route, its clock spare flops and the outline to hold it to.
 - *Three-lane bench and model*, on the bench and reference model at three lanes, the E8 and E7 fixes, the comparison with 7d03e32 at four lanes, the seed sweeps and the function sign-off groups at both lane counts.
+- *Reset crossings and release 1.5*, on the mend of the reset crossings, the crossing check, the clear-pin timing, the placement gate and the whole sign-off of release 1.5.

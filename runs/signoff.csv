@@ -16,19 +16,19 @@ lpe,timed_endpoints,25719
 lpe,wire_length_um,2.87016e+06
 lpe_compact,bench_frame_cycles,2048
 lpe_compact,bench_latency_cycles,20
-lpe_compact,cell_area_um2,583822
+lpe_compact,cell_area_um2,598642
 lpe_compact,core_area_um2,4.07076e+06
 lpe_compact,die_area_um2,4.09965e+06
-lpe_compact,excepted_endpoints,1848
+lpe_compact,excepted_endpoints,1852
 lpe_compact,exceptions,6
-lpe_compact,hold_slack_ns,0.081993
+lpe_compact,hold_slack_ns,0.059017
 lpe_compact,max_delays_ns,15.9
 lpe_compact,period_ns,11.837
-lpe_compact,power_mw,104.569
-lpe_compact,setup_slack_ns,0.132831
-lpe_compact,synth_cells,43392
-lpe_compact,timed_endpoints,26001
-lpe_compact,wire_length_um,3.43897e+06
+lpe_compact,power_mw,105.452
+lpe_compact,setup_slack_ns,0.120359
+lpe_compact,synth_cells,45034
+lpe_compact,timed_endpoints,25282
+lpe_compact,wire_length_um,3.47764e+06
 lpe_eco,bench_frame_cycles,2048
 lpe_eco,bench_latency_cycles,20
 lpe_eco,cell_area_um2,513613

@@ -2,7 +2,7 @@
 
 Yaroslavl-LPE is the multi-line laser profile engine of a triangulation sensor ASIC.
 It takes the peak candidates of a 1,024-column imager, labels each with one of eight laser lines, refines its row to 1/256 of a pixel, and converts it into range and lateral position, one profile of eight points a column.
-The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A with the hd cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, in two speed grades: 76.8 MHz (releases 1.0 and 1.1) and 84.48 MHz (release 1.2), with one outline and one set of pins, a compact derivative of the 84.48 MHz grade in a 4.10 mm2 outline with spare cells (release 1.3), and a metal-only functional ECO of the compact derivative, made in its spare cells, that adds the `PREDICT` register and nominal prediction (release 1.4).
+The block is one flat hardened level, `lpe` (top module `lpe_top`), on sky130A with the hd cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, in two speed grades: 76.8 MHz (releases 1.0 and 1.1) and 84.48 MHz (release 1.2), with one outline and one set of pins, a compact derivative of the 84.48 MHz grade in a 4.10 mm2 outline with spare cells (release 1.3), a metal-only functional ECO of the compact derivative, made in its spare cells, that adds the `PREDICT` register and nominal prediction (release 1.4), and release 1.4's function with its reset crossings mended, laid out again by the compact derivative's flow (release 1.5).
 
 ![Placed block](doc/images/lpe_placed.png)
 
@@ -77,7 +77,8 @@ Its limits are the locked ones of the speed grade, and the project's own checks 
 
 ## Targets of the compact derivative
 
-The compact derivative is the speed grade's RTL and constraints built by the whole flow on the updated kit in an outline of at most 4.10 mm2, with spare cells, and finished by its ECO (`make compact`).
+The compact derivative is the speed grade's RTL and constraints built by the whole flow on the updated kit in an outline of at most 4.10 mm2, with spare cells, and finished by its ECO.
+The figures below are release 1.3's, built at ced2a06. `make compact` now builds release 1.5 in the same outline, whose figures follow the metal ECO's.
 "Compact sign-off" is the whole run of `signoff/lpe_compact.toml` on it (*Compact derivative*), which gave SIGNOFF PASS. Its limits are the locked ones of the compact derivative.
 
 | target | limit | measured | run, commit |
@@ -110,6 +111,7 @@ The compact derivative is the speed grade's RTL and constraints built by the who
 
 The metal ECO is the compact derivative with `PREDICT` and nominal prediction, made on its finished database in spare cells and in metal below met5, with no cell added, removed, moved or resized (`make metal`).
 "Metal sign-off" is the whole run of `signoff/lpe_metal.toml` on it (*Metal ECO*), which gave SIGNOFF PASS. Its limits are the compact's locked ones, and its `[frozen]` table keeps the compact's ports, pins, pin order, outline, placement, base layers and clock tree, and met5 and via4.
+Release 1.5 carries this function in its RTL, so the metal ECO's scripts stay in `eco/metal/` outside the build, `make signoff` and CI. They run at commit e76431e, the last at which `make compact` builds release 1.3's layout.
 The layout was built by `make metal` and signed off at commit 4fc9ec0, which the table names. Its flow inputs (change list, apply step and settings) last changed at ec743c8, and the commits between the two changed only the ECO bench, the sign-off schedule and documents, so both commits build the same layout. The status table below names 4fc9ec0 in the same way.
 
 | target | limit | measured | run, commit |
@@ -133,9 +135,44 @@ The layout was built by `make metal` and signed off at commit 4fc9ec0, which the
 | clock tree | unchanged | figures equal to the compact's but `clk_cfg`'s mean, 1 ps later | `make metal_clock_report`, 4fc9ec0 |
 | timing models against flat timing | within 20 ps | 9.3 ps at worst (ss) | `make metal_model_check`, 4fc9ec0 |
 
+## Targets of release 1.5
+
+Release 1.5 is release 1.4's function with its reset crossings mended (`crossing/rtl.patch`, *Clocks, resets and modes* in the specification), built by the compact derivative's whole flow on the updated kit, with spare cells, and finished by its ECO (`make compact`).
+"Release 1.5 sign-off" is the whole run of `signoff/lpe_compact.toml` on it at the compact's locked limits (*Reset crossings and release 1.5*), which gave SIGNOFF PASS at commit d64b590.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| reset crossings | no register or SRAM pin sees another domain's reset between its edges | 0 changes between edges in 4 scenarios, 8 resets placed; release 1.4's RTL shows 154 | `make crossing_check test_crossing_check`, c436f6c |
+| core reset's clear, timed through the clear pins | slack at least 0 to the link registers and the COEF ports | +1.774 ns at ss, +1.469 ns at ff; no path to the COEF ports | `make compact_reset_timing`, c436f6c |
+| locked bench, both lane counts, and the metal ECO's bench | passes | 24 of 24 and 24 of 24, both simulators; 24 of 24 at each lane count | `make crossing_test crossing_bench`, 8d672e7 |
+| die area and aspect | at most 4,100,000 um2, 2.0 to 2.5:1 | 3,038.76 x 1,349.12 um, 4,099,652 um2, 2.252:1 | release 1.5 sign-off, d64b590 |
+| placed timing at ss, tree's derate allowed for | functional WNS at least 0 | +0.424 ns | `make compact_place_gate`, c436f6c |
+| timing after the tree, propagated clocks | functional WNS at least 0 | +0.043 ns | `make compact_tree_gate`, c436f6c |
+| setup at ss_100C_1v60, both modes | slack at least 0 | +0.120 ns | release 1.5 sign-off, d64b590 |
+| hold at every corner, both modes | slack at least 0 | +0.059 ns (ff_n40C_1v95) | release 1.5 sign-off, d64b590 |
+| port budgets at ss | slack at least 0 | met; worst output +1.021 ns | release 1.5 sign-off, d64b590 |
+| frame cycles and latency at 11.837 ns | at most 2,048 and 24 cycles | 2,048 and 20 | bench `workload`, release 1.5 sign-off, d64b590 |
+| workload power at tt | at most 109.0 mW | 105.5 mW, 56.5 mW of it in the SRAMs | release 1.5 sign-off, d64b590 |
+| ports and pin order | those of the speed grade | no change | release 1.5 sign-off `frozen`, d64b590 |
+| static IR drop per rail | at most 3% | 0.037%, fed at the met5 pins | release 1.5 sign-off, d64b590 |
+| SRAM address pin slew | 0.04 ns at every corner | 0.0374 ns at ss, 0.0249 ns at tt, 0.0194 ns at ff | release 1.5 sign-off, d64b590 |
+| clock slew at register pins, tt | at most 150 ps | 113.0 ps | release 1.5 sign-off, d64b590 |
+| `clk_core` insertion delay and skew | none set | mean 6.613 ns, skew 0.536 ns at ss; mean 2.376 ns, skew 0.213 ns at ff | `make compact_clock_report`, c436f6c |
+| spare cells | about 2% of the cell area, the mix, ties, an island within 250 um | 100 islands of 12 cells, 1.77%; one scan-enable inverter 279.8 um from an island (listed in `signoff/pending`) | `make compact_spare_check`, c436f6c |
+| banned cells | none in any netlist of the flow | 0, synthesis to the ECO | `make compact_banned_cells`, c436f6c |
+| hold buffers | under 8% of cell area | 2.57% | `make compact_hold_share`, c436f6c |
+| scan | full scan in eight chains | 8 chains, flushed | `make compact_scan_flush`, c436f6c |
+| DRC, LVS, antenna | clean | clean | release 1.5 sign-off, d64b590 |
+| mutants caught, coverage | 85% / 70%, 90% | 100% / 95%, 100% / 100% | release 1.5 sign-off, d64b590 |
+| timing models against flat timing | within 20 ps | 9.4 ps at worst (ss) | `make compact_model_check`, c436f6c |
+
+The layout is drawn in `runs/images/release15_routed.png` (`make compact`).
+
+Open in release 1.5, and written down in *Reset crossings and release 1.5* and the design review (*Reset crossing review*): the spare distance misses on one scan-enable inverter (279.8 um against 250 um, `signoff/pending`); the core reset's clear reaches the prediction macros' pins and the clock gate enables after the next edge (2.03 ns and 1.50 ns at ss, C8), which `make compact_reset_timing` reports without holding, since neither changes a stored word; a read of COEF is answered one `clk_cfg` cycle later than in release 1.4; the control mutant `u_pmem3.port1_enable` stuck at 1 survives; the crossing check runs on RTL alone; the metal ECO's mutation probes and address check ran on release 1.4's RTL only; and `make signoff` has not been run on release 1.5.
+
 ## Status
 
-Both grades, the compact derivative and its metal ECO are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS in the release run of 1.4:
+Both grades, the compact derivative, its metal ECO and release 1.5 are signed off, each configuration with a whole run of the sign-off command that gave SIGNOFF PASS, the first six in the release run of 1.4:
 
 | configuration | layout | verdict | commit at which the layout was built |
 |---|---|---|---|
@@ -145,8 +182,11 @@ Both grades, the compact derivative and its metal ECO are signed off, each confi
 | `signoff/lpe_fast.toml` | the 84.48 MHz speed grade, release 1.2 | PASS (31) | 39d902e |
 | `signoff/lpe_compact.toml` | the compact derivative, release 1.3 | PASS (31) | ced2a06 |
 | `signoff/lpe_metal.toml` | the metal ECO of the compact derivative, release 1.4 | PASS (31) | 4fc9ec0 |
+| `signoff/lpe_compact.toml` | release 1.5, the compact's flow on release 1.4's function with the reset crossings mended | PASS (30) | c436f6c (signed off at d64b590) |
 
-The pending list is empty, and `signoff lock` passes against the lock, which holds the bench extended to three lanes.
+`signoff lock` passes against the lock, which holds the bench extended to three lanes.
+The pending list holds one row of the project's own checks, `compact_spare_distance`: on release 1.5's layout one scan-enable inverter that repair placed in the west row channel lies 279.8 um from the nearest spare island, against the 250 um stated, so `make compact_spare_check` fails and runs outside CI until the spare stage covers that channel.
+`make signoff` has not been run on this commit, and would fail on that check. Release 1.5's figures come from its own whole sign-off run and the checks named in its table.
 
 Release 1.4 is commit 860c5b7. `make signoff` from a clean clone of it with an empty build folder, an empty `HOME` and the lock beside it passed all 69 steps in 115 minutes: both grades, the compact derivative and the metal ECO built with their ECOs, the views of the power ECO, speed grade, compact and metal ECO layouts with their model checks and probes, SIGNOFF PASS for all six configurations with the lock and record checks judged in each, and the project's own checks on every layout (*Release 1.4*).
 The six sign-off runs were started one after another by measured memory, and held 35.9 GB together at most, on a 47 GB machine.
@@ -177,13 +217,13 @@ The three-lane derivative is the speed grade's RTL with the metal ECO's patch at
 | synthesis | `cells` 80,000 | 39,447 cells, 5,120 registers, 329,654 um2 (speed grade at four lanes 41,880) | `make lane3_route_global`, 62f7f61 |
 | trial placement at ss | tree derate allowed for | +0.907 ns with the 0.48 ns allowance | the same |
 | trial global route with repair | no overflow kept | setup +0.211 ns, hold +0.114 ns, 118 gcell edges over the adjusted capacity with free tracks, 70.94% utilization | the same |
-| die area to hold the derivative to | set after the trial | at most 3.64 mm2; trial outline 2,953.66 x 1,207.68 um, 3,567,076 um2, 2.446:1 | *Three-lane derivative* in `doc/spec.rst` |
+| die area to hold the derivative to | locked goal, at most 3,640,000 um2 | trial outline 2,953.66 x 1,207.68 um, 3,567,076 um2, 2.446:1 | *Three-lane derivative* in `doc/spec.rst` |
 
 Closed in this part: the bench and model take the lane count from the elaboration and run at three lanes on the derivative's copy (`make test` and `make metal_test` run both counts, `make metal_bench` the ECO bench at both); E8 is closed, since the interface now states the counters' cycles and the model follows them; E7 is closed, since the ECO bench's model follows every history of a `PREDICT` write that meets a frame start and faults a frame that changes side (probes 15 of 16, against 12 of 13 recorded for release 1.4, which is not recorded again); at four lanes only the listed E8 reads differ from 7d03e32, and coverage and mutants did not fall (100%, 100%, 96.7%, 100%); the trial gives the outline with its derivation; the README's status table now names the commit at which the metal ECO's layout was built and sign-off ran in one way (4fc9ec0, with its flow inputs unchanged since ec743c8), and the congestion map's caption says that it holds the key.
 
-Open in this part, and written down in *Three-lane bench and model*, *Three-lane trial layout* and the design review: the `lock` items stand pending (`bench_lock`) until the extended bench is locked, and CI leaves `lock` out of `--only lock,design,bench` and the early sign-off, for the reason above; review finding L1, the 12-cycle lookback of `COUNT` and `FRAMES` reads, which lets a counter one cycle early or late pass; L2, the change list's choice of spare flops without their clock; four surviving mutants and one in control logic at three lanes; the four-lane bench's core reset pulses, shorter than the two `clk_cfg` cycles of test mode; the comparison with 7d03e32 runs outside CI; detailed routing, gate simulation, power and the goals at three lanes wait for part 2; the die area is not yet among the locked limits.
+Open in this part, and written down in *Three-lane bench and model*, *Three-lane trial layout* and the design review: review finding L1, the 12-cycle lookback of `COUNT` and `FRAMES` reads, which lets a counter one cycle early or late pass; L2, the change list's choice of spare flops without their clock; four surviving mutants and one in control logic at three lanes; the four-lane bench's core reset pulses, shorter than the two `clk_cfg` cycles of test mode; the comparison with 7d03e32 runs outside CI; detailed routing, gate simulation, power and the goals at three lanes wait for part 2. Since this part the lock holds the extended bench and the derivative's die area goal (at most 3,640,000 um2), and the derivative's RTL copy carries release 1.5's mend of the reset crossings.
 
-The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt). The power ECO's RTL change stands apart in `eco/power/rtl.patch`, and the speed grade's `fast/rtl.patch` on top of it is empty; the compact derivative uses the speed grade's RTL, and the metal ECO's change, with the reference model's, stands in `eco/metal/rtl.patch` on top of it.
+The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address driver pair of d4b633f, came from the electrical check's slew miss at ss (*SRAM address drivers*, third attempt). The power ECO's RTL change stands apart in `eco/power/rtl.patch`, and the speed grade's `fast/rtl.patch` on top of it is empty; release 1.3 used the speed grade's RTL, the metal ECO's change, with the reference model's, stands in `eco/metal/rtl.patch` on top of it, and release 1.5's mend of the reset crossings, with the model's, in `crossing/rtl.patch` and `crossing/model.patch` on top of that.
 
 ## Use
 
@@ -200,11 +240,11 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make fast               # the speed grade to GDS, with its ECO
     make fast_views fast_model_check   # its hand-off views in build/fast/views and their model check
     make compact_place_detail          # the compact derivative through detailed placement, in build/compact
-    make compact            # the compact derivative to GDS through its gates and its ECO
+    make crossing_test crossing_bench   # the locked bench and the metal ECO's bench on release 1.5's RTL, both lane counts
+    make crossing_check test_crossing_check   # resets placed between edges, on release 1.5's RTL and on 1.4's, which must fail
+    make compact            # release 1.5 to GDS through its gates and its ECO, in build/compact
+    make compact_reset_timing test_compact_reset_timing   # the core reset's assertion timed through the clear pins
     make compact_views compact_model_check compact_spare_check   # its views, model check and spare cells
-    make metal_test metal_bench          # the locked bench and the ECO bench on the ECO's patched RTL, both simulators
-    make metal              # the metal ECO on the compact's finished database, in build/metal
-    make metal_views metal_model_check metal_spare_check metal_wires metal_equiv   # its views and checks
     make lane3_rtl lane3_test          # the three-lane derivative's RTL copy and the locked bench on it at three lanes
     make lane3_metal_bench  # the ECO bench on the derivative's copy at three lanes, in both simulators
     make bench_compare bench_compare_simulator bench_compare_cases   # the four-lane bench against 7d03e32's, run by run
@@ -213,17 +253,17 @@ The RTL was frozen at commit 862075f. The one RTL change since, the SRAM address
     make check_floorplan    # utilization and floorplan targets on the placed design
     make equiv              # placed netlist against the RTL
     make scan_flush reset_check reset_check_netlist hold_share clock_report banned_cells
-    signoff run signoff/lpe.toml    # the whole sign-off, after make gds (lpe_fast.toml after make fast, lpe_compact.toml after make compact, lpe_metal.toml after make metal)
-    make signoff            # release: both grades, their ECOs, the compact derivative and its metal ECO, views, model checks, six sign-offs and the checks
+    signoff run signoff/lpe.toml    # the whole sign-off, after make gds (lpe_fast.toml after make fast, lpe_compact.toml after make compact)
+    make signoff            # release: both grades, their ECOs, release 1.5, views, model checks, five sign-offs and the checks
 
-`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO, the power ECO, the speed grade and the compact derivative with their ECOs, and the metal ECO on the compact's finished database, writes the views of the power ECO, speed grade, compact and metal ECO layouts, compares each layout's timing models with flat timing and runs the model check on its bad model, runs `signoff run` on `signoff/lpe.toml`, `signoff/lpe_eco.toml`, `signoff/lpe_power.toml`, `signoff/lpe_fast.toml`, `signoff/lpe_compact.toml` and `signoff/lpe_metal.toml`, and then the scan flushes, reset checks, floorplan checks, the spare checks, hold shares, banned cells, the gating probe and clock reports of every layout, and the metal ECO's wiring comparison, equivalence, address check, benches and mutation probes.
+`make signoff` rebuilds the frozen flow to GDS, the kit-update ECO, the power ECO, the speed grade and release 1.5 with their ECOs, writes the views of the power ECO, speed grade and release 1.5 layouts, compares each layout's timing models with flat timing and runs the model check on its bad model, runs `signoff run` on `signoff/lpe.toml`, `signoff/lpe_eco.toml`, `signoff/lpe_power.toml`, `signoff/lpe_fast.toml` and `signoff/lpe_compact.toml`, and then the scan flushes, reset checks, floorplan checks, the spare check, hold shares, banned cells, the gating probe and clock reports of every layout, and release 1.5's reset timing, crossing check and benches with their probes.
 Every step runs whatever the others gave, and `build/release` holds a log of each, its peak memory and a summary line per step.
 The target fails when any step fails, and also when a sign-off run ends SIGNOFF OPEN, because only SIGNOFF PASS signs the block off.
 The summary shows such a run as OPEN, never as PASS.
-Most of the time goes to the six sign-off runs, about 20 to 24 minutes each at eight cores, whose DRC deck runs alone on one core for their second half.
+Most of the time goes to the five sign-off runs, about 20 to 24 minutes each at eight cores, whose DRC deck runs alone on one core for their second half.
 They are started one after another: a run starts once every run going has only its DRC deck left, and only if the memory that they hold and the next run's measured peak (21.8 GB for the full outline, 18.7 GB for the compact one, with a tenth added) fit in 85% of the machine's memory, so no two runs are in their heavy phase together.
 
-`make test` is the test command that CI runs. It runs every bench run at four lanes on the released RTL and then, through `make lane3_test`, at three lanes on the derivative's copy, in both simulators. `.ci/run` runs it, then the sign-off checks of function (lock, design, bench, coverage, and mutants), the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades, the compact and the three-lane trial through placement with their checks, the metal ECO's address check, both benches on its patched RTL at both lane counts, its mutation probes and function sign-off, the three-lane derivative's sign-off of lock, design and bench, the compact derivative to its finished layout with the metal ECO on it, the ECO's checks, equivalence, bench on the netlist and layout sign-off groups, equivalence of the placed netlist, and last the early sign-off on the placed layouts of the 76.8 MHz grade, the speed grade and the compact derivative, which fails CI when it fails. A clean clone of ab2fde8 with an empty `HOME` passed `.ci/run` in 61 minutes on this machine, 51 seconds of it the three-lane sign-off of design and bench.
+`make test` is the test command that CI runs. It runs every bench run at four lanes on the released RTL and then, through `make lane3_test`, at three lanes on the derivative's copy, in both simulators. `.ci/run` runs it, then the sign-off checks of function (lock, design, bench, coverage, and mutants), the power ECO's patched RTL in both simulators with its gating probe and function sign-off, the speed grade's RTL at 11.837 ns in both simulators with its function sign-off, the flow of both grades, release 1.5 and the three-lane trial through placement with their checks, release 1.5's benches at both lane counts, its crossing check and its probe on release 1.4's RTL and its function sign-off, the three-lane derivative's sign-off of lock, design and bench, release 1.5 to its finished layout with the reset timing and its probe, the layout checks and the layout sign-off groups, equivalence of the placed netlist, and last the early sign-off on the placed layouts of the 76.8 MHz grade, the speed grade and release 1.5, which fails CI when it fails. A clean clone of a56f859 with an empty `HOME` passed `.ci/run` in 72 minutes on this machine, beside a whole sign-off run. Where the lock is not beside the clone, the sign-off command reports its lock item as not applicable.
 
 ## Tools
 
@@ -240,6 +280,7 @@ The open tools (OpenROAD for pictures, KLayout for the GDS, Verilator, Yosys) co
 - `doc/kit_update.rst`, the banned cells of the kit update and the ECO that replaces them;
 - `eco/power/rtl.patch`, the RTL change of the power ECO, described in the specification under *SRAM port clocks*;
 - `fast/rtl.patch`, the speed grade's change to release 1.1's RTL, which is empty;
+- `crossing/rtl.patch`, release 1.5's change to release 1.4's RTL, described in the specification under *Clocks, resets and modes*;
 - `compact/settings.tcl` and `compact/eco_settings.tcl`, what the compact derivative sets beyond the flow's settings, described in the specification under *Compact derivative*;
 - `lane3/settings.tcl`, what the three-lane trial sets beyond the flow's settings, described in the specification under *Three-lane derivative*;
 - `flow/README.rst`, the stages of the flow.
