@@ -586,7 +586,7 @@ The mend was then worked through the locked bench and the layout, which gave C4 
    * - C4
      - With the core reset asserted two edges late, a COUNT read handshaken 1 ns before the core reset was performed at the second edge, before the counters cleared, and read the count from before the reset, which the locked bench fails.
      - serious
-     - A command is performed at the third ``clk_core`` edge after its handshake at the earliest, by which time ``core_up`` has seen a core reset that fell in the cycle after the handshake. Register accesses are still answered in cycle 3. A read of COEF is answered one ``clk_cfg`` cycle later, in cycle 4.
+     - A command is performed at the third ``clk_core`` edge after its handshake at the earliest, by which time ``core_up`` has seen a core reset that fell in the cycle after the handshake. The answer cycles that follow from this are in the interface (*Yaroslavl-LPE interface*, *AXI4-Lite slave*).
      - run ``core_reset`` (COUNT read across a core reset), run ``axi``
    * - C5
      - The synchronizer stages of the reset no longer clear at power-up until two clock edges have passed, so the assertions' ``disable iff`` saw an unknown reset and fired, and the join's ``labels_follow_columns`` fired at the release edge of a one-cycle reset, which now clears the beats of the two edges before it.

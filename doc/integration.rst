@@ -323,8 +323,7 @@ model check, worst            9.3 ps (ss)                    9.3 ps (ss)
 The other model arcs and register figures are equal to the compact's to the picosecond.
 The ``s_axil_`` and ``clk_cfg`` figures moved by 1 to 3 ps where rerouted nets run beside the configuration unit's wires.
 
-For software, ``PREDICT`` (0x404) is new (*Yaroslavl-LPE interface*).
-A block of release 1.3 answers SLVERR to a read of 0x404 and one of release 1.4 answers OKAY, so a driver can tell the two apart with one read.
+For software, ``PREDICT`` (0x404) is new, and one read of it tells a block that has it from one that has not (*Yaroslavl-LPE interface*, *Registers*).
 The fix used 17 spare cells in islands 33, 81 and 84, and the other 99 islands are whole.
 
 Timing models against flat timing

@@ -62,7 +62,9 @@ AXI4-Lite slave
   An access taken in those two cycles is performed and answered after the core reset.
 - A write with ``s_axil_wstrb`` other than 4'b1111, a write to a read-only or unmapped address, and a read of an unmapped address are answered SLVERR, write nothing, and read 0.
 - Address bits 1:0 are ignored.
-- Counting the cycle of the address handshake as cycle 0, B or R rises at the second ``clk_cfg`` edge after the handshake and is high from cycle 3 in normal operation, and from cycle 4 for a read of COEF.
+- Counting the cycle of the address handshake as cycle 0, B or R rises at the second ``clk_cfg`` edge after the handshake and is high from cycle 3 in normal operation.
+  In release 1.5 and the three-lane derivative, a read of COEF and a write of COEF that waits for a lane read (*Where requests meet*) are answered one ``clk_cfg`` cycle later, from cycle 4.
+  In releases 1.0 to 1.4 every access is answered from cycle 3 in normal operation.
   While the core is out of reset it is high by cycle 8.
 - The core performs a command at the third ``clk_core`` edge after the handshake at the earliest.
   A command handshaken less than one ``clk_core`` cycle before ``rst_core_n`` falls, or later, waits, and is performed and answered after the core reset ends.
@@ -99,7 +101,7 @@ A read can therefore show the beats of a later drop before the candidate drops o
 STATUS, COUNT and FRAMES are sampled when the core performs the read.
 A read of COEF returns copy 0 of the table.
 PREDICT exists from release 1.4.
-A block without the change answers SLVERR to every access at 0x404, so a read of 0x404 that answers OKAY identifies release 1.4.
+A block without it answers SLVERR to every access at 0x404, so a read of 0x404 that answers OKAY identifies a block with ``PREDICT``: release 1.4 or later, or the three-lane derivative.
 A beat 0 that sees CTRL.run at 0 is dropped.
 STATUS.active and ``frame_ok`` clear one core cycle after run is cleared, whether or not a beat arrives, and the engine restarts at the next ``frame_start`` after run is set again.
 

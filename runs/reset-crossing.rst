@@ -11,7 +11,7 @@ Mend
 - ``u_core_reset`` and ``u_link_reset`` keep their two stages cleared by the pin and carry the assertion through two more stages to a ``clk_core`` edge, the second after the pin falls. The release still comes from the first two stages.
 - The link domain (the core end of the handshake and every register) clears through its data inputs at the next edge, and the slave's request clears at ``clk_cfg`` edges while the link reset is asserted.
 - ``core_up`` takes the pin through the synchronizer's stages that clear at once, so the slave still stops offering within two ``clk_cfg`` cycles.
-- A command is performed at the third ``clk_core`` edge after its handshake at the earliest. The locked bench's COUNT read handshaken 1 ns before a core reset then waits for the reset's end and reads 0, as the bench demands. Register accesses are still answered in cycle 3, and a read of COEF in cycle 4 (one more ``clk_cfg`` cycle, seen in run ``axi``: 6 core cycles from handshake to response for registers, 8 for COEF against 6 before).
+- A command is performed at the third ``clk_core`` edge after its handshake at the earliest. The locked bench's COUNT read handshaken 1 ns before a core reset then waits for the reset's end and reads 0, as the bench demands. In run ``axi`` register accesses were answered in cycle 3 and reads of COEF in cycle 4 (6 core cycles from handshake to response for registers, 8 for COEF reads against 6 before). The interface's *AXI4-Lite slave* gives every answer cycle.
 - Each calibration lane's read select is set through its data input. A first layout showed its set pin's late edge reaching the write block (below).
 
 The model follows the new cycles (``crossing/model.patch``: the core clears at the second edge, the registers at the third, and at once in test mode).

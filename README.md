@@ -168,7 +168,7 @@ Release 1.5 is release 1.4's function with its reset crossings mended (`crossing
 
 The layout is drawn in `runs/images/release15_routed.png` (`make compact`).
 
-Open in release 1.5, and written down in *Reset crossings and release 1.5* and the design review (*Reset crossing review*): the spare distance misses on one scan-enable inverter (279.8 um against 250 um, `signoff/pending`); the core reset's clear reaches the prediction macros' pins and the clock gate enables after the next edge (2.03 ns and 1.50 ns at ss, C8), which `make compact_reset_timing` reports without holding, since neither changes a stored word; a read of COEF is answered one `clk_cfg` cycle later than in release 1.4; the control mutant `u_pmem3.port1_enable` stuck at 1 survives; the crossing check runs on RTL alone; the metal ECO's mutation probes and address check ran on release 1.4's RTL only; and `make signoff` has not been run on release 1.5.
+Open in release 1.5, and written down in *Reset crossings and release 1.5* and the design review (*Reset crossing review*): the spare distance misses on one scan-enable inverter (279.8 um against 250 um, `signoff/pending`); the core reset's clear reaches the prediction macros' pins and the clock gate enables after the next edge (2.03 ns and 1.50 ns at ss, C8), which `make compact_reset_timing` reports without holding, since neither changes a stored word; some COEF accesses are answered one `clk_cfg` cycle later than in release 1.4 (*AXI4-Lite slave* in the interface); the control mutant `u_pmem3.port1_enable` stuck at 1 survives; the crossing check runs on RTL alone; the metal ECO's mutation probes and address check ran on release 1.4's RTL only; and `make signoff` has not been run on release 1.5.
 
 ## Status
 
